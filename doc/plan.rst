@@ -1,0 +1,491 @@
+NAICS detector specification
+============================
+
+The NAICS detector decides, for every PRB of every carrier, whether the
+neighbour cell named by network assistance interferes, and if so with which
+rank, precoder and modulation. It serves all carriers of an LTE or NR handset
+modem and passes its decisions, with the interferer channel, to the
+reduced-ML detector downstream. It is one flat ASAP7 block, ``naics``, with 32
+SRAMs. The A0 database is signed off at 1.35 GHz. The B0 database is made from
+the routed A0 database by timing ECO rounds and signed off at 1.41 GHz, from
+the same frozen netlist.
+
+The bit fields of every port are in the interface specification. This
+document gives the function, the arithmetic, the pipeline, the floorplan and
+the clocking.
+
+Hypotheses
+----------
+
+Each decision picks one of 25 hypotheses about the interferer. The interferer
+has two ports. A rank-one interferer uses one of four precoders
+:math:`w_p = [1, \phi_p]^T / \sqrt{2}` with :math:`\phi = 1, -1, j, -j`. A
+rank-two interferer uses one of two precoders, :math:`W_0 = I / \sqrt{2}` and
+:math:`W_1 = [[1, 1], [j, -j]] / 2`. Each uses QPSK, 16QAM, 64QAM or 256QAM,
+the same on both layers.
+
+.. list-table:: Hypothesis index
+   :header-rows: 1
+
+   * - Index
+     - Hypothesis
+     - Penalty weight :math:`n_h`
+   * - 0
+     - interferer absent
+     - 0
+   * - 1 + 4p + q
+     - rank one, precoder p (0 to 3), modulation q (0 QPSK, 1 16QAM, 2 64QAM, 3 256QAM)
+     - q + 1
+   * - 17 + 4w + q
+     - rank two, precoder w (0 or 1), modulation q
+     - 2(q + 1)
+
+The metric of a hypothesis is its max-log distance relative to the common term
+:math:`|y'|^2`, plus a constellation-size penalty :math:`n_h P`, where
+:math:`P` is the carrier's configured noise term. The penalty is the max-log
+form of the prior :math:`1/M^r` of the candidate symbol vectors scaled by the
+noise variance, :math:`\sigma^2 r \ln M = n_h \sigma^2 \ln 4`. Without it a
+dense constellation always fits noise better than a sparse one, and 256QAM
+would win over QPSK and over "absent" at ordinary noise levels. The host sets
+:math:`P = \sigma^2 \ln 4 / 1024`, with :math:`\sigma^2` the noise variance of
+one complex sample of :math:`y'` in squared input LSBs. "Absent" has metric 0.
+
+Arithmetic
+----------
+
+All arithmetic is on integers, and the results below are exact. ``>>>`` is an
+arithmetic right shift (rounds towards minus infinity). ``sat_N(x)`` clamps
+``x`` to the signed N-bit range and ``satu_N(x)`` to the unsigned one.
+Complex values are pairs (I, Q). No intermediate result wraps.
+
+Inputs
+~~~~~~
+
+An RE carries the received samples :math:`y_a` (antennas a = 0 to 3, 12-bit
+signed I and Q) and the hard decisions of the two serving layers. Each
+decision is a pair of 4-bit indexes, and the level is :math:`s = 2\,idx - 15`,
+an odd value from -15 to 15. The serving channel :math:`H_s[a][l]` holds
+12-bit signed I and Q in units of 1/16 input LSB per level unit. The
+interferer channel :math:`H_i[a][q]` (port q) holds 12-bit signed I and Q in
+input LSBs per unit-power symbol.
+
+Serving cancellation
+~~~~~~~~~~~~~~~~~~~~
+
+For each antenna, with the products summed over both layers before the shift::
+
+   pI   = sum_l (HsI[a][l] * sI[l] - HsQ[a][l] * sQ[l])
+   pQ   = sum_l (HsI[a][l] * sQ[l] + HsQ[a][l] * sI[l])
+   y'I[a] = yI[a] - (pI >>> 4)
+   y'Q[a] = yQ[a] - (pQ >>> 4)
+
+:math:`y'` is 15-bit signed and exact.
+
+Matched filter
+~~~~~~~~~~~~~~
+
+For each interferer port q::
+
+   zI[q] = sat_18((sum_a (HiI[a][q] * y'I[a] + HiQ[a][q] * y'Q[a])) >>> 10)
+   zQ[q] = sat_18((sum_a (HiI[a][q] * y'Q[a] - HiQ[a][q] * y'I[a])) >>> 10)
+
+The Gram terms :math:`g_{00}, g_{11}, g_{01}` of the interferer row
+(:math:`G = H_i^H H_i / 1024`) are in the same units as z.
+
+Precoded terms
+~~~~~~~~~~~~~~
+
+Rank one, precoder p, with the unnormalized precoder :math:`[1, \phi_p]`:
+
+.. list-table::
+   :header-rows: 1
+
+   * - p
+     - z'I
+     - z'Q
+     - g'
+   * - 0
+     - zI0 + zI1
+     - zQ0 + zQ1
+     - g00 + g11 + 2 Re g01
+   * - 1
+     - zI0 - zI1
+     - zQ0 - zQ1
+     - g00 + g11 - 2 Re g01
+   * - 2
+     - zI0 + zQ1
+     - zQ0 - zI1
+     - g00 + g11 - 2 Im g01
+   * - 3
+     - zI0 - zQ1
+     - zQ0 + zI1
+     - g00 + g11 + 2 Im g01
+
+Rank two, precoder 0: :math:`a = g_{00}`, :math:`c = g_{11}`,
+:math:`b = g_{01}`, :math:`z_1 = z[0]`, :math:`z_2 = z[1]`.
+
+Rank two, precoder 1 (the :math:`1/\sqrt{2}` of the precoder is folded into
+z and G, and 181/256 stands for :math:`1/\sqrt{2}`)::
+
+   a   = (g00 + g11 - 2 Im g01) >>> 1
+   c   = (g00 + g11 + 2 Im g01) >>> 1
+   bI  = (g00 - g11) >>> 1
+   bQ  = -Re g01
+   z1I = ((zI0 + zQ1) * 181) >>> 8        z1Q = ((zQ0 - zI1) * 181) >>> 8
+   z2I = ((zI0 - zQ1) * 181) >>> 8        z2Q = ((zQ0 + zI1) * 181) >>> 8
+
+Levels
+~~~~~~
+
+A symbol level is an odd integer :math:`\alpha` and stands for
+:math:`\alpha e_M` per axis, with :math:`e_M = d_M/\sqrt{2}` and
+:math:`d_M` the half spacing of unit-power QAM. In fixed point with
+F = 8 fractional bits, :math:`A = \alpha E_M`:
+
+.. list-table:: Modulation constants
+   :header-rows: 1
+
+   * - q
+     - Modulation
+     - L (levels per axis)
+     - E (e_M x 256, rounded)
+     - K (2^16 / 2E, rounded)
+   * - 0
+     - QPSK
+     - 2
+     - 128
+     - 256
+   * - 1
+     - 16QAM
+     - 4
+     - 57
+     - 575
+   * - 2
+     - 64QAM
+     - 8
+     - 28
+     - 1170
+   * - 3
+     - 256QAM
+     - 16
+     - 14
+     - 2341
+
+The slicer takes a value ``t`` in units of 1/256 and gives, per axis::
+
+   k     = (t * K) >>> 16
+   alpha = min(max(2 * k + 1, -(L - 1)), L - 1)
+   A     = alpha * E
+
+Reciprocal
+~~~~~~~~~~
+
+A gain v (an integer of up to 18 bits, taken as at least 1) has the
+normalized reciprocal (inv, s)::
+
+   v' = max(v, 1)
+   s  = the shift that puts the leading one of v' << s at bit 17 (0 to 17)
+   n  = (v' << s) >>> 2                   16 bits, 2^15 <= n < 2^16
+   inv = min(2^31 / n rounded down, 65535)
+
+so that :math:`1/v \approx inv \cdot 2^{s-33}`. The scaled quotient of a value
+x by v is ``div(x, v) = sat_16((x * inv) >>> (25 - s))``, which is x/v in
+units of 1/256.
+
+Per-PRB terms
+~~~~~~~~~~~~~
+
+When a lane starts a PRB in a symbol it reads the PRB's channel rows and
+computes, before the PRB's first RE is evaluated:
+
+* for each rank-one precoder p, the reciprocal of g'_p;
+* for each rank-two precoder, the reciprocal ``(inv_a, s_a)`` of a, and::
+
+     betaI = sat_16((bI * inv_a) >>> (19 - s_a))
+     betaQ = sat_16((bQ * inv_a) >>> (19 - s_a))
+     e     = c - ((betaI * bI + betaQ * bQ) >>> 14)
+
+  and the reciprocal ``(inv_e, s_e)`` of e (taken as at least 1).
+
+beta is b/a with 14 fractional bits. The terms stay in force for all REs of
+that PRB in that symbol.
+
+Rank-one metric
+~~~~~~~~~~~~~~~
+
+For precoder p and modulation q, per RE::
+
+   tI = div(z'I, g'),  tQ = div(z'Q, g')
+   AI = slice_q(tI),   AQ = slice_q(tQ)
+   mu = g' * (AI^2 + AQ^2) - 512 * (AI * z'I + AQ * z'Q)
+   m  = mu >>> 16
+
+Rank-two metric
+~~~~~~~~~~~~~~~
+
+For precoder w and modulation q, per RE, by successive slicing (layer 2 first)::
+
+   u2I = z2I - ((betaI * z1I + betaQ * z1Q) >>> 14)
+   u2Q = z2Q - ((betaI * z1Q - betaQ * z1I) >>> 14)
+   A2I = slice_q(div_e(u2I)),  A2Q = slice_q(div_e(u2Q))
+   pI  = bI * A2I - bQ * A2Q
+   pQ  = bI * A2Q + bQ * A2I
+   u1I = z1I - (pI >>> 8),     u1Q = z1Q - (pQ >>> 8)
+   A1I = slice_q(div_a(u1I)),  A1Q = slice_q(div_a(u1Q))
+   mu  = a * (A1I^2 + A1Q^2) + c * (A2I^2 + A2Q^2)
+         + 2 * (A1I * pI + A1Q * pQ)
+         - 512 * (A1I * z1I + A1Q * z1Q + A2I * z2I + A2Q * z2Q)
+   m   = mu >>> 16
+
+``div_a`` and ``div_e`` use ``(inv_a, s_a)`` and ``(inv_e, s_e)``.
+
+RE sum and metric rows
+~~~~~~~~~~~~~~~~~~~~~~
+
+For each RE that is not a neighbour pilot, and for h = 1 to 24::
+
+   r_h = (m_h + n_h * P) >>> 2
+
+The shift of 2 fits 12 REs over 14 symbols at nominal levels into 24 bits.
+A lane adds the r_h of a PRB's non-pilot REs of one symbol without
+saturation (the RE sum) and, at the PRB's last RE, updates the PRB's metric
+row::
+
+   row_h = sat_24(row_h + sum_h)     if the row's window number is the RE's
+   row_h = sat_24(sum_h)             otherwise
+
+and writes the RE's window number into the row. ``row_0`` (absent) is always
+written as 0.
+
+Group sums and the minimum
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decision unit adds the rows of a group's PRBs into 28-bit sums (exact for
+16 PRBs). The winner is the index of the smallest sum, and of equal sums the
+lowest index wins, so "absent" wins a tie.
+
+Channel estimation
+~~~~~~~~~~~~~~~~~~
+
+A neighbour pilot RE of port q carries the pilot symbol
+:math:`((1 - 2c_0) + j(1 - 2c_1))/\sqrt{2}` with :math:`c_0 = c(2m)`,
+:math:`c_1 = c(2m+1)` of the Gold sequence below. With ``sI = 1 - 2 c0`` and
+``sQ = 1 - 2 c1``, for each antenna::
+
+   hI = sat_12(((y'I * sI + y'Q * sQ) * 181) >>> 8)
+   hQ = sat_12(((y'Q * sI - y'I * sQ) * 181) >>> 8)
+   HiI[a][q] = (HiI[a][q] + hI) >>> 1
+   HiQ[a][q] = (HiQ[a][q] + hQ) >>> 1
+
+Then the Gram terms of the row are recomputed from the new channel::
+
+   g00  = satu_16((sum_a HiI[a][0]^2 + HiQ[a][0]^2) >>> 10)
+   g11  = satu_16((sum_a HiI[a][1]^2 + HiQ[a][1]^2) >>> 10)
+   Re g01 = sat_16((sum_a HiI[a][0] * HiI[a][1] + HiQ[a][0] * HiQ[a][1]) >>> 10)
+   Im g01 = sat_16((sum_a HiI[a][0] * HiQ[a][1] - HiQ[a][0] * HiI[a][1]) >>> 10)
+
+Pilots of one PRB are applied in stream order. A row that was cleared after
+reset starts at zero.
+
+Pilot sequence
+~~~~~~~~~~~~~~
+
+The sequence is the length-31 Gold sequence of 3GPP TS 36.211, section 7.2:
+:math:`c(n) = (x_1(n + 1600) + x_2(n + 1600)) \bmod 2`, with
+:math:`x_1(0) = 1`, :math:`x_1(1..30) = 0`,
+:math:`x_1(n+31) = x_1(n+3) + x_1(n)`, :math:`x_2` initialised with
+:math:`c_{init}` and :math:`x_2(n+31) = x_2(n+3) + x_2(n+2) + x_2(n+1) + x_2(n)`.
+
+.. list-table:: Sequence initialization and index
+   :header-rows: 1
+
+   * - Pilot type
+     - c_init (mod 2^31)
+     - Slot and symbol
+     - Pilots per port per PRB (P)
+   * - 0, LTE CRS
+     - 2^10 (7 (ns + 1) + l + 1)(2 NID + 1) + 2 NID + 1
+     - ns = 2 sf + (w >= 7), l = w mod 7
+     - 2
+   * - 1, NR DMRS type 1
+     - 2^17 (14 ns + w + 1)(2 NID + 1) + 2 NID
+     - ns = sf
+     - 6
+
+Here sf is the carrier's current slot number, w the symbol's index in its
+window (0 for the window's first symbol) and NID the configured identity. The
+pilot RE with index k in PRB ``prb`` has sequence index
+``m = P * (prb - base) + (k * P) / 12``, where base is the carrier's base PRB
+and the division rounds down.
+
+Data flow
+---------
+
+Ingress
+~~~~~~~
+
+The ingress registers every beat of the RE stream. A configuration beat writes
+the pending configuration of its carrier. A data beat belongs to the symbol
+that the previous ``re_tlast`` ended. At the first beat of a symbol whose
+first-symbol flag is set, the carrier starts a window: its pending
+configuration becomes active, its slot number is set from the configuration
+(the first window after a configuration beat) or advanced by one modulo the
+slots per frame, and it takes the next value of the window counter. The
+window counter is 40 bits, shared by all carriers, and starts at 1 after
+reset. A carrier's beats are accepted and dropped until it has an active
+configuration with the enable bit set.
+
+Each RE is steered to lane ``prb mod LANES`` with the values that apply to it
+(noise term, window number, pilot flag and port, the pilot symbol, and
+whether the symbol is the window's last). The ingress keeps a credit count of
+12 per lane FIFO and sends an RE only with a credit. A pilot RE waits at the
+ingress for its two sequence bits.
+
+For each PRB of a window's last symbol, at its RE 11, and at the last beat of
+that symbol, the ingress queues a close-order entry for the decision unit:
+the PRB with its carrier and group (``(prb - base) / G``), or the end of the
+symbol. The decision unit works through that queue in stream order, so the
+order in which lanes finish their PRBs does not matter.
+
+Lanes
+~~~~~
+
+A lane takes one RE per eight cycles, pilot REs included. Its FIFO holds 12
+REs. At RE 0 of a PRB it reads the PRB's serving row (192 bits) and
+interferer row (256 bits), and holds them for the PRB's twelve REs, so that a
+row written meanwhile takes effect from the next symbol. It then computes the
+per-PRB terms. Each RE passes serving cancellation and the matched filter,
+streamed by antenna. A pilot RE's y' goes to the estimator. Other REs are
+evaluated for all 24 hypotheses in the next eight-cycle slot and added into
+the RE sum. At RE 11 the lane reads the PRB's metric row, adds the RE sum and
+writes it back.
+
+A lane holds the RE 0 of a PRB while a pilot of that PRB that it sent to the
+estimator has not been written back, so every symbol uses the channel that
+includes all earlier pilots. In a window's last symbol it reports the PRB's
+row as complete only once that PRB has no pilot outstanding. It holds the
+RE 0 of a PRB whose row is complete but not yet read by the decision unit, so
+that no row of a new window overwrites a row that is still to be decided.
+
+Decision
+~~~~~~~~
+
+The decision unit takes close-order entries one at a time. For a PRB it waits
+until the PRB's lane reports the row complete, then reads the metric row and
+the interferer row. A row of a group other than the open one first closes the
+open group. The row's sums are added into the group sums, and the PRB number
+and interferer channel are kept for its beat. The group closes after its last
+PRB (``(prb - base) mod G = G - 1``), at a row of a later group of the same
+carrier, or at the end of the last symbol. On closing, the minimum is taken
+and one beat per PRB present is sent in PRB order, with ``dec_tlast`` on the
+last. The beat buffer holds 16 PRBs. The unit takes no further row while it
+is full, and so back-pressure on ``dec_tready`` stalls the lanes and then the
+RE stream, and no data is dropped.
+
+Serving channels
+~~~~~~~~~~~~~~~~
+
+The serving writer on ``srv_clk`` assembles a packet of one header beat and
+three channel beats, with ``srv_tlast`` on the fourth, into one 202-bit entry
+of a four-entry asynchronous FIFO. Only a complete packet is pushed. A packet
+that is too short or too long, or that a reset of either domain cuts, is
+dropped up to its ``srv_tlast``. On ``clk`` the row is written to quarter
+``prb mod 4`` at address ``prb / 4``.
+
+Memories and arbitration
+------------------------
+
+PRB ``p`` lives in quarter ``p mod 4`` at address ``p / 4``.
+
+.. list-table:: Macros of one quarter
+   :header-rows: 1
+
+   * - Macro
+     - Kit cell
+     - Count
+     - Row
+   * - serving channel A
+     - fakeram_256x128
+     - 1
+     - bits 127 to 0 of the serving row
+   * - serving channel B
+     - fakeram_256x64
+     - 1
+     - bits 191 to 128 of the serving row
+   * - interferer channel
+     - fakeram7_256x256
+     - 1
+     - interferer channel and Gram terms
+   * - metrics
+     - fakeram_256x128
+     - 5
+     - macro j: sums 5j to 5j + 4, and byte j of the window number
+
+Each group of macros (metrics, serving, interferer) has one single-port
+arbiter with fixed priority, highest first: the lanes' metric writes, the
+lanes' reads (lower lane index first), the decision unit's reads, the
+estimator, and the serving writer. A lane's channel read takes the serving
+and interferer macros in the same cycle. Read data is registered in the macro.
+
+Reset
+-----
+
+Each domain has an active-low reset, ``rst_n`` for ``clk`` and ``srv_rst_n``
+for ``srv_clk``. Both assertion and release are synchronized into each domain
+that they reset, through two flip-flops, so that every port signal changes
+only at an edge of its own clock. The ready and valid outputs of a domain are
+lowered at the edge before its logic is reset.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n``
+     - The ingress, lanes, estimator, banks and decision unit are reset, and
+       the context table is emptied. The serving FIFO is emptied on both
+       sides. ``re_tready``, ``srv_tready`` and ``dec_tvalid`` are low. After
+       release, all 32 macros are written with zeros in a 256-cycle sweep,
+       with both ready outputs low. Configuration must then be sent again.
+   * - ``srv_rst_n``
+     - The serving writer and the FIFO are reset, and a packet in progress is
+       dropped up to its ``srv_tlast``. ``srv_tready`` is low. Nothing on
+       ``clk`` is affected.
+
+Latency and throughput
+----------------------
+
+The latency of a group is measured from the acceptance of the last RE of the
+group's last PRB, in the window's last symbol, to the group's k-th beat (k
+from 0), which leaves within 36 + k cycles of ``clk``. The bound holds without
+contention: nothing is queued ahead of that RE in its lane, and ``dec_tready``
+is high. It holds when a PRB's REs arrive at one per eight cycles or slower.
+At the full rate a PRB's twelve REs queue at their one lane, and the last
+waits up to 88 cycles more (11 REs ahead of it at 8 cycles each), so the
+latency at the full rate is at most 124 + k cycles.
+
+With N PRBs in a symbol each lane takes
+``125 N / (LANES * ceil(N / LANES))`` REs per 1,000 cycles, which is 125 when
+N is a multiple of ``LANES``.
+
+.. list-table:: Pipeline budget
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - ingress register, parse, steer and RE bus
+     - 3
+   * - lane FIFO, bypassed when empty
+     - 1
+   * - serving cancellation and matched filter, by antenna
+     - 9
+   * - 24 metrics and their pipeline
+     - 10
+   * - RE sum, metric-row add and write
+     - 2
+   * - decision: row read through the quarter chain
+     - 3
+   * - group add, minimum, output register
+     - 4
+   * - total (4 spare)
+     - 32
