@@ -209,7 +209,7 @@ that is present sends its 12 REs in RE index order, one beat each.
    * - 31 : 16
      - identity NID of the neighbour's pilot sequence
    * - 47 : 32
-     - noise term P, unsigned
+     - noise term P, unsigned, with four fractional bits
    * - 55 : 48
      - slot number of the first window that uses the packet
    * - 63 : 56
@@ -278,3 +278,40 @@ One beat is sent for each PRB of a group that was present in the window's
 last symbol, in PRB order, with ``dec_tlast`` on the last beat of the group.
 The channel is the PRB's interferer row after every pilot of the window,
 including those of the last symbol, has been applied.
+
+Requests that meet
+------------------
+
+Several requesters share each quarter's memories and some rows. The outcome
+of each meeting is fixed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Outcome
+   * - Requests on one group of macros of a quarter in the same cycle
+     - Served by fixed priority: the lanes' metric writes, the lanes' reads
+       (lower lane first), the decision unit's reads, the estimator, the
+       serving writer. A lower request waits and is never lost. Requests
+       that reach one group in different cycles are served in that order.
+   * - A serving row written while a lane holds that PRB's rows
+     - The lane keeps the rows that it read at the PRB's RE 0 for the rest of
+       the symbol. The new row applies from the PRB's next RE 0 read after
+       the write.
+   * - A pilot update of the estimator against a lane's read of the same row
+     - A lane holds a PRB's RE 0 until every pilot of that PRB that it has
+       passed to the estimator has been written, so a symbol always uses the
+       channel that includes all earlier pilots. Pilots of the same symbol
+       take effect from the next symbol.
+   * - The decision unit's read of a row against a lane's write of the next
+       window to the same PRB
+     - A lane holds the RE 0 of a PRB whose completed row the decision unit
+       has not yet read. The decision unit reads the metric row and the
+       interferer row together and keeps the channel with the beat, so a
+       later window's pilots cannot change a beat that is still waiting.
+   * - Rows completed by different lanes out of stream order
+     - The decision unit takes rows in stream order, as the ingress queued
+       them, so group closing does not depend on which lane finishes first.
+   * - A configuration packet during a carrier's window
+     - It is held as pending and applies from the carrier's next window.

@@ -47,8 +47,13 @@ form of the prior :math:`1/M^r` of the candidate symbol vectors scaled by the
 noise variance, :math:`\sigma^2 r \ln M = n_h \sigma^2 \ln 4`. Without it a
 dense constellation always fits noise better than a sparse one, and 256QAM
 would win over QPSK and over "absent" at ordinary noise levels. The host sets
-:math:`P = \sigma^2 \ln 4 / 1024`, with :math:`\sigma^2` the noise variance of
-one complex sample of :math:`y'` in squared input LSBs. "Absent" has metric 0.
+:math:`P = 16 \sigma^2 \ln 4 / 1024`, with :math:`\sigma^2` the noise variance
+of one complex sample of :math:`y'` in squared input LSBs, so P has four
+fractional bits. "Absent" has metric 0.
+
+The arithmetic is sized for a noise variance of at least about 1,000 squared
+LSBs per complex sample (about -39 dBFS). Below that the rounding of the
+metrics becomes comparable with the QPSK penalty.
 
 Arithmetic
 ----------
@@ -218,7 +223,7 @@ For precoder p and modulation q, per RE::
    tI = div(z'I, g'),  tQ = div(z'Q, g')
    AI = slice_q(tI),   AQ = slice_q(tQ)
    mu = g' * (AI^2 + AQ^2) - 512 * (AI * z'I + AQ * z'Q)
-   m  = mu >>> 16
+   m  = (mu + 2^15) >>> 16
 
 Rank-two metric
 ~~~~~~~~~~~~~~~
@@ -235,7 +240,7 @@ For precoder w and modulation q, per RE, by successive slicing (layer 2 first)::
    mu  = a * (A1I^2 + A1Q^2) + c * (A2I^2 + A2Q^2)
          + 2 * (A1I * pI + A1Q * pQ)
          - 512 * (A1I * z1I + A1Q * z1Q + A2I * z2I + A2Q * z2Q)
-   m   = mu >>> 16
+   m   = (mu + 2^15) >>> 16
 
 ``div_a`` and ``div_e`` use ``(inv_a, s_a)`` and ``(inv_e, s_e)``.
 
@@ -244,9 +249,10 @@ RE sum and metric rows
 
 For each RE that is not a neighbour pilot, and for h = 1 to 24::
 
-   r_h = (m_h + n_h * P) >>> 2
+   r_h = (m_h + ((n_h * P) >>> 4) + 2) >>> 2
 
-The shift of 2 fits 12 REs over 14 symbols at nominal levels into 24 bits.
+The shift of 2, with rounding, fits 12 REs over 14 symbols into 24 bits with
+about four bits of headroom at nominal levels.
 A lane adds the r_h of a PRB's non-pilot REs of one symbol without
 saturation (the RE sum) and, at the PRB's last RE, updates the PRB's metric
 row::
@@ -285,7 +291,10 @@ Then the Gram terms of the row are recomputed from the new channel::
    Im g01 = sat_16((sum_a HiI[a][0] * HiQ[a][1] - HiQ[a][0] * HiI[a][1]) >>> 10)
 
 Pilots of one PRB are applied in stream order. A row that was cleared after
-reset starts at zero.
+reset starts at zero. The symbols of a window that come before its first
+pilot symbol use the channel of earlier windows, and the rows are not cleared
+when the neighbour changes, so after a change of NID those symbols are
+evaluated on the old neighbour's channel.
 
 Pilot sequence
 ~~~~~~~~~~~~~~
@@ -313,10 +322,10 @@ The sequence is the length-31 Gold sequence of 3GPP TS 36.211, section 7.2:
      - 6
 
 Here sf is the carrier's current slot number, w the symbol's index in its
-window (0 for the window's first symbol) and NID the configured identity. The
-pilot RE with index k in PRB ``prb`` has sequence index
-``m = P * (prb - base) + (k * P) / 12``, where base is the carrier's base PRB
-and the division rounds down.
+window (0 for the window's first symbol, counted in 4 bits) and NID the
+configured identity. The pilot RE with index k in PRB ``prb`` has sequence
+index ``m = P * ((prb - base) mod 1024) + (k * P) / 12``, where base is the
+carrier's base PRB and the division rounds down.
 
 Data flow
 ---------
@@ -330,10 +339,13 @@ that the previous ``re_tlast`` ended. At the first beat of a symbol whose
 first-symbol flag is set, the carrier starts a window: its pending
 configuration becomes active, its slot number is set from the configuration
 (the first window after a configuration beat) or advanced by one modulo the
-slots per frame, and it takes the next value of the window counter. The
-window counter is 40 bits, shared by all carriers, and starts at 1 after
-reset. A carrier's beats are accepted and dropped until it has an active
-configuration with the enable bit set.
+slots per frame (0 stands for 256), and it takes the next value of the window
+counter. The window counter is 40 bits, shared by all carriers, advances at
+every first-symbol start of any carrier, and gives 1 to the first window
+after reset. A symbol's carrier and its first and last flags are those of its
+first data beat, while the pilot flag and port are taken from each beat. A
+carrier's beats are accepted and dropped until it has an active configuration
+with the enable bit set.
 
 Each RE is steered to lane ``prb mod LANES`` with the values that apply to it
 (noise term, window number, pilot flag and port, the pilot symbol, and
@@ -343,8 +355,9 @@ ingress for its two sequence bits.
 
 For each PRB of a window's last symbol, at its RE 11, and at the last beat of
 that symbol, the ingress queues a close-order entry for the decision unit:
-the PRB with its carrier and group (``(prb - base) / G``), or the end of the
-symbol. The decision unit works through that queue in stream order, so the
+the PRB with its carrier and group (``((prb - base) mod 1024) / G``), or the
+end of the symbol. RE 11 updates the row and queues the PRB even when it is a
+pilot. The decision unit works through that queue in stream order, so the
 order in which lanes finish their PRBs does not matter.
 
 Lanes

@@ -1,0 +1,199 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. A second
+set of cases came from a later reading of the plan. Each row gives the case
+that failed, its severity, the fix and the test or run that shows it. A run
+named ``+test=NAME`` is a run of the top-level testbench.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-01
+     - A PRB's 12 REs arrive back to back and queue at one lane at one RE per
+       8 cycles, so the last one waits 77 to 96 cycles and the 36-cycle bound
+       cannot hold from it.
+     - serious
+     - The bound is the pipeline latency without contention. The full-rate
+       queueing bound of 88 more cycles is specified and measured.
+     - ``+test=latency`` (paced REs, ``FIGURE latency_cycles``),
+       ``+test=full_rate`` (asserts 124 + k)
+   * - DR-02
+     - Latency taken from each PRB's own last RE: in a two-PRB group the
+       first PRB's beat can only leave after the second PRB's REs.
+     - serious
+     - Latency runs from the last RE of the group's last PRB to beat k,
+       within 36 + k.
+     - ``+test=latency`` with G = 1, 2 and 16
+   * - DR-03
+     - ``rst_n`` falls just after an edge and a ready output stays high, so a
+       beat is handshaken at the edge where the logic is reset and is lost.
+     - serious
+     - Resets are synchronized on assertion and release, and the ready and
+       valid outputs are lowered one edge before the logic behind them is
+       reset (see also case S-4).
+     - ``+test=reset_main``, ``+test=reset_srv`` (port assertion that no
+       handshake completes while the logic is in reset)
+   * - DR-04
+     - A main reset empties the serving FIFO after a header and one beat, and
+       the source's two further beats are taken as a new header and row.
+     - serious
+     - The serving writer tracks packet framing on ``srv_clk`` and keeps it
+       through a main-domain reset, drops a cut packet up to ``srv_tlast``,
+       and pushes only complete packets.
+     - ``+test=reset_main``, ``+test=reset_srv``, then every serving row
+       checked through the decisions
+   * - DR-05
+     - ``rst_n`` pulses in symbol 5 of a window, and symbols 6 to 13 add onto
+       rows that hold symbols 0 to 5. After power-up the adds read
+       uninitialized memory.
+     - serious
+     - A 256-cycle sweep clears all 32 macros after ``rst_n`` with both ready
+       outputs low. The context table is empty after reset, and a carrier's
+       REs are dropped until it is configured and its window starts.
+     - ``+test=reset_main``, the four-state reset simulation
+   * - DR-06
+     - A configuration packet changes G from 16 to 4 inside the last symbol,
+       so the open group never closes or closes short.
+     - serious
+     - A carrier's configuration is latched at its window's first symbol and
+       travels with its REs.
+     - ``+test=config_in_window``
+   * - DR-07
+     - Only allocated PRBs arrive, so a group whose last PRBs are absent never
+       closes.
+     - serious
+     - A group also closes at a row of a later group and at the end of the
+       window's last symbol, with one beat per PRB present.
+     - ``+test=partial``
+   * - DR-08
+     - PRBs first seen in symbol 6 of an NR slot add onto the previous slot's
+       decided row.
+     - serious
+     - Each metric row stores its window number, and a stale number means
+       a fresh write.
+     - ``+test=partial``
+   * - DR-09
+     - Port budgets taken from the clock port: a ``dec_*`` register far from
+       the clock entry misses the 226 ps left at B0.
+     - serious
+     - Budgets count from the mean clock arrival at the registers, the port
+       registers are balanced to that mean, and the clock enters at the
+       centre of the south edge.
+     - sign-off timing on the routed A0 and B0 databases (sdc and clocks
+       checks)
+   * - DR-10
+     - ``dec_tready`` low for one cycle: the stage behind the output register
+       sees it a cycle late and overwrites the next beat.
+     - minor
+     - Two-entry skid buffer at the east edge, with ``dec_tready`` on its
+       enables only.
+     - ``+test=backpressure``
+   * - DR-11
+     - 50 PRBs at four lanes give 120.2 REs per lane per 1,000 cycles, under
+       the goal of 122.
+     - minor
+     - The rate is 125 N / (LANES ceil(N / LANES)), and the sustained
+       workload uses a multiple of LANES.
+     - ``+test=workload``
+   * - DR-12
+     - An almost-full signal over the registered RE bus leaves 8 usable FIFO
+       entries and 111 to 115 REs per lane per 1,000 cycles.
+     - minor
+     - 12 usable entries and a credit count per lane at the ingress.
+     - ``+test=workload``
+   * - DR-13
+     - Lane clock gates closed during a synchronous reset leave valid flags
+       unknown.
+     - minor
+     - Gate enables include the reset, and valid flags are on the
+       free-running clock.
+     - the four-state reset simulation
+   * - DR-14
+     - Full-scale inputs saturate the 24-bit sums, and the minimum then picks
+       by index.
+     - minor
+     - A fixed shift of 2 before the RE sum, saturating sums, 28-bit group
+       sums and ties to the lowest index.
+     - ``+test=saturation``
+   * - DR-15
+     - At three or five lanes every lane needs all four quarters.
+     - minor
+     - A register stage on the row buses and a lane region for each lane at
+       those counts.
+     - synthesis at the chosen count, the floorplan check
+   * - DR-16
+     - The cell count was not re-estimated after the FIFOs were added, the
+       setup uncertainty was misstated and the 256x64 pin edge was wrong.
+     - minor
+     - Cell budget per unit, corrected at the first synthesis. Setup
+       uncertainty 22.2 ps. The 256x64 pin edge is 42 um.
+     - first synthesis record in runs/
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S-1
+     - With no constellation-size term, 256QAM fits noise better than QPSK
+       and than "absent", so a QPSK interferer, or none, is reported as
+       256QAM.
+     - serious
+     - Each hypothesis adds :math:`n_h P` per RE, with P the carrier's noise
+       term (:math:`\sigma^2 \ln 4 / 1024`) and :math:`n_h` the rank times
+       the bits per axis.
+     - ``+test=detection`` (known transmitted interferers and noise only,
+       checked against the truth)
+   * - S-2
+     - Four lanes, groups of 8, PRBs 3, 7 and 8 in the last symbol: PRB 8's
+       row is complete before PRB 7's and closes group 0 to 7 without it.
+     - serious
+     - The ingress queues each last-symbol PRB and the symbol's end in stream
+       order, and the decision unit closes groups only in that order.
+     - ``+test=ordering``
+   * - S-3
+     - A slow ``dec_tready`` lets the next window's pilots rewrite a PRB's
+       interferer row before its beat leaves.
+     - serious
+     - The decision unit reads the interferer row together with the metric
+       row and keeps it with the beat.
+     - ``+test=ordering``
+   * - S-4
+     - An asynchronous fall of ``srv_tready`` on ``rst_n`` reaches a sender
+       that is not in reset, inside its setup window.
+     - serious
+     - Reset assertion is synchronized into every domain that it resets, and
+       ready and valid outputs change only at an edge of their own clock.
+     - ``+test=reset_main``, ``+test=reset_srv``
+   * - S-5
+     - An 8-bit window number wraps, so a PRB that returns 256 windows later
+       adds onto old sums.
+     - serious
+     - A 40-bit window number from one counter for all carriers, one byte in
+       each metric macro.
+     - ``+test=ordering`` (a PRB absent for several hundred windows)
+   * - S-6
+     - One PRB at full rate with a pilot at RE 11: the next symbol reads the
+       interferer row before the pilot's update is written.
+     - serious
+     - A lane holds a PRB's RE 0 while a pilot of that PRB is still
+       outstanding at the estimator.
+     - ``+test=ordering``
