@@ -1,0 +1,555 @@
+module lane
+  import naics_pkg::*;
+#(
+  parameter int INDEX = 0
+) (
+  input  logic clk,
+  input  logic reset,
+  input  logic scan_en,
+
+  // REs from the ingress, and a credit for each RE taken
+  input  logic in_valid,
+  input  re_item_t in_item,
+  output logic credit,
+
+  // channel rows
+  output logic chan_req_valid,
+  output logic [9:0] chan_req_prb,
+  input  logic chan_req_ready,
+  input  logic chan_rsp_valid,
+  input  logic [SERVING_BITS+INTERFERER_BITS-1:0] chan_rsp_data,
+
+  // metric rows
+  output logic met_rd_valid,
+  output logic [9:0] met_rd_prb,
+  input  logic met_rd_ready,
+  input  logic met_rsp_valid,
+  input  logic [METRIC_BITS-1:0] met_rsp_data,
+  output logic met_wr_valid,
+  output logic [9:0] met_wr_prb,
+  output logic [METRIC_BITS-1:0] met_wr_data,
+  input  logic met_wr_ready,
+
+  // pilot REs to the estimator
+  output logic pilot_valid,
+  output pilot_item_t pilot_item,
+  input  logic pilot_ready,
+  input  logic pilot_written,
+
+  // completed rows of last symbols
+  output logic done_valid,
+  output logic [9:0] done_prb,
+  input  logic done_ready
+);
+
+  // PRBs are steered to lane prb mod LANES
+  always_ff @(posedge clk) begin
+    if (!reset && in_valid) begin
+      assert (32'(in_item.prb) % LANES == INDEX);
+    end
+  end
+
+  // an RE is taken at most once per seven cycles, and on average once per
+  // eight through a token count, so that a lane delayed by the set-up of a
+  // PRB catches up within that PRB
+  localparam int SPACING = 7;
+  localparam int TOKENS = 3;
+
+  // RE 0 may start its front end seven cycles after its rows are held, so
+  // that each per-PRB term is written before the cycle that loads it
+  localparam int TERMS_LEAD = 6;
+
+  localparam int STAGES = 22;
+  localparam int ENTRY_BITS = 120;
+
+  // REs in flight by cycle t
+  logic [STAGES-1:0] live;
+  logic [STAGES-1:0] first;
+  logic [STAGES-1:0] last;
+  logic [STAGES-1:0] pilot;
+
+  // the RE to be taken next
+  logic fifo_empty;
+  logic [ENTRY_BITS-1:0] fifo_head;
+  logic [ENTRY_BITS-1:0] in_entry;
+  logic [ENTRY_BITS-1:0] next_entry;
+  logic next_valid;
+  logic [95:0] next_y;
+  logic [15:0] next_xs;
+  logic [3:0] next_index;
+  logic next_pilot;
+  logic next_port;
+  logic [1:0] next_bits;
+
+  assign in_entry = {in_item.y, in_item.xs, in_item.re_index, in_item.pilot, in_item.pilot_port, in_item.pilot_bits};
+  assign next_entry = fifo_empty ? in_entry : fifo_head;
+  assign next_valid = ~fifo_empty | in_valid;
+  assign {next_y, next_xs, next_index, next_pilot, next_port, next_bits} = next_entry;
+
+  // PRB of the RE 0 waiting in the FIFO
+  logic info_clock;
+  logic [9:0] waiting_prb;
+  logic [WINDOW_BITS-1:0] waiting_window;
+  logic [15:0] waiting_noise;
+  logic waiting_last;
+  logic [9:0] next_prb;
+  logic [WINDOW_BITS-1:0] next_window;
+  logic [15:0] next_noise;
+  logic next_last;
+
+  clock_gate u_gate_info (
+    .clk(clk),
+    .enable((in_valid & (in_item.re_index == 4'd0)) | reset),
+    .test_enable(scan_en),
+    .gclk(info_clock)
+  );
+
+  always_ff @(posedge info_clock) begin
+    waiting_prb <= in_item.prb;
+    waiting_window <= in_item.window;
+    waiting_noise <= in_item.noise;
+    waiting_last <= in_item.last_symbol;
+  end
+
+  assign next_prb = fifo_empty ? in_item.prb : waiting_prb;
+  assign next_window = fifo_empty ? in_item.window : waiting_window;
+  assign next_noise = fifo_empty ? in_item.noise : waiting_noise;
+  assign next_last = fifo_empty ? in_item.last_symbol : waiting_last;
+
+  // token count
+  logic [2:0] token_phase;
+  logic [1:0] tokens;
+  logic take;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      token_phase <= '0;
+      tokens <= 2'(TOKENS);
+    end else begin
+      token_phase <= token_phase + 1'b1;
+      if ((token_phase == 3'd7) && (tokens != 2'(TOKENS)) && !take) begin
+        tokens <= tokens + 1'b1;
+      end else if (!((token_phase == 3'd7) && (tokens != 2'(TOKENS))) && take) begin
+        tokens <= tokens - 1'b1;
+      end
+    end
+  end
+
+  // PRB set-up: channel rows, then the per-PRB terms
+  typedef enum logic [2:0] {
+    SETUP_IDLE,
+    SETUP_REQUEST,
+    SETUP_WAIT,
+    SETUP_BUILD,
+    SETUP_READY
+  } setup_state_t;
+
+  setup_state_t setup_state;
+  logic [2:0] setup_count;
+  logic [1:0] pilot_hit;
+  logic done_hit;
+  logic done_space;
+  logic setup_start;
+  logic capture;
+
+  assign setup_start = (setup_state == SETUP_IDLE) & next_valid & (next_index == 4'd0)
+                       & ~(|live[2:0])
+                       & ~pilot_hit[0] & ~done_hit & (~next_last | done_space);
+  assign capture = (setup_state == SETUP_WAIT) & chan_rsp_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      setup_state <= SETUP_IDLE;
+      setup_count <= '0;
+      chan_req_valid <= 1'b0;
+    end else begin
+      case (setup_state)
+        SETUP_IDLE: begin
+          if (setup_start) begin
+            setup_state <= SETUP_REQUEST;
+            chan_req_valid <= 1'b1;
+          end
+        end
+        SETUP_REQUEST: begin
+          if (chan_req_ready) begin
+            setup_state <= SETUP_WAIT;
+            chan_req_valid <= 1'b0;
+          end
+        end
+        SETUP_WAIT: begin
+          if (chan_rsp_valid) begin
+            setup_state <= SETUP_BUILD;
+            setup_count <= '0;
+          end
+        end
+        SETUP_BUILD: begin
+          setup_count <= setup_count + 1'b1;
+          if (setup_count == 3'(TERMS_LEAD - 1)) begin
+            setup_state <= SETUP_READY;
+          end
+        end
+        default: begin
+          if (take) begin
+            setup_state <= SETUP_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // PRB being set up, and the PRB of the REs being taken
+  logic setup_clock;
+  logic [15:0] setup_noise;
+
+  clock_gate u_gate_setup (
+    .clk(clk),
+    .enable(setup_start | reset),
+    .test_enable(scan_en),
+    .gclk(setup_clock)
+  );
+
+  always_ff @(posedge setup_clock) begin
+    chan_req_prb <= next_prb;
+    setup_noise <= next_noise;
+  end
+
+  logic context_clock;
+  logic [9:0] context_prb;
+  logic [WINDOW_BITS-1:0] context_window;
+  logic context_last;
+
+  clock_gate u_gate_context (
+    .clk(clk),
+    .enable((take & (next_index == 4'd0)) | reset),
+    .test_enable(scan_en),
+    .gclk(context_clock)
+  );
+
+  always_ff @(posedge context_clock) begin
+    context_prb <= next_prb;
+    context_window <= next_window;
+    context_last <= next_last;
+  end
+
+  // channel rows of the current PRB
+  logic row_clock;
+  logic [SERVING_BITS+CHANNEL_BITS-1:0] channel_row;
+
+  clock_gate u_gate_row (
+    .clk(clk),
+    .enable(capture | reset),
+    .test_enable(scan_en),
+    .gclk(row_clock)
+  );
+
+  always_ff @(posedge row_clock) begin
+    channel_row <= chan_rsp_data[SERVING_BITS+CHANNEL_BITS-1:0];
+  end
+
+  // per-PRB terms
+  logic signed [18:0] gain [4];
+  logic signed [18:0] a_term [2];
+  logic signed [18:0] c_term [2];
+  logic signed [16:0] b_term [2][2];
+  logic [15:0] gain_inverse [4];
+  logic [4:0] gain_shift [4];
+  logic [15:0] a_inverse [2];
+  logic [4:0] a_shift [2];
+  logic signed [15:0] beta [2][2];
+  logic [15:0] e_inverse [2];
+  logic [4:0] e_shift [2];
+  logic [15:0] noise;
+
+  lane_prb_terms u_prb_terms (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .start(capture),
+    .gram_in(chan_rsp_data[447:384]),
+    .noise_in(setup_noise),
+    .gain(gain),
+    .a_term(a_term),
+    .c_term(c_term),
+    .b_term(b_term),
+    .gain_inverse(gain_inverse),
+    .gain_shift(gain_shift),
+    .a_inverse(a_inverse),
+    .a_shift(a_shift),
+    .beta(beta),
+    .e_inverse(e_inverse),
+    .e_shift(e_shift),
+    .noise(noise)
+  );
+
+  // metric row: read before RE 11, folded at each hypothesis of the last
+  // RE, written back
+  typedef enum logic [2:0] {
+    ROW_FREE,
+    ROW_READ,
+    ROW_WAIT,
+    ROW_HELD,
+    ROW_WRITE
+  } row_state_t;
+
+  row_state_t row_state;
+  logic read_pending;
+  logic row_last;
+  logic [WINDOW_BITS-1:0] row_window;
+  logic row_capture;
+  logic write_done;
+
+  assign row_capture = (row_state == ROW_WAIT) & met_rsp_valid;
+  assign write_done = met_wr_valid & met_wr_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      row_state <= ROW_FREE;
+      read_pending <= 1'b0;
+      met_rd_valid <= 1'b0;
+      met_wr_valid <= 1'b0;
+    end else begin
+      if ((take & (next_index == 4'd10))
+          | (next_valid & (next_index == 4'd11) & (row_state == ROW_FREE) & ~read_pending)) begin
+        read_pending <= 1'b1;
+      end
+      case (row_state)
+        ROW_FREE: begin
+          if (read_pending) begin
+            row_state <= ROW_READ;
+            read_pending <= 1'b0;
+            met_rd_valid <= 1'b1;
+          end
+        end
+        ROW_READ: begin
+          if (met_rd_ready) begin
+            row_state <= ROW_WAIT;
+            met_rd_valid <= 1'b0;
+          end
+        end
+        ROW_WAIT: begin
+          if (met_rsp_valid) begin
+            row_state <= ROW_HELD;
+          end
+        end
+        ROW_HELD: begin
+          if (live[STAGES-1] & last[STAGES-1]) begin
+            row_state <= ROW_WRITE;
+            met_wr_valid <= 1'b1;
+          end
+        end
+        default: begin
+          if (met_wr_ready) begin
+            row_state <= ROW_FREE;
+            met_wr_valid <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  logic row_info_clock;
+
+  clock_gate u_gate_row_info (
+    .clk(clk),
+    .enable(((row_state == ROW_FREE) & read_pending) | reset),
+    .test_enable(scan_en),
+    .gclk(row_info_clock)
+  );
+
+  always_ff @(posedge row_info_clock) begin
+    met_rd_prb <= context_prb;
+    row_last <= context_last;
+    row_window <= context_window;
+  end
+
+  assign met_wr_prb = met_rd_prb;
+
+  // pilot staging and output
+  logic staging_full;
+  logic staging_clock;
+  logic [4*2*YP_BITS-1:0] staging_yp;
+  logic [9:0] staging_prb;
+  logic staging_port;
+  logic [1:0] staging_bits;
+  logic [29:0] cancelled;
+  logic move;
+  logic tracker_full;
+
+  assign move = staging_full & (~pilot_valid | pilot_ready);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      staging_full <= 1'b0;
+      pilot_valid <= 1'b0;
+    end else begin
+      if (live[3] & pilot[3]) begin
+        staging_full <= 1'b1;
+      end else if (move) begin
+        staging_full <= 1'b0;
+      end
+      if (move) begin
+        pilot_valid <= 1'b1;
+      end else if (pilot_ready) begin
+        pilot_valid <= 1'b0;
+      end
+    end
+  end
+
+  clock_gate u_gate_staging (
+    .clk(clk),
+    .enable((take & next_pilot) | (|(live[3:0] & pilot[3:0])) | reset),
+    .test_enable(scan_en),
+    .gclk(staging_clock)
+  );
+
+  always_ff @(posedge staging_clock) begin
+    if (take) begin
+      staging_prb <= (next_index == 4'd0) ? next_prb : context_prb;
+      staging_port <= next_port;
+      staging_bits <= next_bits;
+    end
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      if (live[antenna] & pilot[antenna]) begin
+        staging_yp[30*antenna+:30] <= cancelled;
+      end
+    end
+  end
+
+  logic output_clock;
+
+  clock_gate u_gate_output (
+    .clk(clk),
+    .enable(move | reset),
+    .test_enable(scan_en),
+    .gclk(output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    pilot_item.prb <= staging_prb;
+    pilot_item.port <= staging_port;
+    pilot_item.bits <= staging_bits;
+    pilot_item.yp <= staging_yp;
+  end
+
+  // taking an RE
+  logic take_prb_ready;
+
+  assign take_prb_ready = (next_index != 4'd0) | (setup_state == SETUP_READY);
+
+  assign take = next_valid & (tokens != 2'd0) & ~(|live[SPACING-2:0]) & take_prb_ready
+                & ((next_index != 4'd11) | (row_state == ROW_HELD))
+                & (~next_pilot | (~staging_full & ~tracker_full));
+
+  lane_fifo #(
+    .WIDTH(ENTRY_BITS),
+    .DEPTH(LANE_DEPTH)
+  ) u_fifo (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .push(in_valid & ~(fifo_empty & take)),
+    .push_entry(in_entry),
+    .pop(take & ~fifo_empty),
+    .empty(fifo_empty),
+    .head(fifo_head)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      live <= '0;
+      credit <= 1'b0;
+    end else begin
+      live <= {live[STAGES-2:0], take};
+      credit <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first <= {first[STAGES-2:0], next_index == 4'd0};
+    last <= {last[STAGES-2:0], next_index == 4'd11};
+    pilot <= {pilot[STAGES-2:0], next_pilot};
+  end
+
+  // front end
+  logic signed [17:0] filtered_next [4];
+  logic signed [17:0] filtered [4];
+
+  lane_front_end u_front_end (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .load(take),
+    .y_in(next_y),
+    .xs_in(next_xs),
+    .live(live[5:0]),
+    .serving(channel_row[SERVING_BITS-1:0]),
+    .interferer(channel_row[SERVING_BITS+CHANNEL_BITS-1:SERVING_BITS]),
+    .cancelled(cancelled),
+    .filtered_next(filtered_next),
+    .filtered(filtered)
+  );
+
+  // metrics, RE sums and the row update
+  lane_engine u_engine (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .live(live),
+    .first(first),
+    .last(last),
+    .pilot(pilot),
+    .filtered_next(filtered_next),
+    .filtered(filtered),
+    .gain(gain),
+    .a_term(a_term),
+    .c_term(c_term),
+    .b_term(b_term),
+    .gain_inverse(gain_inverse),
+    .gain_shift(gain_shift),
+    .a_inverse(a_inverse),
+    .a_shift(a_shift),
+    .beta(beta),
+    .e_inverse(e_inverse),
+    .e_shift(e_shift),
+    .noise(noise),
+    .capture(row_capture),
+    .row_in(met_rsp_data),
+    .window(row_window),
+    .row_out(met_wr_data)
+  );
+
+  // pilots sent and not yet written, and completed rows
+  logic [9:0] query_prb [2];
+  logic [9:0] head_prb;
+
+  assign query_prb[0] = next_prb;
+  assign query_prb[1] = head_prb;
+
+  lane_pilot_tracker u_pilot_tracker (
+    .clk(clk),
+    .reset(reset),
+    .push(take & next_pilot),
+    .push_prb((next_index == 4'd0) ? next_prb : context_prb),
+    .pop(pilot_written),
+    .full(tracker_full),
+    .query_prb(query_prb),
+    .query_hit(pilot_hit)
+  );
+
+  lane_done_queue u_done_queue (
+    .clk(clk),
+    .reset(reset),
+    .allocate(setup_start & next_last),
+    .allocate_prb(next_prb),
+    .space(done_space),
+    .mark(write_done & row_last),
+    .query_prb(next_prb),
+    .query_hit(done_hit),
+    .head_prb(head_prb),
+    .head_pilot_hit(pilot_hit[1]),
+    .done_valid(done_valid),
+    .done_prb(done_prb),
+    .done_ready(done_ready)
+  );
+
+endmodule
