@@ -45,7 +45,6 @@ module naics
   logic srv_own_reset;
   logic main_in_srv_quiet;
   logic main_in_srv_reset;
-  logic srv_in_main_quiet;
   logic srv_in_main_reset;
   logic serving_fifo_reset;
 
@@ -73,7 +72,7 @@ module naics
   reset_sync u_srv_in_main_sync (
     .clk(clk),
     .rst_n(srv_rst_n),
-    .quiet(srv_in_main_quiet),
+    .quiet(),
     .reset(srv_in_main_reset)
   );
 
@@ -310,35 +309,34 @@ module naics
     );
   end
 
-  // answers back to the requesters; a quarter drives zeros when it has none
+  // readies from the quarter that each request names
   always_comb begin
-    chan_req_ready = '0;
+    for (int k = 0; k < LANES; k++) begin
+      chan_req_ready[k] = q_chan_req_ready[chan_req_prb[k][1:0]][k];
+      met_rd_ready[k] = q_met_rd_ready[met_rd_prb[k][1:0]][k];
+      met_wr_ready[k] = q_met_wr_ready[met_wr_prb[k][1:0]][k];
+    end
+    est_rd_ready = q_est_rd_ready[est_rd_prb[1:0]];
+    est_wr_ready = q_est_wr_ready[est_wr_prb[1:0]];
+    srv_wr_ready = q_srv_wr_ready[srv_wr_prb[1:0]];
+    dec_rd_ready = q_dec_rd_ready[dec_rd_prb[1:0]];
+  end
+
+  // answers ORed over the quarters
+  always_comb begin
     chan_rsp_valid = '0;
-    met_rd_ready = '0;
     met_rsp_valid = '0;
-    met_wr_ready = '0;
-    est_rd_ready = 1'b0;
     est_rsp_valid = 1'b0;
     est_rsp_data = '0;
-    est_wr_ready = 1'b0;
-    srv_wr_ready = 1'b0;
-    dec_rd_ready = 1'b0;
     for (int k = 0; k < LANES; k++) begin
       chan_rsp_data[k] = '0;
       met_rsp_data[k] = '0;
     end
     for (int q = 0; q < QUARTERS; q++) begin
-      chan_req_ready = chan_req_ready | q_chan_req_ready[q];
       chan_rsp_valid = chan_rsp_valid | q_chan_rsp_valid[q];
-      met_rd_ready = met_rd_ready | q_met_rd_ready[q];
       met_rsp_valid = met_rsp_valid | q_met_rsp_valid[q];
-      met_wr_ready = met_wr_ready | q_met_wr_ready[q];
-      est_rd_ready = est_rd_ready | q_est_rd_ready[q];
       est_rsp_valid = est_rsp_valid | q_est_rsp_valid[q];
       est_rsp_data = est_rsp_data | q_est_rsp_data[q];
-      est_wr_ready = est_wr_ready | q_est_wr_ready[q];
-      srv_wr_ready = srv_wr_ready | q_srv_wr_ready[q];
-      dec_rd_ready = dec_rd_ready | q_dec_rd_ready[q];
       for (int k = 0; k < LANES; k++) begin
         chan_rsp_data[k] = chan_rsp_data[k] | q_chan_rsp_data[q][k];
         met_rsp_data[k] = met_rsp_data[k] | q_met_rsp_data[q][k];
