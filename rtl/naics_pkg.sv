@@ -1,7 +1,7 @@
 package naics_pkg;
 
   // sizing
-  localparam int LANES = 4;
+  localparam int LANES = 1;
   localparam int QUARTERS = 4;
   localparam int CARRIERS = 4;
   localparam int PRBS = 1024;
