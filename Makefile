@@ -1,0 +1,139 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -euo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := synth
+
+TOP := naics
+OUT := build/$(TOP)
+RTL := $(shell python3 scripts/design_list.py files)
+SDC_FUNC := constraints/naics_func.sdc
+SDC_SHIFT := constraints/naics_shift.sdc
+SIGNOFF_CONFIG := signoff/naics.toml
+STAMP := python3 scripts/stamp.py
+
+# synthesis
+SYNTH_PERIOD ?= 740.7
+SYNTH_DIR := $(OUT)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+include tools/tools.mk
+
+# no tool runs with more than four threads
+NUM_THREADS ?= $(TOOL_THREADS)
+-include flow/flow.mk
+
+# what the flow leaves: a DEF for each stage, in order
+FLOW_DEFS ?= $(addprefix $(OUT)/flow/,1_floorplan.def 2_scan.def 3_place.def 4_cts.def 5_1_grt.def 5_2_route.def 6_final.def)
+FLOW_PLACED_DEF ?= $(OUT)/flow/3_place.def
+FLOW_TARGET ?= flow
+FLOW_FINAL_TARGET ?= $(FLOW_TARGET)
+
+# the latest stage reached, up to $(1): the chain of DEFs ends at the first
+# stage missing, since a failed stage loses its outputs
+LATEST_DEF = def=; \
+	for candidate in $(FLOW_DEFS); do \
+	  if [[ -f $$candidate ]]; then def=$$candidate; else break; fi; \
+	  if [[ $$candidate == $(1) ]]; then break; fi; \
+	done
+
+.PHONY: tool-check lint bench mutants synth ci-flow layout-setup layout-hold layout-drc equivalence early floorplan-check floorplan-fault ci signoff build-link FORCE
+
+# the machine's tools, which CI takes as installed
+tool-check:
+	@for command in $(TOOL_COMMANDS) signoff verilator openroad klayout python3; do \
+	  command -v $$command > /dev/null || { echo "missing: $$command"; exit 1; }; \
+	done
+
+# build/ is a link to a folder under /var/cache, made by hand
+build-link:
+	@test -d build/ || { echo "build/ is missing: link it to a folder under /var/cache"; exit 1; }
+
+# lint
+# the kit's models stand in for its SRAMs and the cells that the RTL places
+KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog
+LINT_MODELS := $(KIT_MODELS)/fakeram_256x128.v \
+               $(KIT_MODELS)/fakeram_256x64.v \
+               $(KIT_MODELS)/fakeram7_256x256.v \
+               $(KIT_MODELS)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+               $(KIT_MODELS)/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+               $(KIT_MODELS)/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
+
+lint:
+	verilator --lint-only --timing -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module $(TOP) \
+	  scripts/lint.vlt $(RTL) $(addprefix -v ,$(LINT_MODELS))
+
+# function: sign-off's own runs of the testbench and of its mutants
+bench: | build-link
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants: | build-link
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+
+# synthesis, redone when the content of its inputs changes
+$(SYNTH_DIR)/inputs.sha256: FORCE | build-link
+	@$(STAMP) $@ $(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk -- "$(SYNTH_PERIOD)" "$$($(SYNTH_VERSION))"
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(SYNTH) $(SYNTH_DIR) $(SYNTH_PERIOD) $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
+	python3 scripts/netlist_units.py $@ $(SYNTH_DIR)/endpoints.txt > $(SYNTH_DIR)/units.txt
+	cat $(SYNTH_DIR)/slack.txt >> $(SYNTH_DIR)/units.txt
+	@cat $(SYNTH_DIR)/units.txt
+
+synth: $(SYNTH_NETLIST)
+
+# the flow at full size, as far as it goes
+ci-flow: $(FLOW_TARGET)
+
+# the flow's own figures at its latest stage: setup and hold slack, and
+# router DRC markers
+layout-setup layout-hold layout-drc: | build-link
+	python3 scripts/flow_figures.py $(OUT)/flow $(@:layout-%=%)
+
+# equivalence of the flow's latest netlist, else the synthesized one, with the RTL
+equivalence: $(SYNTH_NETLIST)
+	$(call LATEST_DEF,none); \
+	netlist=$(SYNTH_NETLIST); \
+	if [[ -n $$def ]]; then \
+	  netlist=$(OUT)/equivalence/layout.v; \
+	  mkdir -p $(OUT)/equivalence; \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DEF_FILE=$$def NETLIST_FILE=$$netlist \
+	    $(PNR_RUN) scripts/def_netlist.tcl > $(OUT)/equivalence/def_netlist.log 2>&1 || { tail -n 20 $(OUT)/equivalence/def_netlist.log; exit 1; }; \
+	fi; \
+	scan=; \
+	if grep -q 'SDFH' $$netlist; then scan=scan; fi; \
+	echo "equivalence: $${def:-$$netlist} $$scan"; \
+	$(EQUIV_RUN) $$netlist $(OUT)/equivalence $(SYNTH_DIR)/stages $$scan
+
+# constraints and taps on the placed design, else on the synthesized netlist
+early: $(SYNTH_NETLIST)
+	$(call LATEST_DEF,$(FLOW_PLACED_DEF)); \
+	database=$(SYNTH_NETLIST); \
+	if [[ $$def == $(FLOW_PLACED_DEF) ]]; then database=$$def; fi; \
+	echo "early: $$database"; \
+	signoff run $(SIGNOFF_CONFIG) --early $$database
+
+# floorplan, scan and Vt targets on the placed design, the flow's settings and,
+# once routed, the wires
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --netlist $(SYNTH_NETLIST)
+
+floorplan-check: | build-link
+	$(call LATEST_DEF,none); \
+	routed=; \
+	if [[ $$def == *route* || $$def == *final* ]]; then routed="--routed $$def"; fi; \
+	$(FLOORPLAN_CHECK) --def $(FLOW_PLACED_DEF) $$routed
+
+# the same check must fail on a copy with one SRAM turned upside down
+floorplan-fault: | build-link
+	mkdir -p build/ci
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); open(sys.argv[2], "w").write(re.sub(r"(fakeram\S*\s[^;]*?\+\s*(?:PLACED|FIXED)\s*\(\s*-?\d+\s+-?\d+\s*\)\s*)F?N\b", r"\1S", text, count=1))' \
+	  $(FLOW_PLACED_DEF) build/ci/turned_macro.def
+	! $(FLOORPLAN_CHECK) --def build/ci/turned_macro.def > build/ci/turned_macro.txt
+	grep '^FAIL macro orientation' build/ci/turned_macro.txt
+
+ci: | build-link
+	bash scripts/ci.sh
+
+signoff: $(FLOW_FINAL_TARGET) | build-link
+	$(MAKE) --no-print-directory floorplan-check
+	signoff run $(SIGNOFF_CONFIG)

@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+# A failed step of sign-off is excused by sign-off's own pending rules; any
+# other step only by a pending row under the step's name.
+set -uo pipefail
+
+logs=build/ci
+mkdir -p "$logs"
+passed=0
+failed=0
+unlisted=()
+pending=$(cat signoff/pending tb/pending 2>/dev/null | awk '!/^#/ && NF { print $1 }')
+
+listed() {
+  grep -qxF "$1" <<<"$pending"
+}
+
+# step KIND NAME COMMAND..: KIND is own or signoff
+step() {
+  local kind=$1
+  local name=$2
+  shift 2
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" >"$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+    if [[ $kind == own ]] && listed "$name"; then
+      echo "note: signoff/pending still lists $name, which passed; remove the row"
+      unlisted+=("$name (stale pending row)")
+    fi
+    return 0
+  fi
+  failed=$((failed + 1))
+  tail -n 25 "$logs/$name.log" | sed 's/^/  /'
+  if [[ $kind == own ]] && listed "$name"; then
+    echo "FAIL $name ($((SECONDS - start)) s), pending: $(cat signoff/pending tb/pending 2>/dev/null | grep -m1 "^$name[[:space:]]" | cut -c1-160)"
+  else
+    echo "FAIL $name ($((SECONDS - start)) s)"
+    unlisted+=("$name")
+  fi
+  return 1
+}
+
+# function: the bench, then its mutants once every run of it passes
+step signoff bench make --no-print-directory bench
+bench_status=$(python3 -c '
+import json
+checks = dict(json.load(open("build/signoff/bench/report.json"))["checks"])
+print(checks.get("bench", {}).get("status", "none"))' 2>/dev/null || echo none)
+if [[ $bench_status == pass ]]; then
+  step signoff mutants make --no-print-directory mutants
+else
+  echo "== mutants: left out while the bench does not pass ($bench_status)"
+fi
+
+step own synth make --no-print-directory synth
+step own flow make --no-print-directory ci-flow
+step own setup make --no-print-directory layout-setup
+step own hold make --no-print-directory layout-hold
+step own drc make --no-print-directory layout-drc
+step signoff early make --no-print-directory early
+step own equivalence make --no-print-directory equivalence
+step own floorplan make --no-print-directory floorplan-check
+step own floorplan-fault make --no-print-directory floorplan-fault
+
+if ((${#unlisted[@]})); then
+  echo "not in signoff/pending: ${unlisted[*]}"
+fi
+echo "$passed passed, $failed failed" | tee "$logs/summary.txt"
+((${#unlisted[@]} == 0))
