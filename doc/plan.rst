@@ -502,3 +502,122 @@ N is a multiple of ``LANES``.
      - 4
    * - total (4 spare)
      - 32
+
+Cell budget
+-----------
+
+The plan gave 15,000 cells to each of four lanes and 88,000 to the block. The
+first synthesis (run synth-lanes4 in the run records) gave 46,838 cells per
+lane and 252,781 for the block. A lane holds about 8,200 flip-flops, each of
+which costs two cells, because the kit's scan flip-flop has an inverted
+output only and synthesis keeps register polarity so that the netlist can be
+proved against the RTL. No lane count from 2 to 5 fits the 110,000
+synthesized cells that one sign-off level holds on this machine, so
+``LANES`` is 1, and the block then takes 125 REs per 1,000 cycles.
+
+.. list-table:: Cells by unit
+   :header-rows: 1
+
+   * - Unit
+     - Plan, four lanes
+     - synth-lanes1
+   * - lanes
+     - 60,000
+     - 52,000
+   * - RE ingress and context table
+     - 4,000
+     - 6,067
+   * - serving ingress and FIFO
+     - 3,000
+     - 3,587
+   * - estimator
+     - 8,000
+     - 14,946
+   * - bank quarters and answer buses
+     - 5,000
+     - 18,860
+   * - decision and output stage
+     - 8,000
+     - 24,089
+   * - total
+     - 88,000
+     - 119,570
+
+Floorplan
+---------
+
+The outline is a rectangle of aspect 1.6:1, long side east-west. Starting
+utilization is the area of the standard cells, the taps and the macros over
+the core area, taken from the synthesized netlist, and is 62%. The core
+height is a multiple of 2.16 um (eight rows) and its width a multiple of
+0.432 um, with a margin of 2.16 um to the die edge.
+
+.. list-table:: Outline (run place-lanes1)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - standard cells
+     - 17,722 um2
+   * - taps
+     - 184 um2
+   * - macros
+     - 47,689 um2
+   * - core
+     - 412.128 x 257.040 um, 105,933 um2
+   * - die
+     - 416.448 x 261.360 um (aspect 1.593)
+   * - starting utilization
+     - 61.92%
+
+The macros stand in two bands, flush with the north and south core edges.
+Quarter q takes the q-th slice from the west. The north band holds each
+quarter's interferer macro and three metric macros, and the south band the
+other two metric macros and both serving macros. The west half is mirrored,
+so that the interferer macros flank a gap at the centre of the north band,
+above the estimator and the serving writer, through which the ``srv_*``
+ports enter. Each macro has all its pins on one long edge, on M4, and is
+turned (R0 or MY) so that pairs face each other across a 5.022 um channel
+that carries wires only. Rows under 14 um wide are left out, since they get
+no taps. The ingress sits at the west end, by the ``re_*`` pins, and the
+decision unit at the east end, by the ``dec_*`` pins. ``clk``, ``rst_n`` and
+the scan ports are at the centre of the south edge.
+
+.. code-block:: none
+
+                         north: srv_* (centre)
+    +--------------------------------------------------------------+
+    | Q0 macros      | Q1 macros   | gap | Q2 macros   | Q3 macros  |
+    |----------------------------------------------------------------|
+    | ingress        lane and estimator           decision, output |
+    |----------------------------------------------------------------|
+    | Q0 macros      | Q1 macros   |     | Q2 macros   | Q3 macros  |
+    +--------------------------------------------------------------+
+    west: re_*        south: clk, rst_n, scan_* (centre)       east: dec_*
+
+Signals use M1 to M7. The grid has M1 and M2 rails, straps on M8
+(horizontal) and M9 (vertical), and via stacks to the rails and to the
+macros' M4 supply pins.
+
+Clocks, scan and power
+----------------------
+
+``clk`` enters at the centre of the south edge. The SRAM clock pins hang on
+the register tree, each behind its own buffer attached where its arrival
+matches the registers' mean. The lane's registers sit behind clock gates, one
+for each group of pipeline stages, with ``scan_en`` as test enable; a gate's
+enable includes the reset, and valid flags stay on the free-running clock.
+``srv_clk`` has its own tree. In shift mode the test clock multiplexer
+clocks the serving domain from ``clk``, so all chains shift on one clock.
+
+After the floorplan every flip-flop but those of the synchronizers is
+replaced by the kit's scan flip-flop, which inverts, and after global
+placement the flip-flops are stitched by location into 16 chains, from
+``scan_in[i]`` to ``scan_out[i]``, with ``scan_en`` as the shift enable.
+
+The static drop is held to 3% on each rail at the workload's power, with
+0.9, 1.4 and 2.6 mW per 256x64, 256x128 and 256x256 macro. The block is fed
+from the chip's bumps above it, modelled as sources on M9 at a 50 um pitch
+for each rail, offset by half a pitch between VDD and VSS. The block is one
+level, so its sign-off timing is already flat and the drop limit is not
+shared with another level.

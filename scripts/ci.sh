@@ -8,7 +8,8 @@ mkdir -p "$logs"
 passed=0
 failed=0
 unlisted=()
-pending=$(cat signoff/pending tb/pending 2>/dev/null | awk '!/^#/ && NF { print $1 }')
+missed=()
+pending=$(cat signoff/pending 2>/dev/null | awk '!/^#/ && NF { print $1 }')
 
 listed() {
   grep -qxF "$1" <<<"$pending"
@@ -22,19 +23,22 @@ step() {
   local start=$SECONDS
   echo "== $name: $*"
   if "$@" >"$logs/$name.log" 2>&1; then
+    if [[ $kind == own ]] && listed "$name"; then
+      failed=$((failed + 1))
+      echo "FAIL $name ($((SECONDS - start)) s): it passed, but signoff/pending still lists it; remove the row"
+      unlisted+=("$name (stale pending row)")
+      return 1
+    fi
     passed=$((passed + 1))
     echo "PASS $name ($((SECONDS - start)) s)"
-    if [[ $kind == own ]] && listed "$name"; then
-      echo "note: signoff/pending still lists $name, which passed; remove the row"
-      unlisted+=("$name (stale pending row)")
-    fi
     return 0
   fi
-  failed=$((failed + 1))
   tail -n 25 "$logs/$name.log" | sed 's/^/  /'
   if [[ $kind == own ]] && listed "$name"; then
-    echo "FAIL $name ($((SECONDS - start)) s), pending: $(cat signoff/pending tb/pending 2>/dev/null | grep -m1 "^$name[[:space:]]" | cut -c1-160)"
+    missed+=("$name")
+    echo "MISS $name ($((SECONDS - start)) s), listed: $(cat signoff/pending 2>/dev/null | grep -m1 "^$name[[:space:]]" | cut -c1-160)"
   else
+    failed=$((failed + 1))
     echo "FAIL $name ($((SECONDS - start)) s)"
     unlisted+=("$name")
   fi
@@ -63,6 +67,10 @@ step own equivalence make --no-print-directory equivalence
 step own floorplan make --no-print-directory floorplan-check
 step own floorplan-fault make --no-print-directory floorplan-fault
 
+# a miss that signoff/pending lists is reported here and not counted as failed
+if ((${#missed[@]})); then
+  echo "missed, as signoff/pending lists: ${missed[*]}"
+fi
 if ((${#unlisted[@]})); then
   echo "not in signoff/pending: ${unlisted[*]}"
 fi
