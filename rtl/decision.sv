@@ -4,6 +4,7 @@ module decision
   input  logic clk,
   input  logic reset,
   input  logic quiet,
+  input  logic scan_en,
 
   input  logic close_valid,
   input  close_item_t close_item,
@@ -17,7 +18,7 @@ module decision
   output logic [9:0] rd_prb,
   input  logic rd_ready,
   input  logic rsp_valid,
-  input  logic [METRIC_BITS+CHANNEL_BITS-1:0] rsp_data,
+  input  logic [(HYPOTHESES-1)*SUM_BITS+CHANNEL_BITS-1:0] rsp_data,
 
   output logic [255:0] dec_tdata,
   output logic dec_tlast,
@@ -28,6 +29,7 @@ module decision
   localparam int SUMS = HYPOTHESES - 1;
   localparam int BEATS = 16;
   localparam int BEAT_BITS = 2 + 10 + CHANNEL_BITS;
+  localparam int PORT_BITS = BEAT_BITS + 5;
 
   function automatic logic [LANES-1:0] lane_of(input logic [9:0] prb);
     logic [LANES-1:0] result;
@@ -42,6 +44,7 @@ module decision
   logic entry_valid;
   logic entry_take;
   logic entry_consume;
+  logic entry_clock;
 
   assign close_ready = ~entry_valid;
   assign entry_take = close_valid & ~entry_valid;
@@ -56,10 +59,15 @@ module decision
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (entry_take) begin
-      entry <= close_item;
-    end
+  clock_gate u_gate_entry (
+    .clk(clk),
+    .enable(entry_take | reset),
+    .test_enable(scan_en),
+    .gclk(entry_clock)
+  );
+
+  always_ff @(posedge entry_clock) begin
+    entry <= close_item;
   end
 
   // the entry's row is complete at the head of its lane
@@ -77,26 +85,6 @@ module decision
     end
   end
 
-  // response register
-  logic response_valid;
-  logic signed [SUM_BITS-1:0] response_sums [SUMS];
-  logic [CHANNEL_BITS-1:0] response_channel;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      response_valid <= 1'b0;
-    end else begin
-      response_valid <= rsp_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int h = 1; h <= SUMS; h++) begin
-      response_sums[h-1] <= rsp_data[128*(h/5)+SUM_BITS*(h%5)+:SUM_BITS];
-    end
-    response_channel <= rsp_data[METRIC_BITS+:CHANNEL_BITS];
-  end
-
   // A new read waits until the previous row is in. The quarter chain answers
   // the western quarters a cycle later, so two reads in flight could meet on it.
   logic in_flight;
@@ -104,19 +92,45 @@ module decision
   logic [1:0] row_carrier;
   logic [9:0] row_group;
   logic row_group_last;
-  logic row_done;
   logic transfer;
+  logic waiting;
+  logic row_clock;
 
   assign transfer = rd_valid & rd_ready;
-  assign row_done = in_flight & response_valid;
   assign rd_prb = entry.prb;
 
-  always_ff @(posedge clk) begin
-    if (transfer) begin
-      row_prb <= entry.prb;
-      row_carrier <= entry.carrier;
-      row_group <= entry.group;
-      row_group_last <= entry.group_last;
+  clock_gate u_gate_row (
+    .clk(clk),
+    .enable(transfer | reset),
+    .test_enable(scan_en),
+    .gclk(row_clock)
+  );
+
+  always_ff @(posedge row_clock) begin
+    row_prb <= entry.prb;
+    row_carrier <= entry.carrier;
+    row_group <= entry.group;
+    row_group_last <= entry.group_last;
+  end
+
+  // The response registers load in every cycle of a read and stop once the row
+  // is in, so that the late valid of the chain drives no enable.
+  logic row_done;
+  logic response_clock;
+  logic signed [SUM_BITS-1:0] response_sums [SUMS];
+
+  assign waiting = in_flight & ~row_done;
+
+  clock_gate u_gate_response (
+    .clk(clk),
+    .enable(waiting | reset),
+    .test_enable(scan_en),
+    .gclk(response_clock)
+  );
+
+  always_ff @(posedge response_clock) begin
+    for (int h = 0; h < SUMS; h++) begin
+      response_sums[h] <= rsp_data[SUM_BITS*h+:SUM_BITS];
     end
   end
 
@@ -132,6 +146,7 @@ module decision
   logic issue;
   logic close_pulse;
   logic [4:0] beat_count;
+  logic open_clock;
 
   assign entry_leaves_open = entry.symbol_end | (entry.carrier != open_carrier) | (entry.group != open_group);
   assign entry_leaves_row = entry.symbol_end | (entry.carrier != row_carrier) | (entry.group != row_group);
@@ -145,11 +160,13 @@ module decision
     if (reset) begin
       rd_valid <= 1'b0;
       in_flight <= 1'b0;
+      row_done <= 1'b0;
       group_open <= 1'b0;
       close_pulse <= 1'b0;
       done_ready <= '0;
     end else begin
       done_ready <= transfer ? entry_lane : '0;
+      row_done <= waiting & rsp_valid;
       close_pulse <= (row_done & close_after) | close_open;
       if (issue) begin
         rd_valid <= 1'b1;
@@ -169,28 +186,35 @@ module decision
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (row_done) begin
-      open_carrier <= row_carrier;
-      open_group <= row_group;
-    end
+  clock_gate u_gate_open (
+    .clk(clk),
+    .enable(row_done | reset),
+    .test_enable(scan_en),
+    .gclk(open_clock)
+  );
+
+  always_ff @(posedge open_clock) begin
+    open_carrier <= row_carrier;
+    open_group <= row_group;
   end
 
-  // group sums
-  // The chain carries zeros between responses, so the sums add every cycle. They
-  // stay cleared while no group is open and no row is in flight, which also drops
-  // a response that was still on its way when a reset came.
+  // group sums: the first row of a group starts them afresh
   logic signed [GROUP_SUM_BITS-1:0] sums [SUMS];
-  logic accumulating;
+  logic sums_clock;
 
-  assign accumulating = group_open | in_flight;
+  clock_gate u_gate_sums (
+    .clk(clk),
+    .enable(row_done | reset),
+    .test_enable(scan_en),
+    .gclk(sums_clock)
+  );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sums_clock) begin
     for (int h = 0; h < SUMS; h++) begin
-      if (reset | ~accumulating) begin
-        sums[h] <= '0;
-      end else begin
+      if (group_open) begin
         sums[h] <= sums[h] + GROUP_SUM_BITS'(response_sums[h]);
+      end else begin
+        sums[h] <= GROUP_SUM_BITS'(response_sums[h]);
       end
     end
   end
@@ -202,13 +226,14 @@ module decision
   decision_minimum u_minimum (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .start(close_pulse),
     .sums(sums),
     .valid(minimum_valid),
     .index(minimum_index)
   );
 
-  // beats waiting for their group's result
+  // beats waiting for their group's result; the channel comes straight off the chain
   logic [BEAT_BITS-1:0] head_beat;
   logic head_last;
   logic beats_present;
@@ -219,8 +244,10 @@ module decision
   ) u_beats (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
+    .capture(waiting),
+    .capture_data({row_carrier, row_prb, rsp_data[SUMS*SUM_BITS+:CHANNEL_BITS]}),
     .write(row_done),
-    .write_data({row_carrier, row_prb, response_channel}),
     .write_last(close_after),
     .mark_last(close_open),
     .read(beat_push),
@@ -280,23 +307,26 @@ module decision
     end
   end
 
-  // beat fields
-  logic [255:0] beat;
+  // output stage: carrier, hypothesis, PRB and channel
+  logic [PORT_BITS-1:0] port_beat;
 
-  assign beat = {46'd0, head_beat[BEAT_BITS-1-:2], 1'b0, hypothesis, head_beat[CHANNEL_BITS+:10], head_beat[CHANNEL_BITS-1:0]};
-
-  decision_output u_output (
+  decision_output #(
+    .WIDTH(PORT_BITS)
+  ) u_output (
     .clk(clk),
     .reset(reset),
     .quiet(quiet),
+    .scan_en(scan_en),
     .in_valid(beat_push),
-    .in_data(beat),
+    .in_data({head_beat[BEAT_BITS-1-:2], hypothesis, head_beat[CHANNEL_BITS+:10], head_beat[CHANNEL_BITS-1:0]}),
     .in_last(head_last),
     .in_ready(output_ready),
-    .dec_tdata(dec_tdata),
-    .dec_tlast(dec_tlast),
-    .dec_tvalid(dec_tvalid),
+    .port_data(port_beat),
+    .port_last(dec_tlast),
+    .port_valid(dec_tvalid),
     .dec_tready(dec_tready)
   );
+
+  assign dec_tdata = {46'd0, port_beat[PORT_BITS-1-:2], 1'b0, port_beat[CHANNEL_BITS+10+:5], port_beat[CHANNEL_BITS+:10], port_beat[CHANNEL_BITS-1:0]};
 
 endmodule

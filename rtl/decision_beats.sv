@@ -3,8 +3,10 @@ module decision_beats #(
 ) (
   input  logic clk,
   input  logic reset,
+  input  logic scan_en,
+  input  logic capture,
+  input  logic [WIDTH-1:0] capture_data,
   input  logic write,
-  input  logic [WIDTH-1:0] write_data,
   input  logic write_last,
   input  logic mark_last,
   input  logic read,
@@ -50,13 +52,27 @@ module decision_beats #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write) begin
-      entries[tail] <= write_data;
+  // The free entry at the tail takes the data while capture is high, and the
+  // write then adds it to the queue.
+  for (genvar slot = 0; slot < 16; slot++) begin : g_entry
+    logic entry_clock;
+    logic [WIDTH-1:0] value;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable((capture & (tail == 4'(slot))) | reset),
+      .test_enable(scan_en),
+      .gclk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      value <= capture_data;
     end
+
+    assign entries[slot] = value;
   end
 
-  // a group closed by a later entry marks its newest beat
+  // a group closed after its newest beat was written marks that beat
   always_ff @(posedge clk) begin
     if (reset) begin
       last_flags <= '0;

@@ -3,63 +3,61 @@ module decision_minimum
 (
   input  logic clk,
   input  logic reset,
+  input  logic scan_en,
   input  logic start,
   input  logic signed [GROUP_SUM_BITS-1:0] sums [HYPOTHESES-1],
   output logic valid,
   output logic [4:0] index
 );
 
-  // five groups of five, each decided by one level of comparators
-  localparam int WAYS = 5;
-
   typedef struct packed {
     logic signed [GROUP_SUM_BITS-1:0] value;
     logic [4:0] which;
   } candidate_t;
 
-  // Every pair is compared at once. A candidate wins when it is below every
-  // earlier one and no later one is below it, so a tie keeps the lower index.
-  function automatic logic [WAYS-1:0] winner(input candidate_t candidates [WAYS]);
-    logic [WAYS-1:0] wins;
-    for (int i = 0; i < WAYS; i++) begin
-      wins[i] = 1'b1;
-      for (int j = 0; j < WAYS; j++) begin
-        if (j < i && !(candidates[i].value < candidates[j].value)) begin
-          wins[i] = 1'b0;
-        end
-        if (j > i && candidates[j].value < candidates[i].value) begin
-          wins[i] = 1'b0;
-        end
-      end
-    end
-    return wins;
+  // Candidates carry the complement of their sums, which the flip-flops give
+  // without an inverter, so the smallest sum has the largest value. The right
+  // candidate always holds the higher indexes, so it wins only when strictly
+  // above and a tie keeps the lower index.
+  function automatic candidate_t better(input candidate_t left, input candidate_t right);
+    return (right.value > left.value) ? right : left;
   endfunction
 
-  candidate_t inputs [WAYS][WAYS];
-  candidate_t group_best [WAYS];
-  candidate_t stage [WAYS];
-  logic [WAYS-1:0] group_wins [WAYS];
-  logic [WAYS-1:0] final_wins;
+  // pairs from 25 to 13, 7 and 4 candidates, then the last four after the register
+  candidate_t leaves [25];
+  candidate_t level_1 [13];
+  candidate_t level_2 [7];
+  candidate_t level_3 [4];
+  candidate_t stage [4];
 
-  // absent is always 0
+  // absent is always 0, so its complement is all ones
   always_comb begin
-    for (int g = 0; g < WAYS; g++) begin
-      for (int i = 0; i < WAYS; i++) begin
-        if (g == 0 && i == 0) begin
-          inputs[g][i] = '{value: '0, which: 5'd0};
-        end else begin
-          inputs[g][i] = '{value: sums[WAYS*g+i-1], which: 5'(WAYS * g + i)};
-        end
-      end
-      group_wins[g] = winner(inputs[g]);
-      group_best[g] = '0;
-      for (int i = 0; i < WAYS; i++) begin
-        if (group_wins[g][i]) begin
-          group_best[g] = group_best[g] | inputs[g][i];
-        end
-      end
+    leaves[0] = '{value: '1, which: 5'd0};
+    for (int h = 1; h < HYPOTHESES; h++) begin
+      leaves[h] = '{value: ~sums[h-1], which: 5'(h)};
     end
+    for (int i = 0; i < 12; i++) begin
+      level_1[i] = better(leaves[2*i], leaves[2*i+1]);
+    end
+    level_1[12] = leaves[24];
+    for (int i = 0; i < 6; i++) begin
+      level_2[i] = better(level_1[2*i], level_1[2*i+1]);
+    end
+    level_2[6] = level_1[12];
+    for (int i = 0; i < 3; i++) begin
+      level_3[i] = better(level_2[2*i], level_2[2*i+1]);
+    end
+    level_3[3] = level_2[6];
   end
+
+  logic stage_clock;
+
+  clock_gate u_gate_stage (
+    .clk(clk),
+    .enable(start | reset),
+    .test_enable(scan_en),
+    .gclk(stage_clock)
+  );
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -69,16 +67,29 @@ module decision_minimum
     end
   end
 
-  always_ff @(posedge clk) begin
-    stage <= group_best;
+  always_ff @(posedge stage_clock) begin
+    stage <= level_3;
   end
 
-  assign final_wins = winner(stage);
+  // Each of the last four is compared with the others at once. It wins when it
+  // is above every earlier one and no later one is above it.
+  logic [3:0] wins;
 
   always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      wins[i] = 1'b1;
+      for (int j = 0; j < 4; j++) begin
+        if (j < i && !(stage[i].value > stage[j].value)) begin
+          wins[i] = 1'b0;
+        end
+        if (j > i && stage[j].value > stage[i].value) begin
+          wins[i] = 1'b0;
+        end
+      end
+    end
     index = '0;
-    for (int i = 0; i < WAYS; i++) begin
-      if (final_wins[i]) begin
+    for (int i = 0; i < 4; i++) begin
+      if (wins[i]) begin
         index = index | stage[i].which;
       end
     end

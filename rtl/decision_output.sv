@@ -1,23 +1,22 @@
-module decision_output (
+module decision_output #(
+  parameter int WIDTH = 209
+) (
   input  logic clk,
   input  logic reset,
   input  logic quiet,
+  input  logic scan_en,
   input  logic in_valid,
-  input  logic [255:0] in_data,
+  input  logic [WIDTH-1:0] in_data,
   input  logic in_last,
   output logic in_ready,
-  output logic [255:0] dec_tdata,
-  output logic dec_tlast,
-  output logic dec_tvalid,
+  output logic [WIDTH-1:0] port_data,
+  output logic port_last,
+  output logic port_valid,
   input  logic dec_tready
 );
 
-  logic port_valid;
-  logic port_last;
-  logic [255:0] port_data;
   logic skid_valid;
   logic skid_last;
-  logic [255:0] skid_data;
   logic port_load;
   logic push;
 
@@ -52,17 +51,36 @@ module decision_output (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (port_load) begin
-      port_data <= skid_valid ? skid_data : in_data;
-    end
-    if (~skid_valid) begin
-      skid_data <= in_data;
-    end
+  // The data registers hold the complement, because the kit's flip-flop has an
+  // inverted output only and synthesis keeps the polarity of each register. The
+  // port is then driven by the flip-flop with no gate behind it.
+  logic port_clock;
+  logic skid_clock;
+  logic [WIDTH-1:0] port_complement;
+  logic [WIDTH-1:0] skid_complement;
+
+  clock_gate u_gate_port (
+    .clk(clk),
+    .enable(port_load | reset),
+    .test_enable(scan_en),
+    .gclk(port_clock)
+  );
+
+  clock_gate u_gate_skid (
+    .clk(clk),
+    .enable(~skid_valid | reset),
+    .test_enable(scan_en),
+    .gclk(skid_clock)
+  );
+
+  always_ff @(posedge port_clock) begin
+    port_complement <= skid_valid ? skid_complement : ~in_data;
   end
 
-  assign dec_tvalid = port_valid;
-  assign dec_tlast = port_last;
-  assign dec_tdata = port_data;
+  assign port_data = ~port_complement;
+
+  always_ff @(posedge skid_clock) begin
+    skid_complement <= ~in_data;
+  end
 
 endmodule

@@ -28,6 +28,12 @@ module naics
   output logic [15:0] scan_out
 );
 
+  // the decision unit reads the 24 sums and the channel of a row
+  localparam int DECISION_BITS = (HYPOTHESES - 1) * SUM_BITS + CHANNEL_BITS;
+
+  // at one, three or five lanes every lane reaches every quarter
+  localparam bit ROW_STAGE = (LANES != 2) && (LANES != 4);
+
   // test clock: the serving domain shifts on clk
   logic srv_clk_int;
 
@@ -143,7 +149,7 @@ module naics
   logic [9:0] dec_rd_prb;
   logic dec_rd_ready;
   logic dec_rsp_valid;
-  logic [METRIC_BITS+CHANNEL_BITS-1:0] dec_rsp_data;
+  logic [DECISION_BITS-1:0] dec_rsp_data;
 
   logic clear_busy;
 
@@ -244,23 +250,37 @@ module naics
     );
   end
 
+  // Write data is held at zero during the clearing sweep, which writes it to
+  // every row. Each writer's bus is masked once here for all quarters.
+  logic [METRIC_BITS-1:0] met_wr_row [LANES];
+  logic [INTERFERER_BITS-1:0] est_wr_row;
+  logic [SERVING_BITS-1:0] srv_wr_row;
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      met_wr_row[k] = clear_busy ? '0 : met_wr_data[k];
+    end
+    est_wr_row = clear_busy ? '0 : est_wr_data;
+    srv_wr_row = clear_busy ? '0 : srv_wr_data;
+  end
+
   // quarters: each request names its PRB, and the quarter that holds it answers
   logic [QUARTERS-1:0] q_clear_busy;
   logic [LANES-1:0] q_chan_req_ready [QUARTERS];
   logic [LANES-1:0] q_chan_rsp_valid [QUARTERS];
-  logic [SERVING_BITS+INTERFERER_BITS-1:0] q_chan_rsp_data [QUARTERS][LANES];
   logic [LANES-1:0] q_met_rd_ready [QUARTERS];
   logic [LANES-1:0] q_met_rsp_valid [QUARTERS];
-  logic [METRIC_BITS-1:0] q_met_rsp_data [QUARTERS][LANES];
   logic [LANES-1:0] q_met_wr_ready [QUARTERS];
   logic [QUARTERS-1:0] q_est_rd_ready;
   logic [QUARTERS-1:0] q_est_rsp_valid;
-  logic [INTERFERER_BITS-1:0] q_est_rsp_data [QUARTERS];
   logic [QUARTERS-1:0] q_est_wr_ready;
   logic [QUARTERS-1:0] q_srv_wr_ready;
   logic [QUARTERS-1:0] q_dec_rd_ready;
+  logic [METRIC_BITS-1:0] q_metric_rdata [QUARTERS];
+  logic [SERVING_BITS-1:0] q_serving_rdata [QUARTERS];
+  logic [INTERFERER_BITS-1:0] q_interferer_rdata [QUARTERS];
   logic [QUARTERS:0] dec_chain_valid;
-  logic [METRIC_BITS+CHANNEL_BITS-1:0] dec_chain_data [QUARTERS+1];
+  logic [DECISION_BITS-1:0] dec_chain_data [QUARTERS+1];
 
   assign dec_chain_valid[0] = 1'b0;
   assign dec_chain_data[0] = '0;
@@ -276,15 +296,13 @@ module naics
       .chan_req_prb(chan_req_prb),
       .chan_req_ready(q_chan_req_ready[q]),
       .chan_rsp_valid(q_chan_rsp_valid[q]),
-      .chan_rsp_data(q_chan_rsp_data[q]),
       .met_rd_valid(met_rd_valid),
       .met_rd_prb(met_rd_prb),
       .met_rd_ready(q_met_rd_ready[q]),
       .met_rsp_valid(q_met_rsp_valid[q]),
-      .met_rsp_data(q_met_rsp_data[q]),
       .met_wr_valid(met_wr_valid),
       .met_wr_prb(met_wr_prb),
-      .met_wr_data(met_wr_data),
+      .met_wr_data(met_wr_row),
       .met_wr_ready(q_met_wr_ready[q]),
       .dec_rd_valid(dec_rd_valid),
       .dec_rd_prb(dec_rd_prb),
@@ -297,17 +315,21 @@ module naics
       .est_rd_prb(est_rd_prb),
       .est_rd_ready(q_est_rd_ready[q]),
       .est_rsp_valid(q_est_rsp_valid[q]),
-      .est_rsp_data(q_est_rsp_data[q]),
       .est_wr_valid(est_wr_valid),
       .est_wr_prb(est_wr_prb),
-      .est_wr_data(est_wr_data),
+      .est_wr_data(est_wr_row),
       .est_wr_ready(q_est_wr_ready[q]),
       .srv_wr_valid(srv_wr_valid),
       .srv_wr_prb(srv_wr_prb),
-      .srv_wr_data(srv_wr_data),
-      .srv_wr_ready(q_srv_wr_ready[q])
+      .srv_wr_data(srv_wr_row),
+      .srv_wr_ready(q_srv_wr_ready[q]),
+      .metric_rdata(q_metric_rdata[q]),
+      .serving_rdata(q_serving_rdata[q]),
+      .interferer_rdata(q_interferer_rdata[q])
     );
   end
+
+  assign clear_busy = |q_clear_busy;
 
   // readies from the quarter that each request names
   always_comb begin
@@ -322,29 +344,105 @@ module naics
     dec_rd_ready = q_dec_rd_ready[dec_rd_prb[1:0]];
   end
 
-  // answers ORed over the quarters
+  // estimator answers, selected by the quarters' tags
   always_comb begin
-    chan_rsp_valid = '0;
-    met_rsp_valid = '0;
-    est_rsp_valid = 1'b0;
+    est_rsp_valid = |q_est_rsp_valid;
     est_rsp_data = '0;
-    for (int k = 0; k < LANES; k++) begin
-      chan_rsp_data[k] = '0;
-      met_rsp_data[k] = '0;
-    end
     for (int q = 0; q < QUARTERS; q++) begin
-      chan_rsp_valid = chan_rsp_valid | q_chan_rsp_valid[q];
-      met_rsp_valid = met_rsp_valid | q_met_rsp_valid[q];
-      est_rsp_valid = est_rsp_valid | q_est_rsp_valid[q];
-      est_rsp_data = est_rsp_data | q_est_rsp_data[q];
-      for (int k = 0; k < LANES; k++) begin
-        chan_rsp_data[k] = chan_rsp_data[k] | q_chan_rsp_data[q][k];
-        met_rsp_data[k] = met_rsp_data[k] | q_met_rsp_data[q][k];
+      if (q_est_rsp_valid[q]) begin
+        est_rsp_data = est_rsp_data | q_interferer_rdata[q];
       end
     end
   end
 
-  assign clear_busy = |q_clear_busy;
+  // lane answers
+  // Where every lane reaches every quarter, the row buses get one register stage,
+  // once per lane behind the selection.
+  for (genvar k = 0; k < LANES; k++) begin : g_answer
+    logic channel_valid;
+    logic [SERVING_BITS+INTERFERER_BITS-1:0] channel_row;
+    logic metric_valid;
+    logic [METRIC_BITS-1:0] metric_row;
+
+    if (LANE_STRIDE == QUARTERS) begin : g_own
+      // lane k alone reads quarter k, so its buses need no selection
+      assign channel_valid = q_chan_rsp_valid[k][k];
+      assign channel_row = {q_interferer_rdata[k], q_serving_rdata[k]};
+      assign metric_valid = q_met_rsp_valid[k][k];
+      assign metric_row = q_metric_rdata[k];
+    end else begin : g_select
+      always_comb begin
+        channel_valid = 1'b0;
+        channel_row = '0;
+        metric_valid = 1'b0;
+        metric_row = '0;
+        for (int q = 0; q < QUARTERS; q++) begin
+          if (q % LANE_STRIDE == k % LANE_STRIDE) begin
+            channel_valid = channel_valid | q_chan_rsp_valid[q][k];
+            metric_valid = metric_valid | q_met_rsp_valid[q][k];
+            if (q_chan_rsp_valid[q][k]) begin
+              channel_row = channel_row | {q_interferer_rdata[q], q_serving_rdata[q]};
+            end
+            if (q_met_rsp_valid[q][k]) begin
+              metric_row = metric_row | q_metric_rdata[q];
+            end
+          end
+        end
+      end
+    end
+
+    if (ROW_STAGE) begin : g_row_stage
+      logic channel_clock;
+      logic metric_clock;
+      logic channel_valid_q;
+      logic metric_valid_q;
+      logic [SERVING_BITS+INTERFERER_BITS-1:0] channel_row_q;
+      logic [METRIC_BITS-1:0] metric_row_q;
+
+      clock_gate u_gate_channel (
+        .clk(clk),
+        .enable(channel_valid | main_reset),
+        .test_enable(scan_en),
+        .gclk(channel_clock)
+      );
+
+      clock_gate u_gate_metric (
+        .clk(clk),
+        .enable(metric_valid | main_reset),
+        .test_enable(scan_en),
+        .gclk(metric_clock)
+      );
+
+      always_ff @(posedge clk) begin
+        if (main_reset) begin
+          channel_valid_q <= 1'b0;
+          metric_valid_q <= 1'b0;
+        end else begin
+          channel_valid_q <= channel_valid;
+          metric_valid_q <= metric_valid;
+        end
+      end
+
+      always_ff @(posedge channel_clock) begin
+        channel_row_q <= channel_row;
+      end
+
+      always_ff @(posedge metric_clock) begin
+        metric_row_q <= metric_row;
+      end
+
+      assign chan_rsp_valid[k] = channel_valid_q;
+      assign chan_rsp_data[k] = channel_row_q;
+      assign met_rsp_valid[k] = metric_valid_q;
+      assign met_rsp_data[k] = metric_row_q;
+    end else begin : g_direct
+      assign chan_rsp_valid[k] = channel_valid;
+      assign chan_rsp_data[k] = channel_row;
+      assign met_rsp_valid[k] = metric_valid;
+      assign met_rsp_data[k] = metric_row;
+    end
+  end
+
   assign dec_rsp_valid = dec_chain_valid[QUARTERS];
   assign dec_rsp_data = dec_chain_data[QUARTERS];
 
@@ -352,6 +450,7 @@ module naics
     .clk(clk),
     .reset(main_reset),
     .quiet(main_quiet),
+    .scan_en(scan_en),
     .close_valid(close_valid),
     .close_item(close_item),
     .close_ready(close_ready),
