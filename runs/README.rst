@@ -41,9 +41,31 @@ give the figure. The records below the table give cause and fix.
      - 119,570
      - 16,815
 
+   * - place-lanes1
+     - 574b6c5
+     - placement
+     - +16.0
+     - -
+     - -5.6 (ideal clocks)
+     - -
+     - -
+     - 141,422
+     - -
+   * - ci-d7153f9
+     - d7153f9
+     - detailed routing, stopped in its hold rounds
+     - -43.2 placed, -33.9 after the tree, -61.7 at global route
+     - -14.1 placed, -9.7 at global route
+     - +6.0 at global route, -41.4 after routing
+     - 25,074 tracks at global route
+     - 269 (hold round, not final)
+     - 158,826
+     - 70,570 (design area)
+
 Records
 -------
 
 .. toctree::
 
    first_synthesis
+   first_layout

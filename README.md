@@ -1,0 +1,75 @@
+# naics: NAICS interferer-parameter blind detector
+
+`naics` decides, for every PRB of every carrier of an LTE or NR handset modem,
+whether the neighbour cell named by network assistance interferes, and with
+which rank, precoder and modulation (25 hypotheses), and passes the decision
+and the interferer channel to the reduced-ML detector. It is one flat ASAP7
+block with 32 SRAMs, built for 1.35 GHz (A0) and to be raised to 1.41 GHz by
+timing ECO rounds (B0).
+
+The block is not signed off. The figures below come from commit `d7153f9`
+(CI run `ci-d7153f9`) unless a row names another run; the runs are described
+in [runs/README.rst](runs/README.rst).
+
+## Targets and results
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| main clock, A0 | 1.35 GHz (740.7 ps) | placed WNS -43.2 ps, after the tree -33.9 ps, at global route -61.7 ps | ci-d7153f9 |
+| main clock, B0 | 1.41 GHz (709.2 ps) by ECO | not started | |
+| cells | about 88,000 | 118,468 synthesized at `LANES` = 1 | ci-d7153f9 |
+| lanes | 2 to 5 | 1 (a lane is 46,800 cells against 15,000 planned) | synth-lanes4 |
+| throughput per lane | at least 122 REs per 1,000 cycles | 124 | ci-d7153f9 bench |
+| latency | at most 36 cycles | 46 at one lane | ci-d7153f9 bench |
+| SRAMs | 32 | 32 | |
+| SLVT share | at most 32% | 23.4% placed, 27.7% at global route | ci-d7153f9 |
+| outline | 1.6:1, 62% starting utilization | 1.593:1, 61.92% | place-lanes1 |
+| signal layers | M1 to M7 | M1 to M7 | floorplan check |
+| static IR drop | 3% per rail | not yet measured by sign-off | |
+| scan | 16 chains | 16 chains stitched by location | floorplan check |
+
+## Closed and open
+
+Closed: the specification, the interface and the design review; the
+reference model; the RTL of every unit; the top-level testbench with twelve
+runs, ten of which pass; synthesis, constraints for both modes and the
+sign-off configuration; the flow from floorplan to global routing at full
+size; the early sign-off of constraints and taps, the equivalence of the
+placed netlist with the RTL, and the floorplan and scan check in CI.
+
+Open, each listed in `signoff/pending` with its figure:
+
+- the latency run (46 cycles against 36) and the full-rate queueing run, at
+  one lane;
+- detailed routing, which stops in its hold rounds, so there is no routed
+  database, GDS or whole sign-off run yet;
+- setup slack at global route;
+- the lane count, below the accepted range because of the lane's size;
+- the B0 ECO rounds.
+
+## Use
+
+The test command is `bash .ci/run`. It runs the sign-off command's bench
+check, synthesis, the flow at full size as far as it goes, the early
+sign-off on the placed design, the equivalence check and the floorplan
+check, and ends with a count line. `make signoff` runs the whole sign-off.
+`build/` must be a link to a folder under `/var/cache`, made by hand.
+
+The project needs the installed `signoff` command (the project's sign-off),
+OpenROAD and OpenSTA, KLayout, Verilator 5, Python 3 and the ASAP7 platform
+of OpenROAD-flow-scripts in `$FLOW_HOME`. The synthesis, layout, simulation
+and equivalence tools and their versions are named in
+[tools/README.rst](tools/README.rst).
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | the RTL, one module per file |
+| `model/` | the bit-exact reference model |
+| `tb/` | the top-level testbench |
+| `constraints/` | constraints for the functional and shift modes |
+| `flow/` | the layout flow, one script per stage |
+| `tools/` | the tools' command lines, the synthesis script and the equivalence job |
+| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `scripts/` | CI and the project's own checks |
+| `doc/` | specification, interface, integration notes and design review |
+| `runs/` | the table of runs and their records |
