@@ -37,7 +37,7 @@ LATEST_DEF = def=; \
 	  if [[ $$candidate == $(1) ]]; then break; fi; \
 	done
 
-.PHONY: tool-check lint bench mutants synth ci-flow layout-setup layout-hold layout-drc equivalence early floorplan-check floorplan-fault ci signoff build-link FORCE
+.PHONY: tool-check lint bench mutants synth ci-flow layout-setup layout-hold layout-drc equivalence early placed-checks floorplan-check floorplan-fault ci signoff build-link FORCE
 
 # the machine's tools, which CI takes as installed
 tool-check:
@@ -112,6 +112,10 @@ early: $(SYNTH_NETLIST)
 	if [[ $$def == $(FLOW_PLACED_DEF) ]]; then database=$$def; fi; \
 	echo "early: $$database"; \
 	signoff run $(SIGNOFF_CONFIG) --early $$database
+
+# legal placement, legal macros and a connected grid on the placed design
+placed-checks: | build-link
+	signoff run $(SIGNOFF_CONFIG) --only placement,macros,grid -D layout=$(FLOW_PLACED_DEF) --out build/signoff/placed
 
 # floorplan, scan and Vt targets on the placed design, the flow's settings and,
 # once routed, the wires

@@ -63,6 +63,7 @@ step own setup make --no-print-directory layout-setup
 step own hold make --no-print-directory layout-hold
 step own drc make --no-print-directory layout-drc
 step signoff early make --no-print-directory early
+step signoff placed make --no-print-directory placed-checks
 step own equivalence make --no-print-directory equivalence
 step own floorplan make --no-print-directory floorplan-check
 step own floorplan-fault make --no-print-directory floorplan-fault

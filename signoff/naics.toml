@@ -2,9 +2,13 @@ include = "signoff/naics.limits.toml"
 design = "design.json"
 patience = 3
 
+# layout is the final DEF; CI names the placed one for the placement checks
+[vars]
+layout = "build/naics/flow/6_final.def"
+
 [files]
 synth = "build/naics/synth/naics.v"
-def = "build/naics/flow/6_final.def"
+def = "$layout"
 gds = "build/naics/flow/6_final.gds"
 
 # A0 period; the B0 configuration gives 709.2
