@@ -61,7 +61,7 @@ module gold_sequence
   assign request_chunk = sequence_request.index[12:5];
   assign request_pair = sequence_request.index[4:0];
 
-  // answer from the current 64-bit window
+  // the generator holds both sequences at the start of the current 64-bit chunk
   logic key_valid;
   logic [28:0] key;
   logic window_valid;
@@ -105,21 +105,23 @@ module gold_sequence
   logic factor_type;
   logic product_valid;
   logic [19:0] product;
-  logic [11:0] product_factor;
-  logic [15:0] product_nid;
-  logic product_type;
-  logic initial_valid;
   logic [LENGTH-1:0] initial_value;
   logic [20:0] scaled;
   logic [16:0] odd_nid;
 
-  assign busy = factor_valid | product_valid | initial_valid;
-  assign odd_nid = {product_nid, 1'b1};
-  assign scaled = {product, 1'b0} + 21'(product_factor);
+  assign busy = factor_valid | product_valid;
+  assign odd_nid = {factor_nid, 1'b1};
+  assign scaled = {product, 1'b0} + 21'(factor_value);
+
+  always_comb begin
+    if (factor_type) begin
+      initial_value = {scaled[13:0], 17'd0} + {14'd0, factor_nid, 1'b0};
+    end else begin
+      initial_value = {scaled[20:0], 10'd0} + {14'd0, odd_nid};
+    end
+  end
 
   // generator registers
-  logic state_valid;
-  logic [7:0] next_chunk;
   logic [LENGTH-1:0] first_state;
   logic [LENGTH-1:0] second_state;
   logic [EXTENDED-1:0] first_extended;
@@ -143,6 +145,7 @@ module gold_sequence
 
   assign first_extended = extend(first_state, FIRST_TAPS);
   assign second_extended = extend(second_state, SECOND_TAPS);
+  assign window = first_extended[STEP-1:0] ^ second_extended[STEP-1:0];
 
   always_comb begin
     for (int i = 0; i < LENGTH; i++) begin
@@ -154,27 +157,22 @@ module gold_sequence
   logic advance;
 
   assign restart = sequence_valid & ~hit & ~busy & (~key_match | (window_valid & (request_chunk < window_chunk)));
-  assign advance = sequence_valid & ~hit & ~busy & ~restart & state_valid;
+  assign advance = sequence_valid & ~hit & ~busy & ~restart & window_valid;
 
+  // the request stays until it is answered, so the factor registers follow it
   always_ff @(posedge clk) begin
     if (reset) begin
       key_valid <= 1'b0;
       window_valid <= 1'b0;
-      state_valid <= 1'b0;
       factor_valid <= 1'b0;
       product_valid <= 1'b0;
-      initial_valid <= 1'b0;
     end else begin
       factor_valid <= restart;
       product_valid <= factor_valid;
-      initial_valid <= product_valid;
       if (restart) begin
         key_valid <= 1'b1;
         window_valid <= 1'b0;
-        state_valid <= 1'b0;
-      end else if (initial_valid) begin
-        state_valid <= 1'b1;
-      end else if (advance) begin
+      end else if (product_valid) begin
         window_valid <= 1'b1;
       end
     end
@@ -183,30 +181,20 @@ module gold_sequence
   always_ff @(posedge clk) begin
     if (restart) begin
       key <= request_key;
-      factor_value <= factor;
-      factor_nid <= sequence_request.nid;
-      factor_type <= sequence_request.pilot_type;
     end
+    factor_value <= factor;
+    factor_nid <= sequence_request.nid;
+    factor_type <= sequence_request.pilot_type;
     // the initial value is taken modulo 2^31, so the low 20 bits of the product suffice
     product <= 20'(factor_value * factor_nid);
-    product_factor <= factor_value;
-    product_nid <= factor_nid;
-    product_type <= factor_type;
-    if (product_type) begin
-      initial_value <= {scaled[13:0], 17'd0} + {14'd0, product_nid, 1'b0};
-    end else begin
-      initial_value <= {scaled[20:0], 10'd0} + {14'd0, odd_nid};
-    end
-    if (initial_valid) begin
+    if (product_valid) begin
       first_state <= FIRST_START;
       second_state <= second_start;
-      next_chunk <= 8'd0;
+      window_chunk <= 8'd0;
     end else if (advance) begin
       first_state <= first_extended[EXTENDED-1:STEP];
       second_state <= second_extended[EXTENDED-1:STEP];
-      next_chunk <= next_chunk + 8'd1;
-      window <= first_extended[STEP-1:0] ^ second_extended[STEP-1:0];
-      window_chunk <= next_chunk;
+      window_chunk <= window_chunk + 8'd1;
     end
   end
 

@@ -26,7 +26,11 @@ module ich_estimator
   input  logic wr_ready
 );
 
-  localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
+  // an engine serves two lanes or one, with a unit (the I or Q part of one antenna) for
+  // each, and so takes a pilot per four or eight cycles; a PRB stays with its lane, so
+  // no PRB is in two engines
+  localparam int ENGINES = (LANES + 1) / 2;
+  localparam int ENGINE_BITS = (ENGINES > 1) ? $clog2(ENGINES) : 1;
 
   gold_sequence u_gold_sequence (
     .clk(clk),
@@ -37,385 +41,541 @@ module ich_estimator
     .sequence_bits(sequence_bits)
   );
 
-  // a lane has one pilot ahead of the row stage, and its next pilot reads the row
-  // only after the write of the one before has been transferred
-  logic [LANES-1:0] busy;
-  logic [LANES-1:0] transfer;
-  logic [LANES-1:0] candidate;
-  logic [LANES-1:0] grant;
-  logic [LANE_BITS-1:0] last_grant;
-  logic [LANE_BITS-1:0] grant_index;
-  logic room;
+  // bank ports of the engines
+  logic [ENGINES-1:0] engine_rd_valid;
+  logic [9:0] engine_rd_prb [ENGINES];
+  logic [ENGINES-1:0] engine_rd_ready;
+  logic [ENGINES-1:0] engine_rsp_valid;
+  logic [ENGINES-1:0] engine_wr_valid;
+  logic [9:0] engine_wr_prb [ENGINES];
+  logic [INTERFERER_BITS-1:0] engine_wr_data [ENGINES];
+  logic [ENGINES-1:0] engine_wr_ready;
 
-  logic estimate_valid;
-  logic estimate_next;
-  logic read_transfer;
-  pilot_item_t taken;
-  logic [LANE_BITS-1:0] taken_lane;
+  for (genvar e = 0; e < ENGINES; e++) begin : g_engine
+    localparam int FIRST = 2 * e;
+    localparam int SERVED = (LANES - FIRST > 1) ? 2 : 1;
+    localparam int UNITS = SERVED;
+    localparam int STEPS = 8 / UNITS;
+    localparam int STEP_BITS = $clog2(STEPS);
+    localparam int FIRST_STEPS = 3 - UNITS;
 
-  assign transfer = pilot_ready & pilot_valid;
-  assign candidate = pilot_valid & ~busy & ~pilot_ready;
+    // lane choice and pilot estimate
+    logic lane;
+    logic lane_valid;
+    logic other_valid;
+    logic busy;
+    logic [STEP_BITS-1:0] step;
+    logic last;
+    logic [SERVED-1:0] ready;
+    pilot_item_t item;
+    logic [12*UNITS-1:0] estimate_values;
+    logic store;
+    logic [STEP_BITS-1:0] store_step;
 
-  // a pilot granted now lands a cycle after the next one, when the estimate stage is free
-  assign estimate_next = (|transfer) | (estimate_valid & ~read_transfer);
-  assign room = ~estimate_next;
+    // the pilot waiting for the row stage
+    logic occupied;
+    logic entry_estimated;
+    logic [9:0] entry_prb;
+    logic entry_port;
+    logic entry_lane;
+    logic [95:0] entry_estimate;
+    logic allocate;
+    logic head_ready;
+    logic load;
+    logic [191:0] load_source;
 
-  // round robin from the lane after the last grant
-  always_comb begin
-    logic found;
-    found = 1'b0;
-    grant = '0;
-    grant_index = last_grant;
-    for (int i = 1; i <= LANES; i++) begin
-      for (int k = 0; k < LANES; k++) begin
-        if (~found & candidate[k] & (int'(last_grant) + i == k + ((k <= int'(last_grant)) ? LANES : 0))) begin
-          found = 1'b1;
-          grant[k] = room;
-          grant_index = LANE_BITS'(k);
+    // its source
+    logic waiting;
+    logic match_row;
+    logic match_write;
+    logic row_item;
+    logic row_entry;
+    logic write_item;
+    logic write_entry;
+    logic entry_item;
+    logic ready_held;
+    logic ready_response;
+    logic land;
+    logic [15:0] other_next;
+    logic other_wait;
+
+    // row stage
+    logic row_valid;
+    logic [STEP_BITS-1:0] row_step;
+    logic [191:0] row_channel;
+    logic [191:0] row_turned;
+    logic [9:0] row_prb;
+    logic row_lane;
+    logic row_port;
+    logic row_free;
+    logic turn;
+    logic issue;
+    logic move;
+    logic moved;
+    logic [191:0] row_next;
+    logic [15:0] row_other;
+    logic row_other_wait;
+    logic [12*UNITS-1:0] gram_first;
+    logic [12*UNITS-1:0] gram_second;
+    logic [12*UNITS-1:0] gram_crossed;
+    logic [12*UNITS-1:0] gram_squared;
+    logic [47:0] terms;
+
+    // write register
+    logic write_valid;
+    logic write_summed;
+    logic write_held;
+    logic write_landed;
+    logic write_port;
+    logic write_lane;
+    logic [191:0] write_channel;
+    logic [63:0] write_terms;
+    logic [9:0] write_prb;
+    logic write_transfer;
+    logic [SERVED-1:0] written;
+
+    assign load = head_ready & row_free;
+    assign row_free = ~row_valid | move;
+    assign write_transfer = engine_wr_valid[e] & engine_wr_ready[e];
+
+    // the estimate reads the item that the lane holds, and the transfer is its last
+    // step; a lane stays chosen until the other one has a pilot, so that a lone lane
+    // starts its next pilot at once
+    if (SERVED > 1) begin : g_pair
+      assign item = lane ? pilot_item[FIRST + 1] : pilot_item[FIRST];
+      assign lane_valid = lane ? pilot_valid[FIRST + 1] : pilot_valid[FIRST];
+      assign other_valid = lane ? pilot_valid[FIRST] : pilot_valid[FIRST + 1];
+    end else begin : g_lone
+      assign item = pilot_item[FIRST];
+      assign lane_valid = pilot_valid[FIRST];
+      assign other_valid = 1'b0;
+    end
+
+    for (genvar u = 0; u < UNITS; u++) begin : g_estimate
+      logic [YP_BITS-1:0] received_i;
+      logic [YP_BITS-1:0] received_q;
+
+      always_comb begin
+        received_i = '0;
+        received_q = '0;
+        for (int s = 0; s < STEPS; s++) begin
+          if (step == STEP_BITS'(s)) begin
+            received_i = item.yp[30*((s*UNITS + u) / 2) +: YP_BITS];
+            received_q = item.yp[30*((s*UNITS + u) / 2) + YP_BITS +: YP_BITS];
+          end
+        end
+      end
+
+      ich_pilot_estimate u_pilot_estimate (
+        .clk(clk),
+        .received_i(received_i),
+        .received_q(received_q),
+        .quadrature((UNITS > 1) ? 1'(u) : step[0]),
+        .bits(item.bits),
+        .estimate(estimate_values[12*u +: 12])
+      );
+    end
+
+    assign allocate = ~busy & lane_valid & (~occupied | load);
+    assign last = busy & (step == STEP_BITS'(STEPS - 1));
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        busy <= 1'b0;
+        step <= '0;
+        lane <= 1'b0;
+        ready <= '0;
+        store <= 1'b0;
+        occupied <= 1'b0;
+        entry_estimated <= 1'b0;
+      end else begin
+        if (allocate) begin
+          busy <= 1'b1;
+        end else if (last) begin
+          busy <= 1'b0;
+        end
+        if (last) begin
+          step <= '0;
+        end else if (allocate | busy) begin
+          step <= step + 1'b1;
+        end
+        if ((last | (~busy & ~lane_valid)) & other_valid) begin
+          lane <= ~lane;
+        end
+        for (int k = 0; k < SERVED; k++) begin
+          ready[k] <= (lane == 1'(k)) & busy & (step == STEP_BITS'(STEPS - 2));
+        end
+        store <= allocate | busy;
+        if (allocate) begin
+          occupied <= 1'b1;
+        end else if (load) begin
+          occupied <= 1'b0;
+        end
+        if (allocate) begin
+          entry_estimated <= 1'b0;
+        end else if (store & (store_step == STEP_BITS'(FIRST_STEPS - 1))) begin
+          entry_estimated <= 1'b1;
         end
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      pilot_ready <= '0;
-      last_grant <= '0;
-    end else begin
-      pilot_ready <= grant;
-      if (|grant) begin
-        last_grant <= grant_index;
+    assign pilot_ready[FIRST +: SERVED] = ready;
+
+    always_ff @(posedge clk) begin
+      store_step <= step;
+      if (allocate) begin
+        entry_prb <= item.prb;
+        entry_port <= item.port;
+        entry_lane <= lane;
+      end
+      for (int t = 0; t < STEPS; t++) begin
+        if (store & (store_step == STEP_BITS'(t))) begin
+          entry_estimate[12*UNITS*t +: 12*UNITS] <= estimate_values;
+        end
       end
     end
-  end
 
-  // pilot taken from its lane
-  always_comb begin
-    taken = pilot_item[0];
-    taken_lane = '0;
-    for (int k = 1; k < LANES; k++) begin
-      if (pilot_ready[k]) begin
-        taken = pilot_item[k];
-        taken_lane = LANE_BITS'(k);
+    // the entry's row comes from the row stage as it leaves, else from the write
+    // register, else from the bank; a response that the row stage cannot take waits in
+    // the free write register, or is read again
+    assign engine_rd_valid[e] = occupied & ~match_row & ~match_write & ~waiting;
+    assign engine_rd_prb[e] = entry_prb;
+
+    // late response last
+    assign ready_held = occupied & entry_estimated & (match_row ? move : (match_write & (write_summed | write_landed)));
+    assign ready_response = occupied & entry_estimated & ~match_row & ~match_write & waiting & row_free;
+    assign head_ready = ready_held | (ready_response & engine_rsp_valid[e]);
+    assign land = engine_rsp_valid[e] & waiting & ~ready_response & (~write_valid | write_transfer) & ~move;
+
+    // only the pilot's own diagonal is summed; the other port's does not change, and
+    // every write keeps a row consistent, so it comes with the source row
+    always_comb begin
+      other_wait = 1'b0;
+      if (match_row) begin
+        load_source = row_turned;
+        other_next = row_other;
+        other_wait = row_port != entry_port;
+      end else if (match_write) begin
+        load_source = write_channel;
+        other_next = entry_port ? write_terms[15:0] : write_terms[31:16];
+      end else begin
+        load_source = rsp_data[191:0];
+        other_next = entry_port ? rsp_data[207:192] : rsp_data[223:208];
       end
     end
-  end
 
-  // channel estimate in two stages, the second issuing the row read
-  logic [95:0] estimate;
-  logic [9:0] estimate_prb;
-  logic estimate_port;
-  logic [LANE_BITS-1:0] estimate_lane;
-
-  ich_pilot_estimate u_pilot_estimate (
-    .clk(clk),
-    .load(|transfer),
-    .yp(taken.yp),
-    .bits(taken.bits),
-    .estimate(estimate)
-  );
-
-  always_ff @(posedge clk) begin
-    if (|transfer) begin
-      estimate_prb <= taken.prb;
-      estimate_port <= taken.port;
-      estimate_lane <= taken_lane;
-    end
-  end
-
-  // pilots whose row read is out, oldest in entry 0
-  localparam int QUEUE_DEPTH = 3;
-
-  logic [95:0] queue_estimate [QUEUE_DEPTH];
-  logic [QUEUE_DEPTH-1:0] queue_port;
-  logic [LANE_BITS-1:0] queue_lane [QUEUE_DEPTH];
-  logic [9:0] queue_prb [QUEUE_DEPTH];
-  logic [1:0] queue_count;
-  logic [1:0] queue_kept;
-
-  // rows as read, registered before the update, oldest in entry 0
-  logic [1:0] response_count;
-  logic [1:0] response_kept;
-  logic [191:0] response_row [2];
-  logic [15:0] response_other [2];
-
-  // row stage that feeds the multipliers, and the write stage behind it
-  logic upper_valid;
-  logic upper_phase;
-  logic upper_held;
-  logic upper_done;
-  logic upper_load;
-  logic [LANE_BITS-1:0] upper_lane;
-  logic write_valid;
-  logic write_free;
-  logic [LANE_BITS-1:0] write_lane;
-
-  // every read has a place for its row in a response entry or the row stage,
-  // the latter counting as free in the cycle in which it is sure to leave
-  assign upper_held = upper_valid & ~(upper_phase & ~write_valid);
-  assign rd_valid = estimate_valid
-                  & (3'(queue_count) + 3'(upper_held) < 3'd3)
-                  & ~(upper_valid & (upper_lane == estimate_lane))
-                  & ~(write_valid & (write_lane == estimate_lane));
-  assign rd_prb = estimate_prb;
-  assign read_transfer = rd_valid & rd_ready;
-  assign upper_done = upper_valid & upper_phase & write_free;
-  assign upper_load = (response_count != 2'd0) & (~upper_valid | upper_done);
-  assign queue_kept = queue_count - 2'(upper_load);
-  assign response_kept = response_count - 2'(upper_load);
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      estimate_valid <= 1'b0;
-      queue_count <= '0;
-      response_count <= '0;
-    end else begin
-      if (|transfer) begin
-        estimate_valid <= 1'b1;
-      end else if (read_transfer) begin
-        estimate_valid <= 1'b0;
-      end
-      queue_count <= queue_kept + 2'(read_transfer);
-      response_count <= response_kept + 2'(rsp_valid);
-    end
-  end
-
-  // the other port's diagonal is picked by the port of the pilot that the row belongs to
-  logic response_port;
-
-  always_comb begin
-    case (response_count)
-      2'd0: response_port = queue_port[0];
-      2'd1: response_port = queue_port[1];
-      default: response_port = queue_port[2];
-    endcase
-  end
-
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (rsp_valid & (response_kept == 2'(i))) begin
-        response_row[i] <= rsp_data[191:0];
-        response_other[i] <= response_port ? rsp_data[207:192] : rsp_data[223:208];
-      end else if (upper_load & (i == 0)) begin
-        response_row[i] <= response_row[1];
-        response_other[i] <= response_other[1];
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        waiting <= 1'b0;
+      end else begin
+        waiting <= (waiting | (engine_rd_valid[e] & engine_rd_ready[e])) & ~engine_rsp_valid[e];
       end
     end
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (read_transfer & (queue_kept == 2'(i))) begin
-        queue_estimate[i] <= estimate;
-        queue_port[i] <= estimate_port;
-        queue_lane[i] <= estimate_lane;
-        queue_prb[i] <= estimate_prb;
-      end else if (upper_load & (i < QUEUE_DEPTH - 1)) begin
-        queue_estimate[i] <= queue_estimate[(i + 1) % QUEUE_DEPTH];
-        queue_port[i] <= queue_port[(i + 1) % QUEUE_DEPTH];
-        queue_lane[i] <= queue_lane[(i + 1) % QUEUE_DEPTH];
-        queue_prb[i] <= queue_prb[(i + 1) % QUEUE_DEPTH];
+
+    // matches registered from the PRBs to come, the late choices last
+    assign row_item = row_prb == item.prb;
+    assign row_entry = row_prb == entry_prb;
+    assign write_item = write_prb == item.prb;
+    assign write_entry = write_prb == entry_prb;
+    assign entry_item = entry_prb == item.prb;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        match_row <= 1'b0;
+        match_write <= 1'b0;
+      end else begin
+        if (load) begin
+          match_row <= ~allocate | entry_item;
+        end else begin
+          match_row <= row_valid & ~move & (allocate ? row_item : row_entry);
+        end
+        if (move) begin
+          match_write <= allocate ? row_item : row_entry;
+        end else if (land) begin
+          match_write <= 1'b1;
+        end else begin
+          match_write <= (write_held | (write_landed & ~load)) & (allocate ? write_item : write_entry);
+        end
       end
     end
-  end
 
-  // pilot applied to its port, which is then kept first in each antenna
-  logic head_port;
-  logic [95:0] head_estimate;
-  logic [191:0] updated_row;
+    // the row turns by an antenna after each antenna's steps, so that the parts in use
+    // and the antenna to update are at the bottom; one more turn puts it in order as it
+    // leaves, and the last step waits for the move
+    assign move = row_valid & (row_step == STEP_BITS'(STEPS - 1)) & ~write_valid;
+    assign issue = row_valid & ((row_step != STEP_BITS'(STEPS - 1)) | move);
+    assign turn = row_valid & (row_step != STEP_BITS'(STEPS - 1)) & ((UNITS > 1) | row_step[0]);
+    assign row_turned = {row_channel[47:0], row_channel[191:48]};
 
-  assign head_port = queue_port[0];
-  assign head_estimate = queue_estimate[0];
-
-  always_comb begin
-    for (int a = 0; a < 4; a++) begin
+    always_comb begin
+      logic [191:0] source;
+      logic [23:0] estimate;
+      logic port;
+      logic [23:0] entry;
       logic signed [12:0] sum_i;
       logic signed [12:0] sum_q;
-      logic [23:0] updated;
-      logic [23:0] other;
-      if (head_port) begin
-        updated = response_row[0][48*a + 24 +: 24];
-        other = response_row[0][48*a +: 24];
+      if (turn) begin
+        source = row_turned;
+        estimate = '0;
+        for (int a = 1; a < 4; a++) begin
+          if (((UNITS > 1) ? int'(row_step) : int'(row_step) / 2) == a - 1) begin
+            estimate = entry_estimate[24*a +: 24];
+          end
+        end
+        port = row_port;
       end else begin
-        updated = response_row[0][48*a +: 24];
-        other = response_row[0][48*a + 24 +: 24];
+        source = load_source;
+        estimate = entry_estimate[23:0];
+        port = entry_port;
       end
-      sum_i = 13'(signed'(updated[11:0])) + 13'(signed'(head_estimate[24*a +: 12]));
-      sum_q = 13'(signed'(updated[23:12])) + 13'(signed'(head_estimate[24*a + 12 +: 12]));
-      updated_row[48*a +: 12] = 12'(sum_i >>> 1);
-      updated_row[48*a + 12 +: 12] = 12'(sum_q >>> 1);
-      updated_row[48*a + 24 +: 24] = other;
-    end
-  end
-
-  logic [191:0] upper_row;
-  logic [15:0] upper_other;
-  logic upper_port;
-  logic [9:0] upper_prb;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      upper_valid <= 1'b0;
-      upper_phase <= 1'b0;
-    end else begin
-      if (upper_load) begin
-        upper_valid <= 1'b1;
-        upper_phase <= 1'b0;
-      end else if (upper_done) begin
-        upper_valid <= 1'b0;
-        upper_phase <= 1'b0;
-      end else if (upper_valid) begin
-        upper_phase <= 1'b1;
-      end
-    end
-  end
-
-  // after the first phase the antenna pairs swap, so the multipliers always read the low half
-  always_ff @(posedge clk) begin
-    if (upper_load) begin
-      upper_row <= updated_row;
-      upper_other <= response_other[0];
-      upper_port <= head_port;
-      upper_lane <= queue_lane[0];
-      upper_prb <= queue_prb[0];
-    end else if (upper_valid & ~upper_phase) begin
-      upper_row <= {upper_row[95:0], upper_row[191:96]};
-    end
-  end
-
-  // Gram products of two antennas a cycle, those of the first pair kept as partial sums
-  logic [22:0] square [4];
-  logic signed [23:0] real_product [4];
-  logic signed [23:0] cross_product [4];
-  logic [22:0] held_square [4];
-  logic signed [23:0] held_real [4];
-  logic signed [23:0] held_cross [4];
-  logic products_first;
-  logic [24:0] first_diagonal;
-  logic signed [25:0] first_real;
-  logic signed [25:0] first_imaginary;
-
-  ich_gram_terms u_gram_terms (
-    .antennas(upper_row[95:0]),
-    .square(square),
-    .real_product(real_product),
-    .cross_product(cross_product)
-  );
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      products_first <= 1'b0;
-    end else begin
-      products_first <= upper_valid & ~upper_phase;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (upper_valid) begin
-      held_square <= square;
-      held_real <= real_product;
-      held_cross <= cross_product;
-    end
-    if (products_first) begin
-      first_diagonal <= 25'(held_square[0]) + 25'(held_square[1]) + 25'(held_square[2]) + 25'(held_square[3]);
-      first_real <= 26'(held_real[0]) + 26'(held_real[1]) + 26'(held_real[2]) + 26'(held_real[3]);
-      first_imaginary <= 26'(held_cross[0]) - 26'(held_cross[1]) + 26'(held_cross[2]) - 26'(held_cross[3]);
-    end
-  end
-
-  // write stage, with the Gram terms in its first cycle
-  logic write_summed;
-  logic [191:0] write_row;
-  logic [15:0] write_other;
-  logic write_port;
-  logic [9:0] write_prb;
-  logic [15:0] write_g00;
-  logic [15:0] write_g11;
-  logic [15:0] write_real;
-  logic [15:0] write_imaginary;
-  logic write_transfer;
-  logic [191:0] bank_row;
-
-  assign write_transfer = wr_valid & wr_ready;
-  assign write_free = ~write_valid | write_transfer;
-
-  always_comb begin
-    logic [191:0] antenna_order;
-    antenna_order = {upper_row[95:0], upper_row[191:96]};
-    for (int a = 0; a < 4; a++) begin
-      if (upper_port) begin
-        bank_row[48*a +: 48] = {antenna_order[48*a +: 24], antenna_order[48*a + 24 +: 24]};
+      entry = port ? source[47:24] : source[23:0];
+      sum_i = 13'(signed'(entry[11:0])) + 13'(signed'(estimate[11:0]));
+      sum_q = 13'(signed'(entry[23:12])) + 13'(signed'(estimate[23:12]));
+      row_next = source;
+      if (port) begin
+        row_next[47:24] = {12'(sum_q >>> 1), 12'(sum_i >>> 1)};
       end else begin
-        bank_row[48*a +: 48] = antenna_order[48*a +: 48];
+        row_next[23:0] = {12'(sum_q >>> 1), 12'(sum_i >>> 1)};
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      write_valid <= 1'b0;
-      write_summed <= 1'b0;
-      busy <= '0;
-      pilot_written <= '0;
-    end else begin
-      if (upper_done) begin
-        write_valid <= 1'b1;
-        write_summed <= 1'b0;
-      end else if (write_transfer) begin
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        row_valid <= 1'b0;
+        row_step <= '0;
+        row_other_wait <= 1'b0;
+        moved <= 1'b0;
+      end else begin
+        if (load) begin
+          row_valid <= 1'b1;
+        end else if (move) begin
+          row_valid <= 1'b0;
+        end
+        if (load) begin
+          row_step <= '0;
+        end else if (row_valid & (row_step != STEP_BITS'(STEPS - 1))) begin
+          row_step <= row_step + 1'b1;
+        end
+        if (load) begin
+          row_other_wait <= other_wait;
+        end else if (moved) begin
+          row_other_wait <= 1'b0;
+        end
+        moved <= move;
+      end
+    end
+
+    // a row taken as it leaves with the other port gets its diagonal with the terms
+    always_ff @(posedge clk) begin
+      if (load | turn) begin
+        row_channel <= row_next;
+      end
+      if (load) begin
+        row_prb <= entry_prb;
+        row_lane <= entry_lane;
+        row_port <= entry_port;
+        row_other <= other_next;
+      end else if (moved & row_other_wait) begin
+        row_other <= terms[15:0];
+      end
+    end
+
+    // parts of the bottom antenna; with one unit the Q part follows the I part
+    always_comb begin
+      for (int u = 0; u < UNITS; u++) begin
+        logic part;
+        part = (UNITS > 1) ? 1'(u) : row_step[0];
+        gram_first[12*u +: 12] = part ? row_channel[23:12] : row_channel[11:0];
+        gram_second[12*u +: 12] = part ? row_channel[47:36] : row_channel[35:24];
+        gram_crossed[12*u +: 12] = part ? row_channel[35:24] : row_channel[47:36];
+        gram_squared[12*u +: 12] = row_port ? gram_second[12*u +: 12] : gram_first[12*u +: 12];
+      end
+    end
+
+    ich_gram_terms #(
+      .PARTS(UNITS)
+    ) u_gram_terms (
+      .clk(clk),
+      .reset(reset),
+      .issue(issue),
+      .issue_first(row_step == '0),
+      .issue_last(row_step == STEP_BITS'(STEPS - 1)),
+      .issue_quadrature((UNITS == 1) & row_step[0]),
+      .first(gram_first),
+      .second(gram_second),
+      .crossed(gram_crossed),
+      .squared(gram_squared),
+      .terms(terms)
+    );
+
+    // the terms come the cycle after the move; a move waits for an empty register,
+    // which keeps wr_ready off the row stage
+    assign engine_wr_valid[e] = write_valid & write_summed;
+    assign engine_wr_prb[e] = write_prb;
+    assign engine_wr_data[e] = {write_terms, write_channel};
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
         write_valid <= 1'b0;
         write_summed <= 1'b0;
-      end else if (write_valid) begin
-        write_summed <= 1'b1;
-      end
-      for (int k = 0; k < LANES; k++) begin
-        if (transfer[k]) begin
-          busy[k] <= 1'b1;
-        end else if (upper_load & (queue_lane[0] == LANE_BITS'(k))) begin
-          busy[k] <= 1'b0;
+        write_held <= 1'b0;
+        write_landed <= 1'b0;
+      end else begin
+        if (move) begin
+          write_valid <= 1'b1;
+          write_summed <= 1'b0;
+          write_held <= 1'b1;
+          write_landed <= 1'b0;
+        end else begin
+          if (write_transfer) begin
+            write_valid <= 1'b0;
+          end
+          if (moved) begin
+            write_summed <= 1'b1;
+          end
+          if (land) begin
+            write_held <= 1'b0;
+            write_landed <= 1'b1;
+          end else if (load) begin
+            write_landed <= 1'b0;
+          end
         end
-        pilot_written[k] <= write_transfer & (write_lane == LANE_BITS'(k));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (move) begin
+        write_channel <= row_turned;
+        write_prb <= row_prb;
+        write_lane <= row_lane;
+        write_port <= row_port;
+      end else if (land) begin
+        write_channel <= rsp_data[191:0];
+        write_prb <= entry_prb;
+      end
+      if (land) begin
+        write_terms <= rsp_data[255:192];
+      end else begin
+        if (move & row_port) begin
+          write_terms[15:0] <= row_other;
+        end
+        if (move & ~row_port) begin
+          write_terms[31:16] <= row_other;
+        end
+        if (moved & write_port) begin
+          write_terms[31:16] <= terms[15:0];
+        end
+        if (moved & ~write_port) begin
+          write_terms[15:0] <= terms[15:0];
+        end
+        if (moved) begin
+          write_terms[63:32] <= terms[47:16];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        written <= '0;
+      end else begin
+        for (int k = 0; k < SERVED; k++) begin
+          written[k] <= write_transfer & (write_lane == 1'(k));
+        end
+      end
+    end
+
+    assign pilot_written[FIRST +: SERVED] = written;
+  end
+
+  // bank ports shared by the engines
+  if (ENGINES == 1) begin : g_alone
+    assign rd_valid = engine_rd_valid[0];
+    assign rd_prb = engine_rd_prb[0];
+    assign engine_rd_ready[0] = rd_ready;
+    assign engine_rsp_valid[0] = rsp_valid;
+    assign wr_valid = engine_wr_valid[0];
+    assign wr_prb = engine_wr_prb[0];
+    assign wr_data = engine_wr_data[0];
+    assign engine_wr_ready[0] = wr_ready;
+  end else begin : g_shared
+    // a request keeps the port until it is transferred, and the port then goes round;
+    // responses come in read order
+    logic read_held;
+    logic [ENGINE_BITS-1:0] read_owner;
+    logic [ENGINE_BITS-1:0] read_choice;
+    logic write_held;
+    logic [ENGINE_BITS-1:0] write_owner;
+    logic [ENGINE_BITS-1:0] write_choice;
+    logic [ENGINE_BITS-1:0] order [ENGINES];
+    logic [ENGINE_BITS:0] order_count;
+
+    function automatic logic [ENGINE_BITS-1:0] next_owner(input logic [ENGINES-1:0] requests, input logic [ENGINE_BITS-1:0] owner);
+      logic found;
+      logic [ENGINE_BITS-1:0] choice;
+      found = 1'b0;
+      choice = owner;
+      for (int i = 1; i <= ENGINES; i++) begin
+        for (int k = 0; k < ENGINES; k++) begin
+          if (~found & requests[k] & ((int'(owner) + i) % ENGINES == k)) begin
+            found = 1'b1;
+            choice = ENGINE_BITS'(k);
+          end
+        end
+      end
+      return choice;
+    endfunction
+
+    assign read_choice = read_held ? read_owner : next_owner(engine_rd_valid, read_owner);
+    assign write_choice = write_held ? write_owner : next_owner(engine_wr_valid, write_owner);
+    assign rd_valid = |engine_rd_valid;
+    assign wr_valid = |engine_wr_valid;
+
+    always_comb begin
+      rd_prb = engine_rd_prb[0];
+      wr_prb = engine_wr_prb[0];
+      wr_data = engine_wr_data[0];
+      for (int k = 1; k < ENGINES; k++) begin
+        if (read_choice == ENGINE_BITS'(k)) begin
+          rd_prb = engine_rd_prb[k];
+        end
+        if (write_choice == ENGINE_BITS'(k)) begin
+          wr_prb = engine_wr_prb[k];
+          wr_data = engine_wr_data[k];
+        end
+      end
+      for (int k = 0; k < ENGINES; k++) begin
+        engine_rd_ready[k] = rd_ready & (read_choice == ENGINE_BITS'(k));
+        engine_wr_ready[k] = wr_ready & (write_choice == ENGINE_BITS'(k));
+        engine_rsp_valid[k] = rsp_valid & (order[0] == ENGINE_BITS'(k));
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        read_held <= 1'b0;
+        read_owner <= '0;
+        write_held <= 1'b0;
+        write_owner <= '0;
+        order_count <= '0;
+      end else begin
+        read_held <= rd_valid & ~rd_ready;
+        read_owner <= read_choice;
+        write_held <= wr_valid & ~wr_ready;
+        write_owner <= write_choice;
+        order_count <= order_count + (ENGINE_BITS + 1)'(rd_valid & rd_ready) - (ENGINE_BITS + 1)'(rsp_valid);
+      end
+    end
+
+    // engines of the reads in flight, oldest first
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < ENGINES; i++) begin
+        if (rd_valid & rd_ready & (int'(order_count) - int'(rsp_valid) == i)) begin
+          order[i] <= read_choice;
+        end else if (rsp_valid & (i < ENGINES - 1)) begin
+          order[i] <= order[(i + 1) % ENGINES];
+        end
       end
     end
   end
-
-  function automatic logic [15:0] saturate(input logic signed [16:0] value);
-    if (value > 17'sd32767) begin
-      return 16'h7fff;
-    end else if (value < -17'sd32768) begin
-      return 16'h8000;
-    end else begin
-      return value[15:0];
-    end
-  endfunction
-
-  // with the ports swapped the cross term comes out conjugated
-  always_ff @(posedge clk) begin
-    logic [25:0] diagonal_total;
-    logic signed [26:0] real_total;
-    logic signed [26:0] imaginary_total;
-    logic [15:0] updated_diagonal;
-    if (upper_done) begin
-      write_row <= bank_row;
-      write_other <= upper_other;
-      write_port <= upper_port;
-      write_lane <= upper_lane;
-      write_prb <= upper_prb;
-    end
-    diagonal_total = 26'(first_diagonal) + 26'(held_square[0]) + 26'(held_square[1]) + 26'(held_square[2]) + 26'(held_square[3]);
-    real_total = 27'(first_real) + 27'(held_real[0]) + 27'(held_real[1]) + 27'(held_real[2]) + 27'(held_real[3]);
-    imaginary_total = 27'(first_imaginary) + 27'(held_cross[0]) - 27'(held_cross[1]) + 27'(held_cross[2]) - 27'(held_cross[3]);
-    if (write_port) begin
-      imaginary_total = -imaginary_total;
-    end
-    // eight 12-bit squares stay within 2^25, so the unsigned clamp is never reached
-    updated_diagonal = 16'(diagonal_total >> 10);
-    if (write_valid & ~write_summed) begin
-      write_g00 <= write_port ? write_other : updated_diagonal;
-      write_g11 <= write_port ? updated_diagonal : write_other;
-      write_real <= saturate(17'(real_total >>> 10));
-      write_imaginary <= saturate(17'(imaginary_total >>> 10));
-    end
-  end
-
-  assign wr_valid = write_valid & write_summed;
-  assign wr_prb = write_prb;
-  assign wr_data = {write_imaginary, write_real, write_g11, write_g00, write_row};
 
 endmodule
