@@ -129,8 +129,8 @@ First review
    * - DR-15
      - At three or five lanes every lane needs all four quarters.
      - minor
-     - A register stage on the row buses and a lane region for each lane at
-       those counts.
+     - A register stage on each lane's answer buses at 1, 3 or 5 lanes, and a
+       lane region for each lane.
      - synthesis at the chosen count, the floorplan check
    * - DR-16
      - The cell count was not re-estimated after the FIFOs were added, the

@@ -439,6 +439,10 @@ arbiter with fixed priority, highest first: the lanes' metric writes, the
 lanes' reads (lower lane index first), the decision unit's reads, the
 estimator, and the serving writer. A lane's channel read takes the serving
 and interferer macros in the same cycle. Read data is registered in the macro.
+Lane ``k`` reaches quarter ``q`` only if ``k`` and ``q`` are equal modulo
+gcd(``LANES``, 4). At 1, 3 or 5 lanes a lane reaches every quarter, and its
+answer buses have one register stage after the quarter is selected, so lane
+reads answer two cycles after the request (one cycle at 2 or 4 lanes).
 
 Reset
 -----
@@ -511,37 +515,53 @@ first synthesis (run synth-lanes4 in the run records) gave 46,838 cells per
 lane and 252,781 for the block. A lane holds about 8,200 flip-flops, each of
 which costs two cells, because the kit's scan flip-flop has an inverted
 output only and synthesis keeps register polarity so that the netlist can be
-proved against the RTL. No lane count from 2 to 5 fits the 110,000
-synthesized cells that one sign-off level holds on this machine, so
-``LANES`` is 1, and the block then takes 125 REs per 1,000 cycles.
+proved against the RTL. The decision unit, the bank answer logic and the
+estimator were then reduced at unchanged function, the estimator by sizing
+its pilot rate to the lane count. With one lane the block is 86,420 cells
+(run synth-08aeabd), nearest to 88,000; two lanes would give about 135,000,
+more than the 110,000 synthesized cells that one sign-off level holds on
+this machine. ``LANES`` is therefore 1, below its accepted range, and the
+block takes 125 REs per 1,000 cycles.
 
 .. list-table:: Cells by unit
    :header-rows: 1
 
    * - Unit
      - Plan, four lanes
-     - synth-lanes1
+     - synth-lanes4
+     - synth-08aeabd, one lane
    * - lanes
      - 60,000
-     - 52,000
+     - 187,352
+     - 48,069
    * - RE ingress and context table
      - 4,000
-     - 6,067
+     - 6,237
+     - 6,100
    * - serving ingress and FIFO
      - 3,000
-     - 3,587
+     - 3,597
+     - 3,589
    * - estimator
      - 8,000
-     - 14,946
+     - 16,269
+     - 6,533
    * - bank quarters and answer buses
      - 5,000
-     - 18,860
+     - 15,772
+     - 6,978
    * - decision and output stage
      - 8,000
-     - 24,089
+     - 23,533
+     - 15,131
+   * - synchronizers and clock multiplexer
+     -
+     - 21
+     - 20
    * - total
      - 88,000
-     - 119,570
+     - 252,781
+     - 86,420
 
 Floorplan
 ---------

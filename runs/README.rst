@@ -41,6 +41,16 @@ give the figure. The records below the table give cause and fix.
      - 119,570
      - 16,815
 
+   * - synth-08aeabd
+     - 08aeabd
+     - synthesis
+     - -112 (estimate after layout)
+     - -
+     - -
+     - -
+     - -
+     - 86,420
+     - -
    * - place-lanes1
      - 574b6c5
      - placement

@@ -17,7 +17,7 @@ in [runs/README.rst](runs/README.rst).
 |---|---|---|---|
 | main clock, A0 | 1.35 GHz (740.7 ps) | placed WNS -43.2 ps, after the tree -33.9 ps, at global route -61.7 ps | ci-d7153f9 |
 | main clock, B0 | 1.41 GHz (709.2 ps) by ECO | not started | |
-| cells | about 88,000 | 118,468 synthesized at `LANES` = 1 | ci-d7153f9 |
+| cells | about 88,000 | 86,420 synthesized at `LANES` = 1 | synth-08aeabd |
 | lanes | 2 to 5 | 1 (a lane is 46,800 cells against 15,000 planned) | synth-lanes4 |
 | throughput per lane | at least 122 REs per 1,000 cycles | 124 | ci-d7153f9 bench |
 | latency | at most 36 cycles | 46 at one lane | ci-d7153f9 bench |
