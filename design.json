@@ -20,11 +20,12 @@
     "rtl/lane_fifo.sv",
     "rtl/lane_front_end.sv",
     "rtl/lane_layer_link.sv",
-    "rtl/lane_metric_unit.sv",
     "rtl/lane_pilot_tracker.sv",
     "rtl/lane_prb_terms.sv",
     "rtl/lane_product_unit.sv",
     "rtl/lane_qpsk_unit.sv",
+    "rtl/lane_rank_one_unit.sv",
+    "rtl/lane_rank_two_unit.sv",
     "rtl/lane_reciprocal.sv",
     "rtl/lane_slicer.sv",
     "rtl/naics.sv",

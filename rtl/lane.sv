@@ -50,16 +50,12 @@ module lane
   end
 
   // an RE is taken at most once per seven cycles, and on average once per
-  // eight through a token count, so that a lane delayed by the set-up of a
-  // PRB catches up within that PRB
+  // eight through a token count, so that a lane held back at the start of a
+  // PRB catches up within a few PRBs
   localparam int SPACING = 7;
-  localparam int TOKENS = 3;
+  localparam int TOKENS = 7;
 
-  // RE 0 may start its front end seven cycles after its rows are held, so
-  // that each per-PRB term is written before the cycle that loads it
-  localparam int TERMS_LEAD = 6;
-
-  localparam int STAGES = 22;
+  localparam int STAGES = 23;
   localparam int ENTRY_BITS = 120;
 
   // REs in flight by cycle t
@@ -86,16 +82,13 @@ module lane
   assign next_valid = ~fifo_empty | in_valid;
   assign {next_y, next_xs, next_index, next_pilot, next_port, next_bits} = next_entry;
 
-  // PRB of the RE 0 waiting in the FIFO
+  // PRB of the RE 0 in the FIFO; a lane holds at most one RE 0 that is not
+  // yet taken, since it holds twelve REs
   logic info_clock;
   logic [9:0] waiting_prb;
   logic [WINDOW_BITS-1:0] waiting_window;
   logic [15:0] waiting_noise;
   logic waiting_last;
-  logic [9:0] next_prb;
-  logic [WINDOW_BITS-1:0] next_window;
-  logic [15:0] next_noise;
-  logic next_last;
 
   clock_gate u_gate_info (
     .clk(clk),
@@ -111,56 +104,118 @@ module lane
     waiting_last <= in_item.last_symbol;
   end
 
-  assign next_prb = fifo_empty ? in_item.prb : waiting_prb;
-  assign next_window = fifo_empty ? in_item.window : waiting_window;
-  assign next_noise = fifo_empty ? in_item.noise : waiting_noise;
-  assign next_last = fifo_empty ? in_item.last_symbol : waiting_last;
-
   // token count
   logic [2:0] token_phase;
-  logic [1:0] tokens;
+  logic [2:0] tokens;
   logic take;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       token_phase <= '0;
-      tokens <= 2'(TOKENS);
+      tokens <= 3'(TOKENS);
     end else begin
       token_phase <= token_phase + 1'b1;
-      if ((token_phase == 3'd7) && (tokens != 2'(TOKENS)) && !take) begin
+      if ((token_phase == 3'd7) && (tokens != 3'(TOKENS)) && !take) begin
         tokens <= tokens + 1'b1;
-      end else if (!((token_phase == 3'd7) && (tokens != 2'(TOKENS))) && take) begin
+      end else if (!((token_phase == 3'd7) && (tokens != 3'(TOKENS))) && take) begin
         tokens <= tokens - 1'b1;
       end
     end
   end
 
-  // PRB set-up: channel rows, then the per-PRB terms
-  typedef enum logic [2:0] {
+  // PRB in hand, whose REs are being taken
+  logic context_clock;
+  logic [9:0] context_prb;
+  logic [WINDOW_BITS-1:0] context_window;
+  logic context_last;
+
+  clock_gate u_gate_context (
+    .clk(clk),
+    .enable((take & (next_index == 4'd0)) | reset),
+    .test_enable(scan_en),
+    .gclk(context_clock)
+  );
+
+  always_ff @(posedge context_clock) begin
+    context_prb <= waiting_prb;
+    context_window <= waiting_window;
+    context_last <= waiting_last;
+  end
+
+  // its RE 0 is taken and its RE 11 not yet
+  logic current_open;
+  logic previous_taken;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      current_open <= 1'b0;
+      previous_taken <= 1'b1;
+    end else begin
+      if (take & (next_index == 4'd0)) begin
+        current_open <= 1'b1;
+      end else if (take & (next_index == 4'd11)) begin
+        current_open <= 1'b0;
+      end
+      previous_taken <= ~current_open;
+    end
+  end
+
+  // the next PRB to set up: the RE 0 in the FIFO, or arriving
+  logic waiting_valid;
+  logic candidate_valid;
+  logic [9:0] candidate_prb;
+  logic [15:0] candidate_noise;
+  logic candidate_last;
+
+  assign candidate_valid = waiting_valid | (in_valid & (in_item.re_index == 4'd0));
+  assign candidate_prb = waiting_valid ? waiting_prb : in_item.prb;
+  assign candidate_noise = waiting_valid ? waiting_noise : in_item.noise;
+  assign candidate_last = waiting_valid ? waiting_last : in_item.last_symbol;
+
+  // PRB set-up, overlapping the REs of the PRB in hand. A PRB that follows
+  // itself waits until its previous REs are all taken, so that the tracker
+  // knows their pilots.
+  typedef enum logic [1:0] {
     SETUP_IDLE,
     SETUP_REQUEST,
     SETUP_WAIT,
-    SETUP_BUILD,
-    SETUP_READY
+    SETUP_BUILD
   } setup_state_t;
 
   setup_state_t setup_state;
-  logic [2:0] setup_count;
   logic [1:0] pilot_hit;
   logic done_hit;
   logic done_space;
   logic setup_start;
   logic capture;
+  logic terms_ready;
+  logic pending_full;
+  logic row_ready;
 
-  assign setup_start = (setup_state == SETUP_IDLE) & next_valid & (next_index == 4'd0)
-                       & ~(|live[2:0])
-                       & ~pilot_hit[0] & ~done_hit & (~next_last | done_space);
+  assign setup_start = (setup_state == SETUP_IDLE) & candidate_valid
+                       & ~(|(live[12:0] & first[12:0]))
+                       & ~(current_open & (candidate_prb == context_prb))
+                       & ~pilot_hit[0] & ~done_hit & (~candidate_last | done_space);
   assign capture = (setup_state == SETUP_WAIT) & chan_rsp_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      waiting_valid <= 1'b0;
+    end else begin
+      waiting_valid <= candidate_valid & ~setup_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(waiting_valid & in_valid & (in_item.re_index == 4'd0)));
+      assert (!(capture & pending_full));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       setup_state <= SETUP_IDLE;
-      setup_count <= '0;
       chan_req_valid <= 1'b0;
     end else begin
       case (setup_state)
@@ -179,17 +234,10 @@ module lane
         SETUP_WAIT: begin
           if (chan_rsp_valid) begin
             setup_state <= SETUP_BUILD;
-            setup_count <= '0;
-          end
-        end
-        SETUP_BUILD: begin
-          setup_count <= setup_count + 1'b1;
-          if (setup_count == 3'(TERMS_LEAD - 1)) begin
-            setup_state <= SETUP_READY;
           end
         end
         default: begin
-          if (take) begin
+          if (take & (next_index == 4'd0)) begin
             setup_state <= SETUP_IDLE;
           end
         end
@@ -197,7 +245,7 @@ module lane
     end
   end
 
-  // PRB being set up, and the PRB of the REs being taken
+  // PRB being set up
   logic setup_clock;
   logic [15:0] setup_noise;
 
@@ -209,41 +257,58 @@ module lane
   );
 
   always_ff @(posedge setup_clock) begin
-    chan_req_prb <= next_prb;
-    setup_noise <= next_noise;
+    chan_req_prb <= candidate_prb;
+    setup_noise <= candidate_noise;
   end
 
-  logic context_clock;
-  logic [9:0] context_prb;
-  logic [WINDOW_BITS-1:0] context_window;
-  logic context_last;
-
-  clock_gate u_gate_context (
-    .clk(clk),
-    .enable((take & (next_index == 4'd0)) | reset),
-    .test_enable(scan_en),
-    .gclk(context_clock)
-  );
-
-  always_ff @(posedge context_clock) begin
-    context_prb <= next_prb;
-    context_window <= next_window;
-    context_last <= next_last;
-  end
-
-  // channel rows of the current PRB
+  // channel rows of the next PRB, moved across once the REs of the PRB in
+  // hand have passed their last read of them, four cycles after RE 11
+  logic row_move;
+  logic pending_clock;
   logic row_clock;
+  logic [SERVING_BITS+CHANNEL_BITS-1:0] pending_row;
   logic [SERVING_BITS+CHANNEL_BITS-1:0] channel_row;
+
+  assign row_move = pending_full & ~current_open & ~(|live[2:0]);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending_full <= 1'b0;
+      row_ready <= 1'b0;
+    end else begin
+      if (capture) begin
+        pending_full <= 1'b1;
+      end else if (row_move) begin
+        pending_full <= 1'b0;
+      end
+      if (row_move) begin
+        row_ready <= 1'b1;
+      end else if (take & (next_index == 4'd0)) begin
+        row_ready <= 1'b0;
+      end
+    end
+  end
+
+  clock_gate u_gate_pending (
+    .clk(clk),
+    .enable(capture | reset),
+    .test_enable(scan_en),
+    .gclk(pending_clock)
+  );
 
   clock_gate u_gate_row (
     .clk(clk),
-    .enable(capture | reset),
+    .enable(row_move | reset),
     .test_enable(scan_en),
     .gclk(row_clock)
   );
 
+  always_ff @(posedge pending_clock) begin
+    pending_row <= chan_rsp_data[SERVING_BITS+CHANNEL_BITS-1:0];
+  end
+
   always_ff @(posedge row_clock) begin
-    channel_row <= chan_rsp_data[SERVING_BITS+CHANNEL_BITS-1:0];
+    channel_row <= pending_row;
   end
 
   // per-PRB terms
@@ -259,6 +324,19 @@ module lane
   logic [15:0] e_inverse [2];
   logic [4:0] e_shift [2];
   logic [15:0] noise;
+  logic [15:0] rank_two_noise;
+  logic product_free;
+  logic setup_load;
+  logic signed [20:0] setup_multiplicand [2];
+  logic signed [16:0] setup_multiplier [2];
+  logic [4:0] setup_shift;
+  logic signed [20:0] setup_base;
+  logic signed [20:0] setup_combined;
+  logic signed [15:0] setup_quotient [2];
+
+  // product unit Y takes the set-up's operations in cycles that no RE
+  // taken so far uses
+  assign product_free = ~(|live[8:3]);
 
   lane_prb_terms u_prb_terms (
     .clk(clk),
@@ -267,6 +345,10 @@ module lane
     .start(capture),
     .gram_in(chan_rsp_data[447:384]),
     .noise_in(setup_noise),
+    .product_free(product_free),
+    .previous_taken(previous_taken),
+    .opening(live[12:4] & first[12:4]),
+    .ready(terms_ready),
     .gain(gain),
     .a_term(a_term),
     .c_term(c_term),
@@ -278,7 +360,15 @@ module lane
     .beta(beta),
     .e_inverse(e_inverse),
     .e_shift(e_shift),
-    .noise(noise)
+    .noise(noise),
+    .rank_two_noise(rank_two_noise),
+    .product_load(setup_load),
+    .product_multiplicand(setup_multiplicand),
+    .product_multiplier(setup_multiplier),
+    .product_shift(setup_shift),
+    .product_base(setup_base),
+    .combined(setup_combined),
+    .quotient(setup_quotient)
   );
 
   // metric row: read before RE 11, folded at each hypothesis of the last
@@ -404,7 +494,7 @@ module lane
 
   always_ff @(posedge staging_clock) begin
     if (take) begin
-      staging_prb <= (next_index == 4'd0) ? next_prb : context_prb;
+      staging_prb <= (next_index == 4'd0) ? waiting_prb : context_prb;
       staging_port <= next_port;
       staging_bits <= next_bits;
     end
@@ -434,9 +524,9 @@ module lane
   // taking an RE
   logic take_prb_ready;
 
-  assign take_prb_ready = (next_index != 4'd0) | (setup_state == SETUP_READY);
+  assign take_prb_ready = (next_index != 4'd0) | ((setup_state == SETUP_BUILD) & terms_ready & row_ready);
 
-  assign take = next_valid & (tokens != 2'd0) & ~(|live[SPACING-2:0]) & take_prb_ready
+  assign take = next_valid & (tokens != 3'd0) & ~(|live[SPACING-2:0]) & take_prb_ready
                 & ((next_index != 4'd11) | (row_state == ROW_HELD))
                 & (~next_pilot | (~staging_full & ~tracker_full));
 
@@ -512,6 +602,14 @@ module lane
     .e_inverse(e_inverse),
     .e_shift(e_shift),
     .noise(noise),
+    .rank_two_noise(rank_two_noise),
+    .setup_load(setup_load),
+    .setup_multiplicand(setup_multiplicand),
+    .setup_multiplier(setup_multiplier),
+    .setup_shift(setup_shift),
+    .setup_base(setup_base),
+    .setup_combined(setup_combined),
+    .setup_quotient(setup_quotient),
     .capture(row_capture),
     .row_in(met_rsp_data),
     .window(row_window),
@@ -522,14 +620,14 @@ module lane
   logic [9:0] query_prb [2];
   logic [9:0] head_prb;
 
-  assign query_prb[0] = next_prb;
+  assign query_prb[0] = candidate_prb;
   assign query_prb[1] = head_prb;
 
   lane_pilot_tracker u_pilot_tracker (
     .clk(clk),
     .reset(reset),
     .push(take & next_pilot),
-    .push_prb((next_index == 4'd0) ? next_prb : context_prb),
+    .push_prb((next_index == 4'd0) ? waiting_prb : context_prb),
     .pop(pilot_written),
     .full(tracker_full),
     .query_prb(query_prb),
@@ -539,11 +637,11 @@ module lane
   lane_done_queue u_done_queue (
     .clk(clk),
     .reset(reset),
-    .allocate(setup_start & next_last),
-    .allocate_prb(next_prb),
+    .allocate(setup_start & candidate_last),
+    .allocate_prb(candidate_prb),
     .space(done_space),
     .mark(write_done & row_last),
-    .query_prb(next_prb),
+    .query_prb(candidate_prb),
     .query_hit(done_hit),
     .head_prb(head_prb),
     .head_pilot_hit(pilot_hit[1]),

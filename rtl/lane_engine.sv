@@ -5,10 +5,10 @@ module lane_engine (
 
   // REs in flight by cycle t (t = 0 is the first front-end cycle), with
   // their flags
-  input  logic [21:0] live,
-  input  logic [21:0] first,
-  input  logic [21:0] last,
-  input  logic [21:0] pilot,
+  input  logic [22:0] live,
+  input  logic [22:0] first,
+  input  logic [22:0] last,
+  input  logic [22:0] pilot,
 
   // matched filter: zI0, zQ0, zI1, zQ1 at t = 5 and held from t = 6
   input  logic signed [17:0] filtered_next [4],
@@ -27,6 +27,16 @@ module lane_engine (
   input  logic [15:0] e_inverse [2],
   input  logic [4:0] e_shift [2],
   input  logic [15:0] noise,
+  input  logic [15:0] rank_two_noise,
+
+  // operations of the per-PRB set-up on product unit Y
+  input  logic setup_load,
+  input  logic signed [20:0] setup_multiplicand [2],
+  input  logic signed [16:0] setup_multiplier [2],
+  input  logic [4:0] setup_shift,
+  input  logic signed [20:0] setup_base,
+  output logic signed [20:0] setup_combined,
+  output logic signed [15:0] setup_quotient [2],
 
   // metric row
   input  logic capture,
@@ -35,60 +45,103 @@ module lane_engine (
   output logic [639:0] row_out
 );
 
-  // precoding: rank-one z' at t = 6, and at t = 7 the z1, z2 of rank-two
-  // precoder 1, (z' * 181) >>> 8 of rank-one precoders 2 and 3
-  logic signed [18:0] precoded_next [4][2];
-  logic signed [18:0] rotated_next [2][2];
+  // Operations by cycle t (each unit's operations of one RE lie within
+  // seven cycles, so REs may follow each other every seven cycles):
+  //   product X: t = 5 u2 I of precoder 0, 6 z'2 / g'2, 7 u2 / e of
+  //              precoder 0, 8 u2 I of precoder 1, 10 u2 / e of precoder 1
+  //   product Y: t = 5 u2 Q of precoder 0, 6 z'0 / g'0, 7 z'1 / g'1,
+  //              8 u2 Q of precoder 1, 9 z'3 / g'3
+  //   link and product Z: t = 10 to 15, u1 / a of (precoder, modulation)
+  //              (0,1) (0,2) (0,3) (1,1) (1,2) (1,3)
+  //   rank-one unit 1: t = 10 to 15, (p,q) (0,1) (2,1) (1,1) (3,1) (0,2) (2,2)
+  //   rank-one unit 2: t = 10 to 15, (p,q) (0,3) (2,3) (1,3) (3,3) (1,2) (3,2)
+  //   rank-two unit: t = 13 to 18, the order of product Z, results four
+  //              cycles later
+  //   QPSK unit: t = 10 p0, 11 p2 and link of precoder 0, 12 rank two of
+  //              precoder 0, 13 p1, 14 p3 and link of precoder 1, 15 rank
+  //              two of precoder 1
+  // A quotient is held from three cycles after its operation, and the
+  // consumers slice it.
 
-  always_comb begin
-    precoded_next[0][0] = 19'(filtered[0]) + 19'(filtered[2]);
-    precoded_next[0][1] = 19'(filtered[1]) + 19'(filtered[3]);
-    precoded_next[1][0] = 19'(filtered[0]) - 19'(filtered[2]);
-    precoded_next[1][1] = 19'(filtered[1]) - 19'(filtered[3]);
-    precoded_next[2][0] = 19'(filtered[0]) + 19'(filtered[3]);
-    precoded_next[2][1] = 19'(filtered[1]) - 19'(filtered[2]);
-    precoded_next[3][0] = 19'(filtered[0]) - 19'(filtered[3]);
-    precoded_next[3][1] = 19'(filtered[1]) + 19'(filtered[2]);
-  end
+  // operations decoded a cycle ahead
+  logic [18:5] at;
 
-  logic precode_clock;
-  logic signed [18:0] precoded [4][2];
-
-  clock_gate u_gate_precode (
-    .clk(clk),
-    .enable(live[6] | reset),
-    .test_enable(scan_en),
-    .gclk(precode_clock)
-  );
-
-  always_ff @(posedge precode_clock) begin
-    precoded <= precoded_next;
-  end
-
-  always_comb begin
-    for (int layer = 0; layer < 2; layer++) begin
-      for (int axis = 0; axis < 2; axis++) begin
-        rotated_next[layer][axis] = 19'((27'(precoded[layer+2][axis]) * 27'sd181) >>> 8);
-      end
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      at <= '0;
+    end else begin
+      at <= live[17:4];
     end
   end
 
-  logic rotate_clock;
+  // precoded terms of rank one
+  function automatic logic signed [18:0] precode(logic signed [17:0] z [4], int precoder, int axis);
+    logic signed [18:0] port_zero;
+    logic signed [18:0] port_one;
+    port_zero = 19'(z[axis]);
+    case (precoder)
+      0: port_one = 19'(z[2+axis]);
+      1: port_one = -19'(z[2+axis]);
+      2: port_one = (axis != 0) ? -19'(z[2]) : 19'(z[3]);
+      default: port_one = (axis != 0) ? 19'(z[2]) : -19'(z[3]);
+    endcase
+    return port_zero + port_one;
+  endfunction
+
+  // z of the late operations, and z1, z2 of rank-two precoder 1,
+  // ((z' * 181) >>> 8) of rank-one precoders 3 and 2, one per cycle at
+  // t = 6 and 7
+  logic late_clock;
+  logic rotate_late_clock;
+  logic signed [17:0] late [4];
+  logic signed [18:0] rotated_next [2];
   logic signed [18:0] rotated [2][2];
+  logic signed [18:0] rotated_late [2];
 
-  clock_gate u_gate_rotate (
-    .clk(clk),
-    .enable(live[7] | reset),
-    .test_enable(scan_en),
-    .gclk(rotate_clock)
-  );
-
-  always_ff @(posedge rotate_clock) begin
-    rotated <= rotated_next;
+  always_comb begin
+    for (int axis = 0; axis < 2; axis++) begin
+      rotated_next[axis] = 19'((27'(precode(filtered, live[6] ? 3 : 2, axis)) * 27'sd181) >>> 8);
+    end
   end
 
-  // product units X and Y: layer-2 residual u2, its quotient by e, and the
-  // rank-one quotients; u2I = z2I - ((bI z1I + bQ z1Q) >>> 14) on X and
+  clock_gate u_gate_late (
+    .clk(clk),
+    .enable(live[12] | reset),
+    .test_enable(scan_en),
+    .gclk(late_clock)
+  );
+
+  clock_gate u_gate_rotate_late (
+    .clk(clk),
+    .enable(live[13] | reset),
+    .test_enable(scan_en),
+    .gclk(rotate_late_clock)
+  );
+
+  always_ff @(posedge late_clock) begin
+    late <= filtered;
+  end
+
+  for (genvar layer = 0; layer < 2; layer++) begin : g_rotate
+    logic rotate_clock;
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(live[7-layer] | reset),
+      .test_enable(scan_en),
+      .gclk(rotate_clock)
+    );
+    logic signed [18:0] rotated_q [2];
+    always_ff @(posedge rotate_clock) begin
+      rotated_q <= rotated_next;
+    end
+    assign rotated[layer] = rotated_q;
+  end
+
+  always_ff @(posedge rotate_late_clock) begin
+    rotated_late <= rotated[1];
+  end
+
+  // product units X and Y; u2I = z2I - ((bI z1I + bQ z1Q) >>> 14) on X and
   // u2Q = z2Q - ((bI z1Q - bQ z1I) >>> 14) on Y
   logic x_load;
   logic y_load;
@@ -102,28 +155,14 @@ module lane_engine (
   logic signed [20:0] y_base;
   logic signed [20:0] x_combined;
   logic signed [20:0] y_combined;
-  logic signed [15:0] unused_x_quotient [2];
-  logic signed [15:0] unused_y_quotient [2];
-  logic [9:0] x_level [2];
-  logic [9:0] y_level [2];
+  logic signed [15:0] x_quotient [2];
+  logic signed [15:0] y_quotient [2];
+  logic [1:0] y_precoder;
 
-  // one-hot slot of the operations loaded in this cycle, t = 5 to 10,
-  // decoded a cycle ahead:
-  //   X: u2 of precoder 0, z'2 / g'2, u2 / e of precoder 0, u2 of precoder 1,
-  //      -, u2 / e of precoder 1
-  //   Y: u2 of precoder 0, z'0 / g'0, z'1 / g'1, u2 of precoder 1, z'3 / g'3
-  logic [5:0] xy_slot;
+  assign x_load = at[5] | at[6] | at[7] | at[8] | at[10];
+  logic y_difference;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      xy_slot <= '0;
-    end else begin
-      xy_slot <= live[9:4];
-    end
-  end
-
-  assign x_load = |{xy_slot[5], xy_slot[3:0]};
-  assign y_load = |xy_slot[4:0];
+  assign y_load = at[5] | at[6] | at[7] | at[8] | at[9] | setup_load;
 
   always_comb begin
     x_multiplicand[0] = 21'(filtered_next[0]);
@@ -132,21 +171,21 @@ module lane_engine (
     x_multiplier[1] = 17'(beta[0][1]);
     x_base = 21'(filtered_next[2]);
     x_shift = 5'd0;
-    if (xy_slot[1]) begin
-      x_multiplicand[0] = 21'(precoded_next[2][0]);
-      x_multiplicand[1] = 21'(precoded_next[2][1]);
+    if (at[6]) begin
+      x_multiplicand[0] = 21'(precode(filtered, 2, 0));
+      x_multiplicand[1] = 21'(precode(filtered, 2, 1));
       x_multiplier[0] = 17'({1'b0, gain_inverse[2]});
       x_multiplier[1] = 17'({1'b0, gain_inverse[2]});
       x_shift = 5'd25 - gain_shift[2];
     end
-    if (xy_slot[2] | xy_slot[5]) begin
+    if (at[7] | at[10]) begin
       x_multiplicand[0] = x_combined;
       x_multiplicand[1] = y_combined;
-      x_multiplier[0] = 17'({1'b0, e_inverse[xy_slot[5]]});
-      x_multiplier[1] = 17'({1'b0, e_inverse[xy_slot[5]]});
-      x_shift = 5'd25 - e_shift[xy_slot[5]];
+      x_multiplier[0] = 17'({1'b0, e_inverse[at[10]]});
+      x_multiplier[1] = 17'({1'b0, e_inverse[at[10]]});
+      x_shift = 5'd25 - e_shift[at[10]];
     end
-    if (xy_slot[3]) begin
+    if (at[8]) begin
       x_multiplicand[0] = 21'(rotated[0][0]);
       x_multiplicand[1] = 21'(rotated[0][1]);
       x_multiplier[0] = 17'(beta[1][0]);
@@ -156,34 +195,52 @@ module lane_engine (
   end
 
   always_comb begin
+    y_precoder = 2'd0;
+    if (at[7]) begin
+      y_precoder = 2'd1;
+    end
+    if (at[9]) begin
+      y_precoder = 2'd3;
+    end
     y_multiplicand[0] = 21'(filtered_next[1]);
     y_multiplicand[1] = 21'(filtered_next[0]);
     y_multiplier[0] = 17'(beta[0][0]);
     y_multiplier[1] = 17'(beta[0][1]);
     y_base = 21'(filtered_next[3]);
     y_shift = 5'd0;
-    if (xy_slot[1]) begin
-      y_multiplicand[0] = 21'(precoded_next[0][0]);
-      y_multiplicand[1] = 21'(precoded_next[0][1]);
-      y_multiplier[0] = 17'({1'b0, gain_inverse[0]});
-      y_multiplier[1] = 17'({1'b0, gain_inverse[0]});
-      y_shift = 5'd25 - gain_shift[0];
-    end
-    if (xy_slot[2] | xy_slot[4]) begin
+    if (at[6] | at[7] | at[9]) begin
       for (int axis = 0; axis < 2; axis++) begin
-        y_multiplicand[axis] = 21'(precoded[xy_slot[4] ? 3 : 1][axis]);
-        y_multiplier[axis] = 17'({1'b0, gain_inverse[xy_slot[4] ? 3 : 1]});
+        y_multiplicand[axis] = 21'(precode(filtered, int'(y_precoder), axis));
+        y_multiplier[axis] = 17'({1'b0, gain_inverse[y_precoder]});
       end
-      y_shift = 5'd25 - gain_shift[xy_slot[4] ? 3 : 1];
+      y_shift = 5'd25 - gain_shift[y_precoder];
     end
-    if (xy_slot[3]) begin
+    if (at[8]) begin
       y_multiplicand[0] = 21'(rotated[0][1]);
       y_multiplicand[1] = 21'(rotated[0][0]);
       y_multiplier[0] = 17'(beta[1][0]);
       y_multiplier[1] = 17'(beta[1][1]);
       y_base = 21'(rotated[1][1]);
     end
+    y_difference = 1'b1;
+    if (setup_load) begin
+      y_multiplicand = setup_multiplicand;
+      y_multiplier = setup_multiplier;
+      y_base = setup_base;
+      y_shift = setup_shift;
+      y_difference = 1'b0;
+    end
   end
+
+  // the set-up runs in cycles free of the REs' operations on Y
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(setup_load & (at[5] | at[6] | at[7] | at[8] | at[9])));
+    end
+  end
+
+  assign setup_combined = y_combined;
+  assign setup_quotient = y_quotient;
 
   lane_product_unit u_product_x (
     .clk(clk),
@@ -196,11 +253,12 @@ module lane_engine (
     .base(x_base),
     .difference(1'b0),
     .combined(x_combined),
-    .quotient(unused_x_quotient),
-    .level(x_level)
+    .quotient(x_quotient)
   );
 
-  lane_product_unit u_product_y (
+  lane_product_unit #(
+    .FULL_QUOTIENT(1'b1)
+  ) u_product_y (
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
@@ -209,128 +267,112 @@ module lane_engine (
     .multiplier(y_multiplier),
     .shift(y_shift),
     .base(y_base),
-    .difference(1'b1),
+    .difference(y_difference),
     .combined(y_combined),
-    .quotient(unused_y_quotient),
-    .level(y_level)
+    .quotient(y_quotient)
   );
 
-  // slicer levels: layer 2 by precoder at t = 9 and 12, rank one at t = 8
-  // (precoders 0 and 2), 9 (1) and 11 (3)
-  logic [9:0] second_level [2][2];
-  logic [9:0] rank_one_level [4][2];
+  // quotients, held from t = 9 (z'2), 10 (layer 2 of precoder 0) and 13
+  // (layer 2 of precoder 1) on X, and 9 (z'0), 10 (z'1) and 12 (z'3) on Y
+  logic x_held_clock;
+  logic y_held_clock;
+  logic signed [8:0] x_held [2];
+  logic signed [8:0] y_held [2];
 
-  for (genvar precoder = 0; precoder < 2; precoder++) begin : g_second_level
-    localparam int CYCLE = (precoder == 0) ? 9 : 12;
-    logic level_clock;
-    clock_gate u_gate (
-      .clk(clk),
-      .enable(live[CYCLE] | reset),
-      .test_enable(scan_en),
-      .gclk(level_clock)
-    );
-    logic [9:0] level_q [2];
-    always_ff @(posedge level_clock) begin
-      level_q <= x_level;
-    end
-    assign second_level[precoder] = level_q;
+  clock_gate u_gate_x_held (
+    .clk(clk),
+    .enable(live[8] | live[9] | live[12] | reset),
+    .test_enable(scan_en),
+    .gclk(x_held_clock)
+  );
+
+  clock_gate u_gate_y_held (
+    .clk(clk),
+    .enable(live[8] | live[9] | live[11] | reset),
+    .test_enable(scan_en),
+    .gclk(y_held_clock)
+  );
+
+  always_ff @(posedge x_held_clock) begin
+    x_held[0] <= x_quotient[0][8:0];
+    x_held[1] <= x_quotient[1][8:0];
   end
 
-  for (genvar precoder = 0; precoder < 4; precoder++) begin : g_rank_one_level
-    localparam int CYCLE = (precoder == 0 || precoder == 2) ? 8 : ((precoder == 1) ? 9 : 11);
-    logic level_clock;
-    clock_gate u_gate (
-      .clk(clk),
-      .enable(live[CYCLE] | reset),
-      .test_enable(scan_en),
-      .gclk(level_clock)
-    );
-    logic [9:0] level_q [2];
-    always_ff @(posedge level_clock) begin
-      if (precoder == 2) begin
-        level_q <= x_level;
+  // Y also serves the set-up with full quotients, limited to 9 bits here
+  always_ff @(posedge y_held_clock) begin
+    for (int axis = 0; axis < 2; axis++) begin
+      if (y_quotient[axis] > 16'sd255) begin
+        y_held[axis] <= 9'sd255;
+      end else if (y_quotient[axis] < -16'sd256) begin
+        y_held[axis] <= -9'sd256;
       end else begin
-        level_q <= y_level;
+        y_held[axis] <= y_quotient[axis][8:0];
       end
     end
-    assign rank_one_level[precoder] = level_q;
   end
 
-  // copies of z' (t = 10 to 16) and of z and the precoder-1 z (t = 12 to 18)
-  logic copy_clock;
-  logic late_clock;
-  logic signed [18:0] precoded_copy [4][2];
-  logic signed [18:0] layer_copy [2][2][2];
+  // quotients kept for the metric units: rank one by precoder, layer 2 by
+  // rank-two precoder
+  logic signed [8:0] rank_one_value [4][2];
+  logic signed [8:0] second_value [2][2];
 
-  clock_gate u_gate_copy (
-    .clk(clk),
-    .enable(live[9] | reset),
-    .test_enable(scan_en),
-    .gclk(copy_clock)
-  );
-
-  clock_gate u_gate_late (
-    .clk(clk),
-    .enable(live[11] | reset),
-    .test_enable(scan_en),
-    .gclk(late_clock)
-  );
-
-  always_ff @(posedge copy_clock) begin
-    precoded_copy <= precoded;
-  end
-
-  // z1 and z2 of each rank-two precoder
-  always_ff @(posedge late_clock) begin
-    layer_copy[0][0][0] <= 19'(filtered[0]);
-    layer_copy[0][0][1] <= 19'(filtered[1]);
-    layer_copy[0][1][0] <= 19'(filtered[2]);
-    layer_copy[0][1][1] <= 19'(filtered[3]);
-    layer_copy[1] <= rotated;
-  end
-
-  // layer link: W for (precoder, modulation) in the order (0,1) (0,2) (0,3)
-  // (1,1) (1,2) (1,3) at t = 10 to 15, E b one cycle ahead
-  logic [5:0] scale_slot;
-  logic [5:0] link_slot;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      scale_slot <= '0;
-      link_slot <= '0;
-    end else begin
-      scale_slot <= live[13:8];
-      link_slot <= live[14:9];
+  for (genvar precoder = 0; precoder < 4; precoder++) begin : g_rank_one_value
+    localparam int CYCLE = (precoder == 0 || precoder == 2) ? 9 : ((precoder == 1) ? 10 : 12);
+    logic value_clock;
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(live[CYCLE] | reset),
+      .test_enable(scan_en),
+      .gclk(value_clock)
+    );
+    logic signed [8:0] value_q [2];
+    always_ff @(posedge value_clock) begin
+      if (precoder == 2) begin
+        value_q <= x_held;
+      end else begin
+        value_q <= y_held;
+      end
     end
+    assign rank_one_value[precoder] = value_q;
   end
 
-  logic [1:0] link_modulation;
+  for (genvar precoder = 0; precoder < 2; precoder++) begin : g_second_value
+    localparam int CYCLE = (precoder == 0) ? 12 : 15;
+    logic value_clock;
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(live[CYCLE] | reset),
+      .test_enable(scan_en),
+      .gclk(value_clock)
+    );
+    logic signed [8:0] value_q [2];
+    always_ff @(posedge value_clock) begin
+      value_q <= x_held;
+    end
+    assign second_value[precoder] = value_q;
+  end
+
+  // layer link for (precoder, modulation) in the order (0,1) (0,2) (0,3)
+  // (1,1) (1,2) (1,3) at t = 10 to 15, E b one cycle ahead
   logic link_precoder_ahead;
   logic link_precoder;
-  logic [3:0] link_second_index [2];
+  logic [1:0] link_modulation;
   logic signed [18:0] link_first [2];
   logic signed [18:0] link_residual [2];
   logic signed [27:0] link_value [2];
 
   always_comb begin
     link_modulation = 2'd1;
-    if (scale_slot[1] | scale_slot[4]) begin
+    if (at[10] | at[13]) begin
       link_modulation = 2'd2;
     end
-    if (scale_slot[2] | scale_slot[5]) begin
+    if (at[11] | at[14]) begin
       link_modulation = 2'd3;
     end
-    link_precoder_ahead = |scale_slot[5:3];
-    link_precoder = |link_slot[5:3];
+    link_precoder_ahead = at[12] | at[13] | at[14];
+    link_precoder = at[13] | at[14] | at[15];
     for (int axis = 0; axis < 2; axis++) begin
-      link_second_index[axis] = 4'($signed(second_level[link_precoder][axis][2:1]));
-      if (link_slot[1] | link_slot[4]) begin
-        link_second_index[axis] = 4'($signed(second_level[link_precoder][axis][5:3]));
-      end
-      if (link_slot[2] | link_slot[5]) begin
-        link_second_index[axis] = second_level[link_precoder][axis][9:6];
-      end
-      link_first[axis] = link_precoder_ahead ? layer_copy[1][0][axis] : 19'(filtered[axis]);
+      link_first[axis] = link_precoder_ahead ? rotated[0][axis] : 19'(filtered[axis]);
     end
   end
 
@@ -338,55 +380,47 @@ module lane_engine (
     .clk(clk),
     .scan_en(scan_en),
     .reset(reset),
-    .scale_load(|scale_slot),
+    .scale_load(at[9] | at[10] | at[11] | at[12] | at[13] | at[14]),
     .modulation(link_modulation),
     .coupling(b_term[link_precoder_ahead]),
-    .second_index(link_second_index),
     .first_filtered(link_first),
+    .second_value(x_held),
     .first_residual(link_residual),
     .link(link_value)
   );
 
-  // W held for the metric units, three cycles; W = W' - 255
+  // W' held for the rank-two unit three cycles
   logic delay_clock;
   logic [1:0] delay_active;
-  logic signed [27:0] link_held [2];
-  logic signed [26:0] link_delay [1:2][2];
-  logic [3:0] index_delay [3][2];
+  logic signed [27:0] link_delay [3][2];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       delay_active <= '0;
     end else begin
-      delay_active <= {delay_active[0], |link_slot};
+      delay_active <= {delay_active[0], |at[15:10]};
     end
   end
 
   clock_gate u_gate_delay (
     .clk(clk),
-    .enable((|link_slot) | (|delay_active) | reset),
+    .enable((|at[15:10]) | (|delay_active[1:0]) | reset),
     .test_enable(scan_en),
     .gclk(delay_clock)
   );
 
   always_ff @(posedge delay_clock) begin
-    link_held <= link_value;
-    index_delay[0] <= link_second_index;
-    link_delay[1][0] <= 27'(link_held[0] - 28'sd255);
-    link_delay[1][1] <= 27'(link_held[1] - 28'sd255);
-    index_delay[1] <= index_delay[0];
+    link_delay[0] <= link_value;
+    link_delay[1] <= link_delay[0];
     link_delay[2] <= link_delay[1];
-    index_delay[2] <= index_delay[1];
   end
 
-  // product unit Z: u1 / a at t = 11 to 16, layer-1 levels at t = 12 to 17
+  // product Z: u1 / a at t = 10 to 15, quotients at t = 13 to 18
   logic signed [16:0] z_multiplier [2];
   logic signed [20:0] z_multiplicand [2];
   logic [4:0] z_shift;
-  logic signed [20:0] z_unused_combined;
-  logic signed [15:0] unused_z_quotient [2];
-  logic [9:0] z_level [2];
-
+  logic signed [20:0] unused_z_combined;
+  logic signed [15:0] z_quotient [2];
 
   always_comb begin
     for (int axis = 0; axis < 2; axis++) begin
@@ -400,164 +434,183 @@ module lane_engine (
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
-    .load(|link_slot),
+    .load(|at[15:10]),
     .multiplicand(z_multiplicand),
     .multiplier(z_multiplier),
     .shift(z_shift),
     .base(21'sd0),
     .difference(1'b0),
-    .combined(z_unused_combined),
-    .quotient(unused_z_quotient),
-    .level(z_level)
+    .combined(unused_z_combined),
+    .quotient(z_quotient)
   );
 
-  // metric units of modulations 1 to 3; load cycles by slot:
-  // rank one p0 p1 p2 p3, rank two w0 w1
-  localparam int LOAD_CYCLE [3][6] = '{
-    '{11, 12, 14, 15, 13, 16},
-    '{11, 12, 13, 15, 14, 17},
-    '{12, 13, 14, 16, 15, 18}
-  };
+  logic z_held_clock;
+  logic signed [8:0] z_held [2];
 
-  logic signed [25:0] unit_result [4];
+  clock_gate u_gate_z_held (
+    .clk(clk),
+    .enable((|live[17:12]) | reset),
+    .test_enable(scan_en),
+    .gclk(z_held_clock)
+  );
 
-  for (genvar modulation = 1; modulation < 4; modulation++) begin : g_metric
-    logic load;
-    logic rank_two;
-    logic precoder_two;
-    logic [1:0] precoder_one;
-    logic signed [18:0] first_gain;
-    logic signed [18:0] second_gain;
-    logic signed [26:0] first_residual [2];
-    logic [3:0] second_index [2];
-    logic signed [18:0] second_filtered [2];
-    logic level_load;
-    logic [3:0] first_level [2];
-
-    // slot decoded a cycle ahead
-    logic [5:0] slot_ahead;
-    logic [5:0] metric_slot;
-
-    always_comb begin
-      for (int slot = 0; slot < 6; slot++) begin
-        slot_ahead[slot] = live[LOAD_CYCLE[modulation-1][slot]-1];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        metric_slot <= '0;
-      end else begin
-        metric_slot <= slot_ahead;
-      end
-    end
-
-    always_comb begin
-      load = |metric_slot;
-      rank_two = |metric_slot[5:4];
-      precoder_two = metric_slot[5];
-      precoder_one = {metric_slot[2] | metric_slot[3], metric_slot[1] | metric_slot[3]};
-      first_gain = a_term[precoder_two];
-      for (int axis = 0; axis < 2; axis++) begin
-        first_residual[axis] = link_delay[2][axis];
-      end
-      if (rank_two) begin
-        second_gain = c_term[precoder_two];
-        second_index = index_delay[2];
-        second_filtered = layer_copy[precoder_two][1];
-      end else begin
-        second_gain = gain[precoder_one];
-        for (int axis = 0; axis < 2; axis++) begin
-          case (modulation)
-            1: second_index[axis] = 4'(rank_one_level[precoder_one][axis][2:1]);
-            2: second_index[axis] = 4'(rank_one_level[precoder_one][axis][5:3]);
-            default: second_index[axis] = rank_one_level[precoder_one][axis][9:6];
-          endcase
-        end
-        second_filtered = precoded_copy[precoder_one];
-      end
-      level_load = live[11+modulation] | live[14+modulation];
-      for (int axis = 0; axis < 2; axis++) begin
-        case (modulation)
-          1: first_level[axis] = 4'(z_level[axis][2:1]);
-          2: first_level[axis] = 4'(z_level[axis][5:3]);
-          default: first_level[axis] = z_level[axis][9:6];
-        endcase
-      end
-    end
-
-    lane_metric_unit #(
-      .MODULATION(modulation)
-    ) u_metric (
-      .clk(clk),
-      .reset(reset),
-      .scan_en(scan_en),
-      .load(load),
-      .rank_two(rank_two),
-      .first_gain(first_gain),
-      .second_gain(second_gain),
-      .first_residual(first_residual),
-      .second_level(second_index),
-      .second_filtered(second_filtered),
-      .noise(noise),
-      .first_level_load(level_load),
-      .first_level_in(first_level),
-      .result(unit_result[modulation])
-    );
+  always_ff @(posedge z_held_clock) begin
+    z_held[0] <= z_quotient[0][8:0];
+    z_held[1] <= z_quotient[1][8:0];
   end
 
-  // QPSK unit: rank one at t = 10 to 13, rank two link at t = 13, 14 and
-  // metric at t = 14, 15
+  // rank-one units: slot s at t = 10 + s, precoders 0 2 1 3, then two of
+  // the shared modulation
+  logic [5:0] one_slot;
+  logic [1:0] one_precoder [2];
+  logic one_late;
+  logic signed [8:0] one_value [2][2];
+  logic signed [18:0] one_gain [2];
+  logic signed [18:0] one_filtered [2][2];
+  logic signed [19:0] unit_result [4];
+  logic signed [17:0] one_z [4];
+
+  assign one_slot = at[15:10];
+
+  always_comb begin
+    one_late = |one_slot[5:3];
+    one_z = one_late ? late : filtered;
+    one_precoder[0] = 2'd0;
+    one_precoder[1] = 2'd0;
+    if (one_slot[1]) begin
+      one_precoder[0] = 2'd2;
+      one_precoder[1] = 2'd2;
+    end
+    if (one_slot[2]) begin
+      one_precoder[0] = 2'd1;
+      one_precoder[1] = 2'd1;
+    end
+    if (one_slot[3]) begin
+      one_precoder[0] = 2'd3;
+      one_precoder[1] = 2'd3;
+    end
+    if (one_slot[4]) begin
+      one_precoder[0] = 2'd0;
+      one_precoder[1] = 2'd1;
+    end
+    if (one_slot[5]) begin
+      one_precoder[0] = 2'd2;
+      one_precoder[1] = 2'd3;
+    end
+    for (int unit = 0; unit < 2; unit++) begin
+      one_value[unit] = rank_one_value[one_precoder[unit]];
+      one_gain[unit] = gain[one_precoder[unit]];
+      for (int axis = 0; axis < 2; axis++) begin
+        one_filtered[unit][axis] = precode(one_z, int'(one_precoder[unit]), axis);
+      end
+    end
+  end
+
+  lane_rank_one_unit #(
+    .FIRST_MODULATION(1),
+    .SECOND_MODULATION(2)
+  ) u_rank_one_low (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .load(|one_slot),
+    .second(one_slot[4] | one_slot[5]),
+    .value(one_value[0]),
+    .gain(one_gain[0]),
+    .filtered(one_filtered[0]),
+    .noise(noise),
+    .result(unit_result[1])
+  );
+
+  lane_rank_one_unit #(
+    .FIRST_MODULATION(3),
+    .SECOND_MODULATION(2)
+  ) u_rank_one_high (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .load(|one_slot),
+    .second(one_slot[4] | one_slot[5]),
+    .value(one_value[1]),
+    .gain(one_gain[1]),
+    .filtered(one_filtered[1]),
+    .noise(noise),
+    .result(unit_result[2])
+  );
+
+  // rank-two unit at t = 13 to 18
+  logic [5:0] two_slot;
+  logic two_precoder;
+  logic [1:0] two_modulation;
+  logic signed [18:0] two_filtered [2];
+
+  assign two_slot = at[18:13];
+
+  always_comb begin
+    two_precoder = |two_slot[5:3];
+    two_modulation = 2'd1;
+    if (two_slot[1] | two_slot[4]) begin
+      two_modulation = 2'd2;
+    end
+    if (two_slot[2] | two_slot[5]) begin
+      two_modulation = 2'd3;
+    end
+    for (int axis = 0; axis < 2; axis++) begin
+      two_filtered[axis] = two_precoder ? rotated_late[axis] : 19'(late[2+axis]);
+    end
+  end
+
+  lane_rank_two_unit u_rank_two (
+    .clk(clk),
+    .reset(reset),
+    .scan_en(scan_en),
+    .load(|two_slot),
+    .modulation(two_modulation),
+    .first_value(z_held),
+    .second_value(second_value[two_precoder]),
+    .first_gain(a_term[two_precoder]),
+    .second_gain(c_term[two_precoder]),
+    .filtered(two_filtered),
+    .residual(link_delay[2]),
+    .noise(rank_two_noise),
+    .result(unit_result[3])
+  );
+
+  // QPSK unit
   logic qpsk_rank_one;
   logic [1:0] qpsk_precoder;
   logic qpsk_link;
-  logic qpsk_link_precoder;
   logic qpsk_rank_two;
-  logic qpsk_metric_precoder;
-  logic [1:0] qpsk_link_negative;
-  logic [1:0] qpsk_second_negative;
-
-  logic [3:0] qpsk_slot;
-  logic [1:0] qpsk_link_slot;
-  logic [1:0] qpsk_metric_slot;
-  logic signed [16:0] qpsk_coupling [2];
-  logic coupling_clock;
-
-  // b of the QPSK layer link, chosen a cycle ahead
-
-  clock_gate u_gate_coupling (
-    .clk(clk),
-    .enable((|live[13:12]) | reset),
-    .test_enable(scan_en),
-    .gclk(coupling_clock)
-  );
-
-  always_ff @(posedge coupling_clock) begin
-    qpsk_coupling <= b_term[live[13]];
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      qpsk_slot <= '0;
-      qpsk_link_slot <= '0;
-      qpsk_metric_slot <= '0;
-    end else begin
-      qpsk_slot <= live[12:9];
-      qpsk_link_slot <= live[13:12];
-      qpsk_metric_slot <= live[14:13];
-    end
-  end
+  logic qpsk_two_precoder;
+  logic [1:0] qpsk_negative;
+  logic signed [17:0] qpsk_z [4];
+  logic signed [18:0] qpsk_precoded [2];
+  logic signed [18:0] qpsk_first [2];
+  logic signed [18:0] qpsk_second [2];
 
   always_comb begin
-    qpsk_rank_one = |qpsk_slot;
-    qpsk_precoder = {qpsk_slot[2] | qpsk_slot[3], qpsk_slot[1] | qpsk_slot[3]};
-    qpsk_link = |qpsk_link_slot;
-    qpsk_link_precoder = qpsk_link_slot[1];
-    qpsk_rank_two = |qpsk_metric_slot;
-    qpsk_metric_precoder = qpsk_metric_slot[1];
+    qpsk_rank_one = at[10] | at[11] | at[13] | at[14];
+    qpsk_precoder = 2'd0;
+    if (at[11]) begin
+      qpsk_precoder = 2'd2;
+    end
+    if (at[13]) begin
+      qpsk_precoder = 2'd1;
+    end
+    if (at[14]) begin
+      qpsk_precoder = 2'd3;
+    end
+    qpsk_z = (at[13] | at[14]) ? late : filtered;
     for (int axis = 0; axis < 2; axis++) begin
-      qpsk_link_negative[axis] = second_level[qpsk_link_precoder][axis][0];
-      qpsk_second_negative[axis] = second_level[qpsk_metric_precoder][axis][0];
+      qpsk_precoded[axis] = precode(qpsk_z, int'(qpsk_precoder), axis);
+    end
+    qpsk_link = at[11] | at[14];
+    qpsk_rank_two = at[12] | at[15];
+    qpsk_two_precoder = at[14] | at[15];
+    for (int axis = 0; axis < 2; axis++) begin
+      qpsk_negative[axis] = x_held[axis][8];
+      qpsk_first[axis] = qpsk_two_precoder ? rotated[0][axis] : 19'(filtered[axis]);
+      qpsk_second[axis] = qpsk_two_precoder ? rotated_late[axis] : 19'(filtered[2+axis]);
     end
   end
 
@@ -566,18 +619,18 @@ module lane_engine (
     .reset(reset),
     .scan_en(scan_en),
     .rank_one_load(qpsk_rank_one),
-    .precoded(precoded_copy[qpsk_precoder]),
+    .precoded(qpsk_precoded),
     .gain(gain[qpsk_precoder]),
     .noise(noise[15:3]),
     .link_load(qpsk_link),
-    .first_filtered(layer_copy[qpsk_link_precoder][0]),
-    .coupling(qpsk_coupling),
-    .link_negative(qpsk_link_negative),
+    .first_filtered(qpsk_first),
+    .coupling(b_term[qpsk_two_precoder]),
+    .link_negative(qpsk_negative),
     .rank_two_load(qpsk_rank_two),
-    .first_gain(a_term[qpsk_metric_precoder]),
-    .second_gain(c_term[qpsk_metric_precoder]),
-    .second_filtered(layer_copy[qpsk_metric_precoder][1]),
-    .second_negative(qpsk_second_negative),
+    .first_gain(a_term[qpsk_two_precoder]),
+    .second_gain(c_term[qpsk_two_precoder]),
+    .second_filtered(qpsk_second),
+    .second_negative(qpsk_negative),
     .result(unit_result[0])
   );
 

@@ -137,10 +137,10 @@ module lane_front_end (
     interferer_entry[1] <= interferer_next[47:24];
   end
 
-  // matched filter products of the previous antenna
-  // per port: HiI y'I, HiQ y'Q, HiI y'Q, HiQ y'I
+  // matched filter terms of the previous antenna, per port
+  // HiI y'I + HiQ y'Q and HiI y'Q - HiQ y'I
   logic product_clock;
-  logic signed [25:0] product [2][4];
+  logic signed [26:0] product [4];
 
   clock_gate u_gate_product (
     .clk(clk),
@@ -151,10 +151,10 @@ module lane_front_end (
 
   always_ff @(posedge product_clock) begin
     for (int port = 0; port < 2; port++) begin
-      product[port][0] <= 26'($signed(interferer_entry[port][11:0])) * 26'(sample_in_phase);
-      product[port][1] <= 26'($signed(interferer_entry[port][23:12])) * 26'(sample_quadrature);
-      product[port][2] <= 26'($signed(interferer_entry[port][11:0])) * 26'(sample_quadrature);
-      product[port][3] <= 26'($signed(interferer_entry[port][23:12])) * 26'(sample_in_phase);
+      product[2*port] <= 27'($signed(interferer_entry[port][11:0])) * 27'(sample_in_phase)
+                         + 27'($signed(interferer_entry[port][23:12])) * 27'(sample_quadrature);
+      product[2*port+1] <= 27'($signed(interferer_entry[port][11:0])) * 27'(sample_quadrature)
+                           - 27'($signed(interferer_entry[port][23:12])) * 27'(sample_in_phase);
     end
   end
 
@@ -164,9 +164,8 @@ module lane_front_end (
   logic signed [28:0] sum [4];
 
   always_comb begin
-    for (int port = 0; port < 2; port++) begin
-      total[2*port] = sum[2*port] + 29'(product[port][0]) + 29'(product[port][1]);
-      total[2*port+1] = sum[2*port+1] + 29'(product[port][2]) - 29'(product[port][3]);
+    for (int index = 0; index < 4; index++) begin
+      total[index] = sum[index] + 29'(product[index]);
     end
   end
 

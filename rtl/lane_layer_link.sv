@@ -9,9 +9,9 @@ module lane_layer_link (
   input  logic signed [16:0] coupling [2],
   input  logic signed [18:0] first_filtered [2],
 
-  // with alpha2 = 2 k + 1: p = E (b alpha2), W' = 256 z1 + 255 - p and
-  // u1 = W' >>> 8 = z1 - (p >>> 8)
-  input  logic [3:0] second_index [2],
+  // with alpha2 = 2 k + 1 sliced from t2: p = E (b alpha2),
+  // W' = 256 z1 + 255 - p and u1 = W' >>> 8 = z1 - (p >>> 8)
+  input  logic signed [8:0] second_value [2],
   output logic signed [18:0] first_residual [2],
   output logic signed [27:0] link [2]
 );
@@ -36,6 +36,7 @@ module lane_layer_link (
   end
 
   logic scale_clock;
+  logic [1:0] modulation_q;
   logic signed [21:0] scaled [2];
   logic signed [27:0] base [2];
 
@@ -47,17 +48,34 @@ module lane_layer_link (
   );
 
   always_ff @(posedge scale_clock) begin
+    modulation_q <= modulation;
     scaled <= scaled_next;
     base <= base_next;
   end
 
-  // W' = base - 2 (E b k)
+  // k of the layer-2 symbol
+  logic [9:0] level [2];
   logic signed [3:0] index [2];
+
+  for (genvar axis = 0; axis < 2; axis++) begin : g_slicer
+    lane_slicer u_slicer (
+      .value(second_value[axis]),
+      .level(level[axis])
+    );
+  end
 
   always_comb begin
     for (int axis = 0; axis < 2; axis++) begin
-      index[axis] = $signed(second_index[axis]);
+      case (modulation_q)
+        2'd1: index[axis] = 4'($signed(level[axis][2:1]));
+        2'd2: index[axis] = 4'($signed(level[axis][5:3]));
+        default: index[axis] = $signed(level[axis][9:6]);
+      endcase
     end
+  end
+
+  // W' = base - 2 (E b k)
+  always_comb begin
     link[0] = base[0] - ((28'(scaled[0]) * 28'(index[0]) - 28'(scaled[1]) * 28'(index[1])) <<< 1);
     link[1] = base[1] - ((28'(scaled[0]) * 28'(index[1]) + 28'(scaled[1]) * 28'(index[0])) <<< 1);
     for (int axis = 0; axis < 2; axis++) begin

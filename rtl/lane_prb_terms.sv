@@ -3,12 +3,23 @@ module lane_prb_terms (
   input  logic reset,
   input  logic scan_en,
 
-  // the channel rows arrive this cycle, with the PRB's noise term
+  // the channel rows of the next PRB arrive this cycle, with its noise term
   input  logic start,
   input  logic [63:0] gram_in,
   input  logic [15:0] noise_in,
 
-  // per-PRB terms
+  // product unit Y is free for two cycles from the next one, and the REs
+  // of the PRB in hand were all taken two or more cycles ago
+  input  logic product_free,
+  input  logic previous_taken,
+
+  // RE 0 of the PRB in hand at cycle t = 4 to 12
+  input  logic [12:4] opening,
+
+  // RE 0 of the next PRB may be taken
+  output logic ready,
+
+  // per-PRB terms of the PRB in hand
   output logic signed [18:0] gain [4],
   output logic signed [18:0] a_term [2],
   output logic signed [18:0] c_term [2],
@@ -20,32 +31,38 @@ module lane_prb_terms (
   output logic signed [15:0] beta [2][2],
   output logic [15:0] e_inverse [2],
   output logic [4:0] e_shift [2],
-  output logic [15:0] noise
+  output logic [15:0] noise,
+  output logic [15:0] rank_two_noise,
+
+  // beta and e are formed on product unit Y of the engine, in cycles that
+  // the REs leave free
+  output logic product_load,
+  output logic signed [20:0] product_multiplicand [2],
+  output logic signed [16:0] product_multiplier [2],
+  output logic [4:0] product_shift,
+  output logic signed [20:0] product_base,
+  input  logic signed [20:0] combined,
+  input  logic signed [15:0] quotient [2]
 );
 
-  // One set of terms serves two PRBs in turn. Each term is written in the
-  // phase (cycle c after the rows arrive) that lies after the last read of
-  // the previous PRB's RE 11 and before the first read of the new RE 0,
-  // which holds because the rows arrive five or more cycles after RE 11 is
-  // taken and RE 0 is taken seven cycles after them.
-  localparam int BETA_PHASE = 6;
-  localparam int GAIN_INVERSE_PHASE = 6;
-  localparam int A_INVERSE_PHASE = 10;
-  localparam int GAIN_PHASE = 12;
-  localparam int E_INVERSE_PHASE = 13;
-  localparam int GRAM_PHASE = 14;
+  // Each group of terms moves across in the cycle before RE 0 first reads
+  // it, which is after the last read by the previous RE 11 since REs are
+  // taken seven or more cycles apart. 1/e is written in place and can reach
+  // RE 0 straight from the reciprocal.
+  logic [9:0] phase;
+  logic [2:0] unused_opening;
 
-  logic [14:0] phase;
+  assign unused_opening = {opening[10], opening[7:6]};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       phase <= '0;
     end else begin
-      phase <= {phase[13:0], start};
+      phase <= {phase[8:0], start};
     end
   end
 
-  // gram terms and noise of the PRB being set up
+  // gram terms and noise of the next PRB
   logic gram_clock;
   logic [63:0] gram;
   logic [15:0] noise_next;
@@ -95,8 +112,44 @@ module lane_prb_terms (
     b_next[1][1] = -17'(real_g01);
   end
 
-  // reciprocal issue: a of both precoders, the four gains, a again for the
-  // set registers, then e of both precoders
+  // steps on product unit Y: beta of both precoders once 1/a is known, then
+  // e of both once beta is held and the previous REs no longer read 1/e
+  logic beta_wait;
+  logic e_wait;
+  logic e_issued;
+  logic beta_go;
+  logic e_go;
+  logic [3:0] beta_step;
+  logic [8:0] e_step;
+
+  assign beta_go = (phase[3] | beta_wait) & product_free;
+  assign e_go = (beta_step[2] | e_wait) & product_free & previous_taken;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beta_wait <= 1'b0;
+      e_wait <= 1'b0;
+      e_issued <= 1'b0;
+      beta_step <= '0;
+      e_step <= '0;
+    end else begin
+      beta_wait <= (phase[3] | beta_wait) & ~product_free;
+      e_wait <= (beta_step[2] | e_wait) & ~(product_free & previous_taken);
+      beta_step <= {beta_step[2:0], beta_go};
+      e_step <= {e_step[7:0], e_go};
+      if (start) begin
+        e_issued <= 1'b0;
+      end else if (e_go) begin
+        e_issued <= 1'b1;
+      end
+    end
+  end
+
+  // RE 0 reads 1/e of precoder 0 seven cycles after it is taken, when the
+  // reciprocal gives it at the earliest
+  assign ready = e_go | e_issued;
+
+  // reciprocal issue: a of both precoders, the four gains, then e of both
   logic issue_clock;
   logic issue_load;
   logic signed [18:0] issue_value;
@@ -104,22 +157,19 @@ module lane_prb_terms (
   logic signed [18:0] schur;
   logic [1:0] unused_schur_high;
 
-  assign issue_load = start | (|phase[6:0]) | phase[8] | phase[9];
+  assign issue_load = start | (|phase[4:0]) | e_step[2] | e_step[3];
 
   always_comb begin
     issue_next = 19'(gram_in[15:0]);
-    if (phase[0] | phase[6]) begin
+    if (phase[0]) begin
       issue_next = a_next[1];
-    end
-    if (phase[5]) begin
-      issue_next = a_next[0];
     end
     for (int precoder = 0; precoder < 4; precoder++) begin
       if (phase[precoder+1]) begin
         issue_next = gain_next[precoder];
       end
     end
-    if (phase[8] | phase[9]) begin
+    if (e_step[2] | e_step[3]) begin
       issue_next = schur;
     end
   end
@@ -136,7 +186,6 @@ module lane_prb_terms (
   end
 
   logic reciprocal_start;
-  logic reciprocal_done;
   logic [15:0] inverse;
   logic [4:0] shift;
 
@@ -154,150 +203,204 @@ module lane_prb_terms (
     .scan_en(scan_en),
     .start(reciprocal_start),
     .value(issue_value),
-    .done(reciprocal_done),
     .inverse(inverse),
     .shift(shift)
   );
 
-  // beta = b / a and e = c - (beta . b) / 2^14 on one product unit, from
-  // the first reciprocals of a (phases 4 and 5)
-  logic product_load;
-  logic signed [20:0] multiplicand [2];
-  logic signed [16:0] multiplier [2];
-  logic [4:0] product_shift;
-  logic signed [20:0] product_base;
-  logic signed [20:0] combined;
-  logic signed [15:0] quotient [2];
-  logic [9:0] unused_level [2];
+  // 1/a and 1/g' of the next PRB
+  logic [15:0] a_inverse_next [2];
+  logic [4:0] a_shift_next [2];
+  logic [15:0] gain_inverse_next [4];
+  logic [4:0] gain_shift_next [4];
 
-  assign product_load = |phase[7:4];
+  for (genvar precoder = 0; precoder < 2; precoder++) begin : g_a_next
+    logic a_clock;
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(phase[4+precoder] | reset),
+      .test_enable(scan_en),
+      .gclk(a_clock)
+    );
+    logic [15:0] inverse_q;
+    logic [4:0] shift_q;
+    always_ff @(posedge a_clock) begin
+      inverse_q <= inverse;
+      shift_q <= shift;
+    end
+    assign a_inverse_next[precoder] = inverse_q;
+    assign a_shift_next[precoder] = shift_q;
+  end
+
+  for (genvar precoder = 0; precoder < 4; precoder++) begin : g_gain_next
+    logic gain_clock;
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(phase[6+precoder] | reset),
+      .test_enable(scan_en),
+      .gclk(gain_clock)
+    );
+    logic [15:0] inverse_q;
+    logic [4:0] shift_q;
+    always_ff @(posedge gain_clock) begin
+      inverse_q <= inverse;
+      shift_q <= shift;
+    end
+    assign gain_inverse_next[precoder] = inverse_q;
+    assign gain_shift_next[precoder] = shift_q;
+  end
+
+  // beta = b / a, from 1/a as the reciprocal gives it or as held; then
+  // e = c - (beta . b) / 2^14
+  logic second;
+  logic use_result;
+  logic signed [15:0] beta_next [2][2];
+
+  assign second = beta_step[1] | e_step[1];
+  assign use_result = (beta_step[0] & phase[4]) | (beta_step[1] & phase[5]);
+  assign product_load = beta_step[0] | beta_step[1] | e_step[0] | e_step[1];
 
   always_comb begin
-    multiplicand[0] = 21'(b_next[0][0]);
-    multiplicand[1] = 21'(b_next[0][1]);
-    multiplier[0] = 17'({1'b0, inverse});
-    multiplier[1] = 17'({1'b0, inverse});
-    product_base = 21'(c_next[0]);
-    if (phase[5] | phase[7]) begin
-      multiplicand[0] = 21'(b_next[1][0]);
-      multiplicand[1] = 21'(b_next[1][1]);
-      product_base = 21'(c_next[1]);
+    for (int axis = 0; axis < 2; axis++) begin
+      product_multiplicand[axis] = 21'(b_next[second][axis]);
+      product_multiplier[axis] = 17'({1'b0, inverse});
     end
-    if (phase[6] | phase[7]) begin
-      multiplier[0] = 17'(quotient[0]);
-      multiplier[1] = 17'(quotient[1]);
-    end
+    product_base = 21'(c_next[second]);
     product_shift = 5'd19 - shift;
+    if ((beta_step[0] | beta_step[1]) & ~use_result) begin
+      for (int axis = 0; axis < 2; axis++) begin
+        product_multiplier[axis] = 17'({1'b0, a_inverse_next[second]});
+      end
+      product_shift = 5'd19 - a_shift_next[second];
+    end
+    if (e_step[0] | e_step[1]) begin
+      for (int axis = 0; axis < 2; axis++) begin
+        product_multiplier[axis] = 17'(beta_next[second][axis]);
+      end
+    end
   end
 
   assign schur = combined[18:0];
   assign unused_schur_high = combined[20:19];
 
-  lane_product_unit u_product (
-    .clk(clk),
-    .reset(reset),
-    .scan_en(scan_en),
-    .load(product_load),
-    .multiplicand(multiplicand),
-    .multiplier(multiplier),
-    .shift(product_shift),
-    .base(product_base),
-    .difference(1'b0),
-    .combined(combined),
-    .quotient(quotient),
-    .level(unused_level)
-  );
+  for (genvar precoder = 0; precoder < 2; precoder++) begin : g_beta_next
+    logic beta_clock;
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(beta_step[2+precoder] | reset),
+      .test_enable(scan_en),
+      .gclk(beta_clock)
+    );
+    logic signed [15:0] quotient_q [2];
+    always_ff @(posedge beta_clock) begin
+      quotient_q <= quotient;
+    end
+    assign beta_next[precoder] = quotient_q;
+  end
 
-  // term registers, each group clocked in its phase
+  // terms in hand, each group moved across as RE 0 reaches it
+  logic beta_clock;
+  logic gain_inverse_clock;
+  logic coupling_clock;
   logic gain_clock;
   logic gram_term_clock;
+  logic late_noise_clock;
+
+  clock_gate u_gate_beta (
+    .clk(clk),
+    .enable(opening[4] | reset),
+    .test_enable(scan_en),
+    .gclk(beta_clock)
+  );
+
+  clock_gate u_gate_gain_inverse (
+    .clk(clk),
+    .enable(opening[5] | reset),
+    .test_enable(scan_en),
+    .gclk(gain_inverse_clock)
+  );
+
+  clock_gate u_gate_coupling (
+    .clk(clk),
+    .enable(opening[8] | reset),
+    .test_enable(scan_en),
+    .gclk(coupling_clock)
+  );
 
   clock_gate u_gate_gain (
     .clk(clk),
-    .enable(phase[GAIN_PHASE] | reset),
+    .enable(opening[9] | reset),
     .test_enable(scan_en),
     .gclk(gain_clock)
   );
 
   clock_gate u_gate_gram_term (
     .clk(clk),
-    .enable(phase[GRAM_PHASE] | reset),
+    .enable(opening[11] | reset),
     .test_enable(scan_en),
     .gclk(gram_term_clock)
   );
 
+  clock_gate u_gate_late_noise (
+    .clk(clk),
+    .enable(opening[12] | reset),
+    .test_enable(scan_en),
+    .gclk(late_noise_clock)
+  );
+
+  always_ff @(posedge beta_clock) begin
+    beta <= beta_next;
+  end
+
+  always_ff @(posedge gain_inverse_clock) begin
+    gain_inverse <= gain_inverse_next;
+    gain_shift <= gain_shift_next;
+  end
+
+  always_ff @(posedge coupling_clock) begin
+    b_term <= b_next;
+  end
+
   always_ff @(posedge gain_clock) begin
     gain <= gain_next;
-    b_term <= b_next;
+    a_inverse <= a_inverse_next;
+    a_shift <= a_shift_next;
+    noise <= noise_next;
   end
 
   always_ff @(posedge gram_term_clock) begin
     a_term <= a_next;
     c_term <= c_next;
-    noise <= noise_next;
   end
 
-  for (genvar precoder = 0; precoder < 4; precoder++) begin : g_gain
-    logic inverse_clock;
+  always_ff @(posedge late_noise_clock) begin
+    rank_two_noise <= noise_next;
+  end
+
+  // 1/e, written in place
+  logic [15:0] e_inverse_q [2];
+  logic [4:0] e_shift_q [2];
+
+  for (genvar precoder = 0; precoder < 2; precoder++) begin : g_e
+    logic e_clock;
     clock_gate u_gate (
       .clk(clk),
-      .enable((reciprocal_done & phase[GAIN_INVERSE_PHASE+precoder]) | reset),
-      .test_enable(scan_en),
-      .gclk(inverse_clock)
-    );
-    logic [15:0] inverse_q;
-    logic [4:0] shift_q;
-    always_ff @(posedge inverse_clock) begin
-      inverse_q <= inverse;
-      shift_q <= shift;
-    end
-    assign gain_inverse[precoder] = inverse_q;
-    assign gain_shift[precoder] = shift_q;
-  end
-
-  for (genvar precoder = 0; precoder < 2; precoder++) begin : g_rank_two
-    logic a_clock;
-    logic beta_clock;
-    logic e_clock;
-    clock_gate u_gate_a (
-      .clk(clk),
-      .enable(phase[A_INVERSE_PHASE+precoder] | reset),
-      .test_enable(scan_en),
-      .gclk(a_clock)
-    );
-    clock_gate u_gate_beta (
-      .clk(clk),
-      .enable(phase[BETA_PHASE+precoder] | reset),
-      .test_enable(scan_en),
-      .gclk(beta_clock)
-    );
-    clock_gate u_gate_e (
-      .clk(clk),
-      .enable(phase[E_INVERSE_PHASE+precoder] | reset),
+      .enable(e_step[7+precoder] | reset),
       .test_enable(scan_en),
       .gclk(e_clock)
     );
-    logic [15:0] a_inverse_q;
-    logic [4:0] a_shift_q;
-    logic signed [15:0] beta_q [2];
-    logic [15:0] e_inverse_q;
-    logic [4:0] e_shift_q;
-    always_ff @(posedge a_clock) begin
-      a_inverse_q <= inverse;
-      a_shift_q <= shift;
-    end
-    always_ff @(posedge beta_clock) begin
-      beta_q <= quotient;
-    end
+    logic [15:0] inverse_q;
+    logic [4:0] shift_q;
     always_ff @(posedge e_clock) begin
-      e_inverse_q <= inverse;
-      e_shift_q <= shift;
+      inverse_q <= inverse;
+      shift_q <= shift;
     end
-    assign a_inverse[precoder] = a_inverse_q;
-    assign a_shift[precoder] = a_shift_q;
-    assign beta[precoder] = beta_q;
-    assign e_inverse[precoder] = e_inverse_q;
-    assign e_shift[precoder] = e_shift_q;
+    assign e_inverse_q[precoder] = inverse_q;
+    assign e_shift_q[precoder] = shift_q;
   end
+
+  assign e_inverse[0] = e_step[7] ? inverse : e_inverse_q[0];
+  assign e_shift[0] = e_step[7] ? shift : e_shift_q[0];
+  assign e_inverse[1] = e_inverse_q[1];
+  assign e_shift[1] = e_shift_q[1];
 
 endmodule

@@ -1,4 +1,6 @@
-module lane_product_unit (
+module lane_product_unit #(
+  parameter bit FULL_QUOTIENT = 1'b0
+) (
   input  logic clk,
   input  logic reset,
   input  logic scan_en,
@@ -11,10 +13,10 @@ module lane_product_unit (
   input  logic signed [20:0] base,
   input  logic difference,
 
-  // result of the operation loaded two cycles before
+  // result of the operation loaded two cycles before; a quotient that only
+  // feeds the slicer is limited to 9 bits, which hold every slicer threshold
   output logic signed [20:0] combined,
-  output logic signed [15:0] quotient [2],
-  output logic [9:0] level [2]
+  output logic signed [15:0] quotient [2]
 );
 
   // stage flags
@@ -51,10 +53,9 @@ module lane_product_unit (
     difference_q <= difference;
   end
 
-  // partial products: low 11 bits and high 10 bits of the multiplicand
+  // partial products of three 7-bit slices of the multiplicand
   logic product_clock;
-  logic signed [27:0] low_product [2];
-  logic signed [26:0] high_product [2];
+  logic signed [23:0] partial [2][3];
   logic [4:0] shift_p;
   logic signed [20:0] base_p;
   logic difference_p;
@@ -68,8 +69,9 @@ module lane_product_unit (
 
   always_ff @(posedge product_clock) begin
     for (int axis = 0; axis < 2; axis++) begin
-      low_product[axis] <= $signed({1'b0, multiplicand_q[axis][10:0]}) * multiplier_q[axis];
-      high_product[axis] <= $signed(multiplicand_q[axis][20:11]) * multiplier_q[axis];
+      partial[axis][0] <= $signed({1'b0, multiplicand_q[axis][6:0]}) * multiplier_q[axis];
+      partial[axis][1] <= $signed({1'b0, multiplicand_q[axis][13:7]}) * multiplier_q[axis];
+      partial[axis][2] <= $signed(multiplicand_q[axis][20:14]) * multiplier_q[axis];
     end
     shift_p <= shift_q;
     base_p <= base_q;
@@ -81,7 +83,7 @@ module lane_product_unit (
 
   always_comb begin
     for (int axis = 0; axis < 2; axis++) begin
-      product[axis] = 38'(low_product[axis]) + (38'(high_product[axis]) <<< 11);
+      product[axis] = 38'(partial[axis][0]) + (38'(partial[axis][1]) <<< 7) + (38'(partial[axis][2]) <<< 14);
     end
   end
 
@@ -92,35 +94,39 @@ module lane_product_unit (
   assign rounded_base = $signed({base_p[20], base_p[20], base_p[20], base_p[20], base_p[20], base_p, 14'h3fff});
 
   always_comb begin
+    folded = rounded_base - 40'(partial[0][0]) - (40'(partial[0][1]) <<< 7) - (40'(partial[0][2]) <<< 14);
     if (difference_p) begin
-      folded = rounded_base - 40'(product[0]) + 40'(product[1]);
+      folded = folded + 40'(partial[1][0]) + (40'(partial[1][1]) <<< 7) + (40'(partial[1][2]) <<< 14);
     end else begin
-      folded = rounded_base - 40'(product[0]) - 40'(product[1]);
+      folded = folded - 40'(partial[1][0]) - (40'(partial[1][1]) <<< 7) - (40'(partial[1][2]) <<< 14);
     end
     combined = 21'(folded >>> 14);
   end
 
-  // quotient and slicer levels
+  // quotient p >>> shift
   logic signed [37:0] scaled [2];
 
   always_comb begin
     for (int axis = 0; axis < 2; axis++) begin
       scaled[axis] = product[axis] >>> shift_p;
-      if (scaled[axis] > 38'sd32767) begin
-        quotient[axis] = 16'sh7fff;
-      end else if (scaled[axis] < -38'sd32768) begin
-        quotient[axis] = -16'sh8000;
+      if (FULL_QUOTIENT) begin
+        if (scaled[axis] > 38'sd32767) begin
+          quotient[axis] = 16'sh7fff;
+        end else if (scaled[axis] < -38'sd32768) begin
+          quotient[axis] = -16'sh8000;
+        end else begin
+          quotient[axis] = scaled[axis][15:0];
+        end
       end else begin
-        quotient[axis] = scaled[axis][15:0];
+        if (scaled[axis] > 38'sd255) begin
+          quotient[axis] = 16'sd255;
+        end else if (scaled[axis] < -38'sd256) begin
+          quotient[axis] = -16'sd256;
+        end else begin
+          quotient[axis] = 16'($signed(scaled[axis][8:0]));
+        end
       end
     end
-  end
-
-  for (genvar axis = 0; axis < 2; axis++) begin : g_slicer
-    lane_slicer u_slicer (
-      .value(quotient[axis]),
-      .level(level[axis])
-    );
   end
 
 endmodule

@@ -22,22 +22,25 @@ module lane_qpsk_unit (
   input  logic signed [18:0] second_filtered [2],
   input  logic [1:0] second_negative,
 
-  output logic signed [25:0] result
+  output logic signed [19:0] result
 );
 
-  // rank-one metric, (g' - 2 (|z'I| + |z'Q|) + 2 (P >>> 4) + 5) >>> 3
-  logic [18:0] magnitude [2];
+  // rank-one metric, (g' - 2 (|z'I| + |z'Q|) + 2 (P >>> 4) + 5) >>> 3, with
+  // |x| = (x ^ s) + s for the sign s of x
+  logic [17:0] magnitude [2];
   logic signed [23:0] rank_one_total;
 
   always_comb begin
     for (int axis = 0; axis < 2; axis++) begin
-      magnitude[axis] = precoded[axis][18] ? 19'(-precoded[axis]) : 19'(precoded[axis]);
+      magnitude[axis] = precoded[axis][17:0] ^ {18{precoded[axis][18]}};
     end
     rank_one_total = 24'(gain)
                      - (24'($signed({1'b0, magnitude[0]})) <<< 1)
                      - (24'($signed({1'b0, magnitude[1]})) <<< 1)
                      + (24'($signed({1'b0, noise[15:4]})) <<< 1)
-                     + 24'sd5;
+                     + 24'sd5
+                     - (24'(precoded[0][18]) <<< 1)
+                     - (24'(precoded[1][18]) <<< 1);
   end
 
   // layer coupling p = 128 (b alpha2), W' = 256 z1 + 255 - p, u1 = W' >>> 8
@@ -104,9 +107,9 @@ module lane_qpsk_unit (
 
   always_ff @(posedge result_clock) begin
     if (rank_two_load) begin
-      result <= 26'(rank_two_total >>> 10);
+      result <= 20'(rank_two_total >>> 10);
     end else begin
-      result <= 26'(rank_one_total >>> 3);
+      result <= 20'(rank_one_total >>> 3);
     end
   end
 

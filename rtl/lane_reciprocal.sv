@@ -4,23 +4,21 @@ module lane_reciprocal (
   input  logic scan_en,
   input  logic start,
   input  logic signed [18:0] value,
-  output logic done,
   output logic [15:0] inverse,
   output logic [4:0] shift
 );
 
-  // 2^31 / n by radix-4 restoring division, two digits per stage
-  logic [3:0] stage_valid;
+  // 2^31 / n by radix-4 restoring division, two digits per stage; the
+  // result is given four cycles after the start
+  logic [2:0] stage_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[2:0], start};
+      stage_valid <= {stage_valid[1:0], start};
     end
   end
-
-  assign done = stage_valid[3];
 
   // normalize
   logic [17:0] clipped;

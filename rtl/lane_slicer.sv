@@ -1,5 +1,5 @@
 module lane_slicer (
-  input  logic signed [15:0] value,
+  input  logic signed [8:0] value,
   output logic [9:0] level
 );
 
@@ -14,14 +14,15 @@ module lane_slicer (
     return scaled / factor;
   endfunction
 
-  // level index k of alpha = 2 k + 1: QPSK, 16QAM, 64QAM, 256QAM
+  // level index k of alpha = 2 k + 1: QPSK, 16QAM, 64QAM, 256QAM; every
+  // threshold lies within the 9-bit range of the value
   logic index_qpsk;
   logic signed [1:0] index_16;
   logic signed [2:0] index_64;
   logic signed [3:0] index_256;
 
   always_comb begin
-    index_qpsk = value[15];
+    index_qpsk = value[8];
     index_16 = -2'sd2;
     for (int index = -1; index < 2; index++) begin
       if (int'(value) >= threshold(575, index)) begin

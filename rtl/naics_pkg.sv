@@ -4,8 +4,6 @@ package naics_pkg;
   localparam int LANES = 1;
   localparam int QUARTERS = 4;
   localparam int CARRIERS = 4;
-  localparam int PRBS = 1024;
-  localparam int ROWS = PRBS / QUARTERS;
   localparam int LANE_DEPTH = 12;
   localparam int HYPOTHESES = 25;
 
