@@ -26,8 +26,9 @@ First review
      - serious
      - The bound is the pipeline latency without contention. The full-rate
        queueing bound of 88 more cycles is specified and measured.
-     - ``+test=latency`` (paced REs, ``FIGURE latency_cycles``),
-       ``+test=full_rate`` (asserts 124 + k)
+     - ``+test=latency`` (paced REs, ``FIGURE latency_cycles``, 35 at one
+       lane), ``+test=full_rate`` (asserts 124 + k; at one lane it gives
+       148 + k and stands open, since 14 REs of earlier PRBs can queue ahead)
    * - DR-02
      - Latency taken from each PRB's own last RE: in a two-PRB group the
        first PRB's beat can only leave after the second PRB's REs.
@@ -168,7 +169,8 @@ Second review
      - serious
      - The ingress queues each last-symbol PRB and the symbol's end in stream
        order, and the decision unit closes groups only in that order.
-     - ``+test=ordering``
+     - ``+test=ordering`` (the case needs more than one lane; it passed on
+       the four-lane build, and at one lane rows finish in stream order)
    * - S-3
      - A slow ``dec_tready`` lets the next window's pilots rewrite a PRB's
        interferer row before its beat leaves.
