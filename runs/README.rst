@@ -72,6 +72,37 @@ give the figure. The records below the table give cause and fix.
      - 158,826
      - 70,570 (design area)
 
+   * - layout-cf940ed
+     - cf940ed
+     - global routing
+     - -5.3 placed (-36.8 at 709.2 ps), -49.1 after the tree, -136.7 at global route
+     - -0.01 placed, -116.1 at global route
+     - +6.2 at global route
+     - 14,044 tracks
+     - -
+     - 112,648
+     - 64,407 (design area)
+   * - synth-7ff7643
+     - 7ff7643
+     - synthesis
+     - -280 (estimate after layout)
+     - -
+     - -
+     - -
+     - -
+     - 80,279
+     - -
+   * - layout-7ff7643
+     - 7ff7643
+     - global routing
+     - -96.2 placed (-127.7 at 709.2 ps), -139.0 after the tree, -299.5 at global route
+     - -61.2 placed, -170.8 at global route
+     - +6.2 at global route
+     - 6,949 tracks
+     - -
+     - 111,028
+     - 64,028 (design area)
+
 Records
 -------
 
@@ -79,3 +110,4 @@ Records
 
    first_synthesis
    first_layout
+   unit_reductions
