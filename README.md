@@ -7,22 +7,23 @@ and the interferer channel to the reduced-ML detector. It is one flat ASAP7
 block with 32 SRAMs, built for 1.35 GHz (A0) and to be raised to 1.41 GHz by
 timing ECO rounds (B0).
 
-The block is not signed off. The figures below come from commit `d7153f9`
-(CI run `ci-d7153f9`) unless a row names another run; the runs are described
-in [runs/README.rst](runs/README.rst).
+The block is not signed off. The figures below come from commit `7ff7643`
+unless a row names another run; the runs are described in
+[runs/README.rst](runs/README.rst).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| main clock, A0 | 1.35 GHz (740.7 ps) | placed WNS -43.2 ps, after the tree -33.9 ps, at global route -61.7 ps | ci-d7153f9 |
-| main clock, B0 | 1.41 GHz (709.2 ps) by ECO | not started | |
-| cells | about 88,000 | 86,420 synthesized at `LANES` = 1 | synth-08aeabd |
-| lanes | 2 to 5 | 1 (a lane is 46,800 cells against 15,000 planned) | synth-lanes4 |
-| throughput per lane | at least 122 REs per 1,000 cycles | 124 | ci-d7153f9 bench |
-| latency | at most 36 cycles | 46 at one lane | ci-d7153f9 bench |
+| main clock, A0 | 1.35 GHz (740.7 ps) | placed WNS -96.2 ps, at global route -299.5 ps | layout-7ff7643 |
+| main clock, B0 | 1.41 GHz (709.2 ps) by ECO | placed WNS -127.7 ps; ECO rounds not started | layout-7ff7643 |
+| cells | about 88,000 | 80,279 synthesized | synth-7ff7643 |
+| lanes | 2 to 5 | 1 (a lane is 42,000 cells against 15,000 planned) | synth-lanes4, synth-7ff7643 |
+| throughput per lane | at least 122 REs per 1,000 cycles | 125 | bench at 7ff7643 |
+| latency | at most 36 cycles | 35 | bench at 7ff7643 |
+| full-rate queueing bound | 124 + k cycles | 148 + k | bench at 7ff7643 |
 | SRAMs | 32 | 32 | |
-| SLVT share | at most 32% | 23.4% placed, 27.7% at global route | ci-d7153f9 |
+| SLVT share | at most 32% | 30.0% placed, 28.6% at global route | layout-7ff7643 |
 | outline | 1.6:1, 62% starting utilization | 1.593:1, 61.92% | place-lanes1 |
 | signal layers | M1 to M7 | M1 to M7 | floorplan check |
 | static IR drop | 3% per rail | not yet measured by sign-off | |
@@ -32,18 +33,19 @@ in [runs/README.rst](runs/README.rst).
 
 Closed: the specification, the interface and the design review; the
 reference model; the RTL of every unit; the top-level testbench with twelve
-runs, ten of which pass; synthesis, constraints for both modes and the
+runs, eleven of which pass; synthesis, constraints for both modes and the
 sign-off configuration; the flow from floorplan to global routing at full
-size; the early sign-off of constraints and taps, the equivalence of the
-placed netlist with the RTL, and the floorplan and scan check in CI.
+size; the early sign-off of constraints and taps, sign-off's placement,
+macro and grid checks on the placed design, the equivalence of the placed
+netlist with the RTL, and the floorplan and scan check in CI.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- the latency run (46 cycles against 36) and the full-rate queueing run, at
-  one lane;
+- the full-rate queueing run at one lane;
+- setup slack: the lane's engine misses 740.7 ps by 96 ps at placement, and
+  wires add more at global route;
 - detailed routing, which stops in its hold rounds, so there is no routed
   database, GDS or whole sign-off run yet;
-- setup slack at global route;
 - the lane count, below the accepted range because of the lane's size;
 - the B0 ECO rounds.
 
