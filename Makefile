@@ -37,7 +37,7 @@ LATEST_DEF = def=; \
 	  if [[ $$candidate == $(1) ]]; then break; fi; \
 	done
 
-.PHONY: tool-check lint bench mutants synth ci-flow layout-setup layout-hold layout-drc equivalence early placed-checks floorplan-check floorplan-fault ci signoff build-link FORCE
+.PHONY: picture tool-check lint bench mutants synth ci-flow layout-setup layout-hold layout-drc equivalence early placed-checks floorplan-check floorplan-fault ci signoff build-link FORCE
 
 # the machine's tools, which CI takes as installed
 tool-check:
@@ -141,3 +141,11 @@ ci: | build-link
 signoff: $(FLOW_FINAL_TARGET) | build-link
 	$(MAKE) --no-print-directory floorplan-check
 	signoff run $(SIGNOFF_CONFIG)
+
+# the README's picture: the placed layout, drawn wide and made small
+picture: | build-link
+	mkdir -p $(OUT)/picture
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RESULTS_DIR=$(OUT)/picture REPORTS_DIR=$(OUT)/picture \
+	  NUM_THREADS=$(NUM_THREADS) IMAGE_DEF=$(FLOW_PLACED_DEF) IMAGE_FILE=$(OUT)/picture/placed_wide.png IMAGE_WIDTH=5000 \
+	  openroad -no_init -no_splash -threads $(NUM_THREADS) -exit flow/image.tcl > $(OUT)/picture/image.log 2>&1
+	convert $(OUT)/picture/placed_wide.png -resize 800x doc/placed.png

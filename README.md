@@ -7,6 +7,11 @@ and the interferer channel to the reduced-ML detector. It is one flat ASAP7
 block with 32 SRAMs, built for 1.35 GHz (A0) and to be raised to 1.41 GHz by
 timing ECO rounds (B0).
 
+![Placed layout of commit 7ff7643: macros in north and south bands, the lane, estimator and decision cells in the middle band](doc/placed.png)
+
+The picture is the placed layout of run layout-7ff7643, made by `make
+picture`.
+
 The block is not signed off. The figures below come from commit `7ff7643`
 unless a row names another run; the runs are described in
 [runs/README.rst](runs/README.rst).
