@@ -74,6 +74,67 @@ module lane_engine (
     end
   end
 
+  // selects registered from the next cycle's operations
+  logic [18:5] at_next;
+  logic [1:0] link_modulation;
+  logic link_precoder_ahead;
+  logic link_precoder;
+  logic [1:0] one_precoder [2];
+  logic one_late;
+  logic one_second;
+  logic two_precoder;
+  logic [1:0] two_modulation;
+  logic qpsk_two_precoder;
+  logic qpsk_rank_two;
+
+  assign at_next = reset ? '0 : live[17:4];
+
+  always_ff @(posedge clk) begin
+    link_modulation <= 2'd1;
+    if (at_next[10] | at_next[13]) begin
+      link_modulation <= 2'd2;
+    end
+    if (at_next[11] | at_next[14]) begin
+      link_modulation <= 2'd3;
+    end
+    link_precoder_ahead <= at_next[12] | at_next[13] | at_next[14];
+    link_precoder <= at_next[13] | at_next[14] | at_next[15];
+    one_late <= |at_next[15:13];
+    one_second <= at_next[14] | at_next[15];
+    one_precoder[0] <= 2'd0;
+    one_precoder[1] <= 2'd0;
+    if (at_next[11]) begin
+      one_precoder[0] <= 2'd2;
+      one_precoder[1] <= 2'd2;
+    end
+    if (at_next[12]) begin
+      one_precoder[0] <= 2'd1;
+      one_precoder[1] <= 2'd1;
+    end
+    if (at_next[13]) begin
+      one_precoder[0] <= 2'd3;
+      one_precoder[1] <= 2'd3;
+    end
+    if (at_next[14]) begin
+      one_precoder[0] <= 2'd0;
+      one_precoder[1] <= 2'd1;
+    end
+    if (at_next[15]) begin
+      one_precoder[0] <= 2'd2;
+      one_precoder[1] <= 2'd3;
+    end
+    two_precoder <= |at_next[18:16];
+    two_modulation <= 2'd1;
+    if (at_next[14] | at_next[17]) begin
+      two_modulation <= 2'd2;
+    end
+    if (at_next[15] | at_next[18]) begin
+      two_modulation <= 2'd3;
+    end
+    qpsk_two_precoder <= at_next[14] | at_next[15];
+    qpsk_rank_two <= at_next[12] | at_next[15];
+  end
+
   // precoded terms of rank one
   function automatic logic signed [18:0] precode(logic signed [17:0] z [4], int precoder, int axis);
     logic signed [18:0] port_zero;
@@ -293,9 +354,22 @@ module lane_engine (
     .gclk(y_held_clock)
   );
 
+  // slicer levels of the X quotients, for the layer link
+  logic [9:0] x_level_next [2];
+  logic [9:0] x_level [2];
+
+  for (genvar axis = 0; axis < 2; axis++) begin : g_x_slicer
+    lane_slicer u_slicer (
+      .value(x_quotient[axis][8:0]),
+      .level(x_level_next[axis])
+    );
+  end
+
   always_ff @(posedge x_held_clock) begin
     x_held[0] <= x_quotient[0][8:0];
     x_held[1] <= x_quotient[1][8:0];
+    x_level[0] <= x_level_next[0];
+    x_level[1] <= x_level_next[1];
   end
 
   // Y also serves the set-up with full quotients, limited to 9 bits here
@@ -354,23 +428,11 @@ module lane_engine (
 
   // layer link for (precoder, modulation) in the order (0,1) (0,2) (0,3)
   // (1,1) (1,2) (1,3) at t = 10 to 15, E b one cycle ahead
-  logic link_precoder_ahead;
-  logic link_precoder;
-  logic [1:0] link_modulation;
   logic signed [18:0] link_first [2];
   logic signed [18:0] link_residual [2];
   logic signed [27:0] link_value [2];
 
   always_comb begin
-    link_modulation = 2'd1;
-    if (at[10] | at[13]) begin
-      link_modulation = 2'd2;
-    end
-    if (at[11] | at[14]) begin
-      link_modulation = 2'd3;
-    end
-    link_precoder_ahead = at[12] | at[13] | at[14];
-    link_precoder = at[13] | at[14] | at[15];
     for (int axis = 0; axis < 2; axis++) begin
       link_first[axis] = link_precoder_ahead ? rotated[0][axis] : 19'(filtered[axis]);
     end
@@ -384,7 +446,7 @@ module lane_engine (
     .modulation(link_modulation),
     .coupling(b_term[link_precoder_ahead]),
     .first_filtered(link_first),
-    .second_value(x_held),
+    .second_level(x_level),
     .first_residual(link_residual),
     .link(link_value)
   );
@@ -462,8 +524,6 @@ module lane_engine (
   // rank-one units: slot s at t = 10 + s, precoders 0 2 1 3, then two of
   // the shared modulation
   logic [5:0] one_slot;
-  logic [1:0] one_precoder [2];
-  logic one_late;
   logic signed [8:0] one_value [2][2];
   logic signed [18:0] one_gain [2];
   logic signed [18:0] one_filtered [2][2];
@@ -473,30 +533,7 @@ module lane_engine (
   assign one_slot = at[15:10];
 
   always_comb begin
-    one_late = |one_slot[5:3];
     one_z = one_late ? late : filtered;
-    one_precoder[0] = 2'd0;
-    one_precoder[1] = 2'd0;
-    if (one_slot[1]) begin
-      one_precoder[0] = 2'd2;
-      one_precoder[1] = 2'd2;
-    end
-    if (one_slot[2]) begin
-      one_precoder[0] = 2'd1;
-      one_precoder[1] = 2'd1;
-    end
-    if (one_slot[3]) begin
-      one_precoder[0] = 2'd3;
-      one_precoder[1] = 2'd3;
-    end
-    if (one_slot[4]) begin
-      one_precoder[0] = 2'd0;
-      one_precoder[1] = 2'd1;
-    end
-    if (one_slot[5]) begin
-      one_precoder[0] = 2'd2;
-      one_precoder[1] = 2'd3;
-    end
     for (int unit = 0; unit < 2; unit++) begin
       one_value[unit] = rank_one_value[one_precoder[unit]];
       one_gain[unit] = gain[one_precoder[unit]];
@@ -514,7 +551,7 @@ module lane_engine (
     .reset(reset),
     .scan_en(scan_en),
     .load(|one_slot),
-    .second(one_slot[4] | one_slot[5]),
+    .second(one_second),
     .value(one_value[0]),
     .gain(one_gain[0]),
     .filtered(one_filtered[0]),
@@ -530,7 +567,7 @@ module lane_engine (
     .reset(reset),
     .scan_en(scan_en),
     .load(|one_slot),
-    .second(one_slot[4] | one_slot[5]),
+    .second(one_second),
     .value(one_value[1]),
     .gain(one_gain[1]),
     .filtered(one_filtered[1]),
@@ -540,21 +577,11 @@ module lane_engine (
 
   // rank-two unit at t = 13 to 18
   logic [5:0] two_slot;
-  logic two_precoder;
-  logic [1:0] two_modulation;
   logic signed [18:0] two_filtered [2];
 
   assign two_slot = at[18:13];
 
   always_comb begin
-    two_precoder = |two_slot[5:3];
-    two_modulation = 2'd1;
-    if (two_slot[1] | two_slot[4]) begin
-      two_modulation = 2'd2;
-    end
-    if (two_slot[2] | two_slot[5]) begin
-      two_modulation = 2'd3;
-    end
     for (int axis = 0; axis < 2; axis++) begin
       two_filtered[axis] = two_precoder ? rotated_late[axis] : 19'(late[2+axis]);
     end
@@ -576,37 +603,52 @@ module lane_engine (
     .result(unit_result[3])
   );
 
-  // QPSK unit
+  // QPSK unit, rank-one operands precoded a cycle ahead: t = 9 p0, 10 p2,
+  // 12 p1 (late is loaded from filtered then), 13 p3
   logic qpsk_rank_one;
-  logic [1:0] qpsk_precoder;
   logic qpsk_link;
-  logic qpsk_rank_two;
-  logic qpsk_two_precoder;
+  logic qpsk_ahead_clock;
+  logic [1:0] qpsk_precoder_next;
+  logic [1:0] qpsk_precoder;
   logic [1:0] qpsk_negative;
   logic signed [17:0] qpsk_z [4];
+  logic signed [18:0] qpsk_precoded_next [2];
   logic signed [18:0] qpsk_precoded [2];
   logic signed [18:0] qpsk_first [2];
   logic signed [18:0] qpsk_second [2];
 
   always_comb begin
-    qpsk_rank_one = at[10] | at[11] | at[13] | at[14];
-    qpsk_precoder = 2'd0;
-    if (at[11]) begin
-      qpsk_precoder = 2'd2;
+    qpsk_precoder_next = 2'd0;
+    if (at[10]) begin
+      qpsk_precoder_next = 2'd2;
+    end
+    if (at[12]) begin
+      qpsk_precoder_next = 2'd1;
     end
     if (at[13]) begin
-      qpsk_precoder = 2'd1;
+      qpsk_precoder_next = 2'd3;
     end
-    if (at[14]) begin
-      qpsk_precoder = 2'd3;
-    end
-    qpsk_z = (at[13] | at[14]) ? late : filtered;
+    qpsk_z = at[13] ? late : filtered;
     for (int axis = 0; axis < 2; axis++) begin
-      qpsk_precoded[axis] = precode(qpsk_z, int'(qpsk_precoder), axis);
+      qpsk_precoded_next[axis] = precode(qpsk_z, int'(qpsk_precoder_next), axis);
     end
+  end
+
+  clock_gate u_gate_qpsk_ahead (
+    .clk(clk),
+    .enable(live[9] | live[10] | live[12] | live[13] | reset),
+    .test_enable(scan_en),
+    .gclk(qpsk_ahead_clock)
+  );
+
+  always_ff @(posedge qpsk_ahead_clock) begin
+    qpsk_precoder <= qpsk_precoder_next;
+    qpsk_precoded <= qpsk_precoded_next;
+  end
+
+  always_comb begin
+    qpsk_rank_one = at[10] | at[11] | at[13] | at[14];
     qpsk_link = at[11] | at[14];
-    qpsk_rank_two = at[12] | at[15];
-    qpsk_two_precoder = at[14] | at[15];
     for (int axis = 0; axis < 2; axis++) begin
       qpsk_negative[axis] = x_held[axis][8];
       qpsk_first[axis] = qpsk_two_precoder ? rotated[0][axis] : 19'(filtered[axis]);

@@ -9,9 +9,9 @@ module lane_layer_link (
   input  logic signed [16:0] coupling [2],
   input  logic signed [18:0] first_filtered [2],
 
-  // with alpha2 = 2 k + 1 sliced from t2: p = E (b alpha2),
+  // with alpha2 = 2 k + 1 sliced from t2 (its slicer levels): p = E (b alpha2),
   // W' = 256 z1 + 255 - p and u1 = W' >>> 8 = z1 - (p >>> 8)
-  input  logic signed [8:0] second_value [2],
+  input  logic [9:0] second_level [2],
   output logic signed [18:0] first_residual [2],
   output logic signed [27:0] link [2]
 );
@@ -57,12 +57,7 @@ module lane_layer_link (
   logic [9:0] level [2];
   logic signed [3:0] index [2];
 
-  for (genvar axis = 0; axis < 2; axis++) begin : g_slicer
-    lane_slicer u_slicer (
-      .value(second_value[axis]),
-      .level(level[axis])
-    );
-  end
+  assign level = second_level;
 
   always_comb begin
     for (int axis = 0; axis < 2; axis++) begin

@@ -97,6 +97,7 @@ module lane_rank_two_unit (
   logic signed [3:0] second_index [2];
   logic signed [18:0] filtered_q [2];
   logic signed [27:0] residual_q [2];
+  logic signed [34:0] offset;
   logic [15:0] penalty;
 
   clock_gate u_gate_operand (
@@ -116,6 +117,7 @@ module lane_rank_two_unit (
     second_index <= second_next;
     filtered_q <= filtered;
     residual_q <= residual;
+    offset <= 35'(residual[0]) + 35'(residual[1]) + ((35'(filtered[0]) + 35'(filtered[1])) <<< 8);
     penalty <= 16'((20'(noise) * (20'({modulation, 1'b0}) + 20'd2)) >> 4) + 16'd2;
   end
 
@@ -139,10 +141,9 @@ module lane_rank_two_unit (
     first_product <= 31'(first_gain_q) * $signed({1'b0, first_factor});
     second_product <= 31'(second_gain_q) * $signed({1'b0, second_factor});
     dot <= ((35'(first_index[0]) * 35'(residual_q[0]) + 35'(first_index[1]) * 35'(residual_q[1])) <<< 1)
-           + 35'(residual_q[0]) + 35'(residual_q[1])
+           + offset
            - 35'sd510 * (35'(first_index[0]) + 35'(first_index[1]) + 35'sd1)
-           + ((35'(second_index[0]) * 35'(filtered_q[0]) + 35'(second_index[1]) * 35'(filtered_q[1])) <<< 9)
-           + ((35'(filtered_q[0]) + 35'(filtered_q[1])) <<< 8);
+           + ((35'(second_index[0]) * 35'(filtered_q[0]) + 35'(second_index[1]) * 35'(filtered_q[1])) <<< 9);
     penalty_p <= penalty;
   end
 
