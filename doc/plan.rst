@@ -507,6 +507,11 @@ N is a multiple of ``LANES``.
    * - total (4 spare)
      - 32
 
+At one lane the built pipeline takes 35 cycles from the last RE to the first
+beat: 3 in the ingress, 24 in the lane up to the metric-row write, one to
+report the row complete and 7 in the decision unit, which reads the row
+through the quarter chain before it adds and takes the minimum.
+
 Cell budget
 -----------
 
