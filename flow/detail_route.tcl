@@ -11,21 +11,22 @@ set route_args [list \
   -verbose 1]
 detailed_route {*}$route_args
 
+# the database goes out before extraction, which drops the router's patches
+save_stage 5_2_route
+
 # hold on extracted wires
-# The tree's arrivals after routing differ from the estimate by tens of ps,
-# which shows mostly at hold on port paths, since those count from the mean
-# arrival. The few endpoints that fall short get delay cells, and the nets
-# that change are routed again, up to three rounds. Setup is left as routed.
+# Hold is repaired on global routes with a margin that covers the change from
+# estimated to extracted wires, so the routed design should meet it. An end
+# that still misses gets delay cells, and only the nets that these touch are
+# routed again.
 set ::clock_tree_built 1
 read_constraints
-for {set round 0} {$round < 3} {incr round} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  report_stage 5_2_route_round_$round
-  if {[pad_hold [expr {$::env(HOLD_SLACK_MARGIN) / 2.0}]] == 0} {
-    break
-  }
+extract_for_timing 5_2_route
+report_stage 5_2_route
+if {[pad_hold 0.0] > 0} {
   eco_reroute $route_args
   check_placement
+  save_stage 5_2_route
+  extract_for_timing 5_2_route
+  report_stage 5_2_route_eco
 }
-
-save_stage 5_2_route

@@ -23,6 +23,5 @@ write_verilog -remove_cells {TAPCELL* FILLER*} $results_dir/6_final.v
 
 write_abstract_lef -bloat_occupied_layers $results_dir/6_final.lef
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/6_final.spef
+extract_for_timing 6_final
 report_stage 6_final

@@ -213,13 +213,12 @@ puts [format "utilization: cells %.1f um2, %d taps %.1f um2, macros %.1f um2, co
   [expr {100.0 * ($cell_area + $tap_area + $macro_area) / ($core_width * $core_height)}]]
 
 # supply grid
-# M1 and M2 rails; M9 straps over the core, M8 straps over the macros
+# M1 and M2 rails; M9 straps over the core, M8 straps over the macros and
+# the rows
 # VDD and VSS straps 5 um apart: each rail every 10 um, so bump points on a
 # 50 um pitch land on straps of both rails
 # Rails and macro pins join M9 by via stacks two cuts wide, which leaves most
-# signal tracks under a strap free. M8 runs parallel to the rails, and a
-# strap there would cut every rail beneath it off the stacks, so M8 is kept
-# to the macros, where it ties the M9 straps together.
+# signal tracks under a strap free.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -235,6 +234,22 @@ define_pdn_grid -name macros -macro -cells $macro_masters -grid_over_boundary \
 add_pdn_stripe -grid macros -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5 -starts_with POWER
 add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
+pdngen
+
+# M8 over the rows
+# M8 runs parallel to the rails, so a wide strap there would cut the rails of
+# the other net beneath it off their stacks. Each strap is 0.36 um wide and
+# centred on a rail of its own net, clear of the other net's stacks on the
+# rails beside it, with VDD and VSS three rails apart and each net every
+# 1.62 um. These straps form a grid of their own, added once the rails have
+# their stacks, since the grid generator ties followpins to the first strap
+# layer above them and M8 cannot take that role.
+pdngen -reset
+set_voltage_domain -power VDD -ground VSS
+define_pdn_grid -name rows -pins {M9}
+add_pdn_stripe -grid rows -layer M8 -width 0.36 -spacing 0.45 -pitch 1.62 -offset 0.09 -starts_with POWER
+add_pdn_stripe -grid rows -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5 -starts_with POWER
+add_pdn_connect -grid rows -layers {M8 M9} -cut_pitch 0.114
 pdngen
 foreach net {VDD VSS} {
   check_power_grid -net $net

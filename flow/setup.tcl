@@ -89,6 +89,17 @@ proc load_stage {name} {
   }
 }
 
+# extracted parasitics for the timer
+# Extraction alone gives the timer nothing, which left the routed reports on
+# wires without parasitics, so the result goes through SPEF.
+proc extract_for_timing {name} {
+  global platform_dir results_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $results_dir/$name.spef
+  read_spef $results_dir/$name.spef
+}
+
 proc save_stage {name} {
   global results_dir
   write_db $results_dir/$name.odb
