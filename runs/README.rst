@@ -111,3 +111,4 @@ Records
    first_synthesis
    first_layout
    unit_reductions
+   routing_hold
