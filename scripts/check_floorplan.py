@@ -267,8 +267,9 @@ def main():
             drives.setdefault(key, net)
     def next_stage(net):
         """The chain's next scan input or scan output behind NET, through buffers and inverters."""
+        # repair can string long inverter and buffer runs onto a hop
         frontier = [net]
-        for _ in range(6):
+        for _ in range(64):
             following = []
             for current in frontier:
                 for instance, pin in loads[current]:
