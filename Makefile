@@ -37,7 +37,7 @@ LATEST_DEF = def=; \
 	  if [[ $$candidate == $(1) ]]; then break; fi; \
 	done
 
-.PHONY: picture tool-check lint bench mutants synth ci-flow layout-setup layout-hold layout-drc equivalence early placed-checks floorplan-check floorplan-fault ci signoff build-link FORCE
+.PHONY: picture picture-routed tool-check lint bench mutants synth ci-flow layout-setup layout-hold layout-drc equivalence early placed-checks floorplan-check floorplan-fault ci signoff build-link FORCE
 
 # the machine's tools, which CI takes as installed
 tool-check:
@@ -149,3 +149,7 @@ picture: | build-link
 	  NUM_THREADS=$(NUM_THREADS) IMAGE_DEF=$(FLOW_PLACED_DEF) IMAGE_FILE=$(OUT)/picture/placed_wide.png IMAGE_WIDTH=5000 \
 	  openroad -no_init -no_splash -threads $(NUM_THREADS) -exit flow/image.tcl > $(OUT)/picture/image.log 2>&1
 	convert $(OUT)/picture/placed_wide.png -resize 800x doc/placed.png
+
+# the routed layout, from the flow's own picture of 6_final
+picture-routed: $(OUT)/flow/6_final.png
+	convert $(OUT)/flow/6_final.png -resize 800x doc/routed.png

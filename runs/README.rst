@@ -103,6 +103,17 @@ give the figure. The records below the table give cause and fix.
      - 111,028
      - 64,028 (design area)
 
+   * - ci-a09c3c1
+     - a09c3c1
+     - final, GDS and picture
+     - -32.8 placed (-64.3 at 709.2 ps), -51.9 after the tree, -107.6 at global route, -118.2 routed
+     - -0.24 placed, -60.8 at global route, -59.3 routed
+     - +5.9 routed
+     - 15,116 tracks at global route
+     - 0
+     - 118,525
+     - 64,513 (design area)
+
 Records
 -------
 

@@ -69,3 +69,11 @@ Narrow M8 straps over the rows, each centred on a rail of its own net, bring
 it to 11.7% (VDD) and 10.5% (VSS), against 3%. The rest is at the macros,
 whose M8 islands are not joined, and in the spreading around point sources.
 These drop figures are estimates; sign-off has not measured the drop yet.
+
+On the current netlist (CI run ci-a09c3c1, 80,279 synthesized cells) the
+flow reaches the final database with no router marker: setup WNS is -32.8 ps
+placed, -51.9 ps after the tree, -107.6 ps at global route and -118.2 ps
+routed and extracted (TNS -59.3 ns), and hold is +5.9 ps. The worst routed
+paths are ``dec_tready`` to the decision unit's port registers (-118.2 ps,
+the hold padding described above) and the sweep flag of quarter 2 to the
+serving macro of quarter 0 (-109.9 ps), a wire across the core.

@@ -7,31 +7,33 @@ and the interferer channel to the reduced-ML detector. It is one flat ASAP7
 block with 32 SRAMs, built for 1.35 GHz (A0) and to be raised to 1.41 GHz by
 timing ECO rounds (B0).
 
-![Placed layout of commit 7ff7643: macros in north and south bands, the lane, estimator and decision cells in the middle band](doc/placed.png)
+![Placed layout of commit a09c3c1: macros in north and south bands, the lane, estimator and decision cells in the middle band](doc/placed.png)
 
-The picture is the placed layout of run layout-7ff7643, made by `make
-picture`.
+The picture is the placed layout of CI run ci-a09c3c1, made by `make
+picture`; [doc/routed.png](doc/routed.png) shows the same layout routed.
 
-The block is not signed off. The figures below come from commit `7ff7643`
-unless a row names another run; the runs are described in
+The block is not signed off: no whole sign-off run has been made yet. The
+figures below come from the CI run of commit `a09c3c1` (ci-a09c3c1) unless a
+row names another run; the runs are described in
 [runs/README.rst](runs/README.rst).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| main clock, A0 | 1.35 GHz (740.7 ps) | placed WNS -96.2 ps, at global route -299.5 ps | layout-7ff7643 |
-| main clock, B0 | 1.41 GHz (709.2 ps) by ECO | placed WNS -127.7 ps; ECO rounds not started | layout-7ff7643 |
-| cells | about 88,000 | 80,279 synthesized | synth-7ff7643 |
-| lanes | 2 to 5 | 1 (a lane is 42,000 cells against 15,000 planned) | synth-lanes4, synth-7ff7643 |
-| throughput per lane | at least 122 REs per 1,000 cycles | 125 | bench at 7ff7643 |
-| latency | at most 36 cycles | 35 | bench at 7ff7643 |
-| full-rate queueing bound | 124 + k cycles | 148 + k | bench at 7ff7643 |
+| main clock, A0 | 1.35 GHz (740.7 ps) | setup WNS -32.8 ps placed, -107.6 ps at global route, -118.2 ps routed and extracted; hold +5.9 ps routed | ci-a09c3c1 |
+| main clock, B0 | 1.41 GHz (709.2 ps) by ECO | placed WNS -64.3 ps; ECO rounds not started | ci-a09c3c1 |
+| cells | about 88,000 | 80,279 synthesized, 118,525 routed | ci-a09c3c1 |
+| lanes | 2 to 5 | 1 (a lane is 42,000 cells against 15,000 planned) | synth-lanes4, ci-a09c3c1 |
+| throughput per lane | at least 122 REs per 1,000 cycles | 125 | ci-a09c3c1 bench |
+| latency | at most 36 cycles | 35 | ci-a09c3c1 bench |
+| full-rate queueing bound | 124 + k cycles | 148 + k | ci-a09c3c1 bench |
 | SRAMs | 32 | 32 | |
-| SLVT share | at most 32% | 30.0% placed, 28.6% at global route | layout-7ff7643 |
+| SLVT share | at most 32% | 30.0% placed, 27.6% routed | ci-a09c3c1 |
 | outline | 1.6:1, 62% starting utilization | 1.593:1, 61.92% | place-lanes1 |
 | signal layers | M1 to M7 | M1 to M7 | floorplan check |
-| static IR drop | 3% per rail | not yet measured by sign-off | |
+| router DRC | none | 0 markers | ci-a09c3c1 |
+| static IR drop | 3% per rail | not measured by sign-off; the flow's estimate is 11.7% | route-run14 |
 | scan | 16 chains | 16 chains stitched by location | floorplan check |
 
 ## Closed and open
@@ -39,20 +41,20 @@ unless a row names another run; the runs are described in
 Closed: the specification, the interface and the design review; the
 reference model; the RTL of every unit; the top-level testbench with twelve
 runs, eleven of which pass; synthesis, constraints for both modes and the
-sign-off configuration; the flow from floorplan to global routing at full
-size; the early sign-off of constraints and taps, sign-off's placement,
-macro and grid checks on the placed design, the equivalence of the placed
-netlist with the RTL, and the floorplan and scan check in CI.
+sign-off configuration; the flow at full size to a routed database, GDS and
+picture, with no router marker; the early sign-off of constraints and taps,
+sign-off's placement, macro and grid checks on the placed design, the
+equivalence of the placed netlist with the RTL, and the floorplan and scan
+check in CI.
 
-Open, each listed in `signoff/pending` with its figure:
+Open, with the misses listed in `signoff/pending`:
 
-- the full-rate queueing run at one lane;
-- setup slack: the lane's engine misses 740.7 ps by 96 ps at placement, and
-  wires add more at global route;
-- detailed routing, which stops in its hold rounds, so there is no routed
-  database, GDS or whole sign-off run yet;
+- the full-rate queueing run at one lane (148 + k against 124 + k), which
+  also keeps the coverage and mutant checks from running;
+- setup slack after routing, led by the `dec_tready` paths;
+- a whole sign-off run, the static drop, coverage and mutants;
 - the lane count, below the accepted range because of the lane's size;
-- the B0 ECO rounds.
+- RTL freeze and the B0 ECO rounds.
 
 ## Use
 
