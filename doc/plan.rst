@@ -577,23 +577,27 @@ the core area, taken from the synthesized netlist, and is 62%. The core
 height is a multiple of 2.16 um (eight rows) and its width a multiple of
 0.432 um, with a margin of 2.16 um to the die edge.
 
-.. list-table:: Outline (run place-lanes1)
+.. list-table:: Outline (CI run ci-a09c3c1)
    :header-rows: 1
 
    * - Figure
      - Value
    * - standard cells
-     - 17,722 um2
+     - 12,707 um2
    * - taps
-     - 184 um2
+     - 163 um2
    * - macros
      - 47,689 um2
    * - core
-     - 412.128 x 257.040 um, 105,933 um2
+     - 397.008 x 246.240 um, 97,759 um2
    * - die
-     - 416.448 x 261.360 um (aspect 1.593)
+     - 401.328 x 250.560 um (aspect 1.602)
    * - starting utilization
-     - 61.92%
+     - 61.95%
+   * - channels between facing pin edges
+     - 5.022 um
+   * - centre gap of the north band
+     - 23.192 um
 
 The macros stand in two bands, flush with the north and south core edges.
 Quarter q takes the q-th slice from the west. The north band holds each

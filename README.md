@@ -30,7 +30,7 @@ row names another run; the runs are described in
 | full-rate queueing bound | 124 + k cycles | 148 + k | ci-a09c3c1 bench |
 | SRAMs | 32 | 32 | |
 | SLVT share | at most 32% | 30.0% placed, 27.6% routed | ci-a09c3c1 |
-| outline | 1.6:1, 62% starting utilization | 1.593:1, 61.92% | place-lanes1 |
+| outline | 1.6:1, 62% starting utilization | 1.602:1, 61.95%; die 401.328 x 250.560 um | ci-a09c3c1 |
 | signal layers | M1 to M7 | M1 to M7 | floorplan check |
 | router DRC | none | 0 markers | ci-a09c3c1 |
 | static IR drop | 3% per rail | not measured by sign-off; the flow's estimate is 11.7% | route-run14 |
