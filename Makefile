@@ -37,7 +37,7 @@ LATEST_DEF = def=; \
 	  if [[ $$candidate == $(1) ]]; then break; fi; \
 	done
 
-.PHONY: picture picture-routed tool-check lint bench mutants synth ci-flow layout-setup layout-hold layout-drc equivalence early placed-checks floorplan-check floorplan-fault ci signoff build-link FORCE
+.PHONY: picture picture-routed tool-check lint bench mutants synth ci-flow layout-setup layout-hold layout-drc equivalence early placed-checks floorplan-check floorplan-fault power-sources ci signoff build-link FORCE
 
 # the machine's tools, which CI takes as installed
 tool-check:
@@ -134,6 +134,12 @@ floorplan-fault: | build-link
 	  $(FLOW_PLACED_DEF) build/ci/turned_macro.def
 	! $(FLOORPLAN_CHECK) --def build/ci/turned_macro.def > build/ci/turned_macro.txt
 	grep '^FAIL macro orientation' build/ci/turned_macro.txt
+
+# sign-off's bump sources, regenerated from the floorplan and held to the
+# committed copy
+power-sources: | build-link
+	python3 scripts/power_sources.py $(OUT)/flow/1_floorplan.def $(OUT)/power_sources.toml
+	diff -u signoff/naics.power.toml $(OUT)/power_sources.toml
 
 ci: | build-link
 	bash scripts/ci.sh

@@ -1,4 +1,4 @@
-include = "signoff/naics.limits.toml"
+include = ["signoff/naics.limits.toml", "signoff/naics.power.toml"]
 design = "design.json"
 patience = 3
 
