@@ -22,6 +22,8 @@ PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS)
 # the simulator: compiles and runs at once, four states, exit 1 on $error
 SIM = $(POPPY) sim --threads $(TOOL_THREADS)
 SIM_VERILATE = $(POPPY) verilate
+# gate-level runs without the cells' timing blocks
+SIM_NETLIST = $(SIM) -nospecify
 SIM_VERSION = $(POPPY) --version
 
 # equivalence: tools/eqcheck.sh NETLIST WORK_DIR [scan]
