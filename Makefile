@@ -159,3 +159,6 @@ picture: | build-link
 # the routed layout, from the flow's own picture of 6_final
 picture-routed: $(OUT)/flow/6_final.png
 	convert $(OUT)/flow/6_final.png -resize 800x doc/routed.png
+
+# own checks: outputs known after reset, and the scan chains flushed
+include scripts/reset_known.mk

@@ -57,7 +57,10 @@ else
   echo "== mutants: left out while the bench does not pass ($bench_status)"
 fi
 
+step own reset-known make --no-print-directory reset-known
+step own reset-known-fault make --no-print-directory reset-known-fault
 step own synth make --no-print-directory synth
+step own reset-known-netlist make --no-print-directory reset-known-netlist
 step own flow make --no-print-directory ci-flow
 step own setup make --no-print-directory layout-setup
 step own hold make --no-print-directory layout-hold
@@ -67,6 +70,7 @@ step signoff placed make --no-print-directory placed-checks
 step own equivalence make --no-print-directory equivalence
 step own floorplan make --no-print-directory floorplan-check
 step own floorplan-fault make --no-print-directory floorplan-fault
+step own power-sources make --no-print-directory power-sources
 
 # a miss that signoff/pending lists is reported here and not counted as failed
 if ((${#missed[@]})); then
