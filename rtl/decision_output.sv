@@ -54,17 +54,21 @@ module decision_output #(
   // The data registers hold the complement, because the kit's flip-flop has an
   // inverted output only and synthesis keeps the polarity of each register. The
   // port is then driven by the flip-flop with no gate behind it.
-  logic port_clock;
+  // The port register loads by enable on the free-running clock. Behind a clock
+  // gate, dec_tready would have to reach the gate's enable, whose clock arrives
+  // about 90 ps ahead of the registers, out of the third of a cycle that the
+  // port leaves inside the block.
   logic skid_clock;
   logic [WIDTH-1:0] port_complement;
   logic [WIDTH-1:0] skid_complement;
 
-  clock_gate u_gate_port (
-    .clk(clk),
-    .enable(port_load | reset),
-    .test_enable(scan_en),
-    .gclk(port_clock)
-  );
+  always_ff @(posedge clk) begin
+    if (port_load) begin
+      port_complement <= skid_valid ? skid_complement : ~in_data;
+    end
+  end
+
+  assign port_data = ~port_complement;
 
   clock_gate u_gate_skid (
     .clk(clk),
@@ -72,12 +76,6 @@ module decision_output #(
     .test_enable(scan_en),
     .gclk(skid_clock)
   );
-
-  always_ff @(posedge port_clock) begin
-    port_complement <= skid_valid ? skid_complement : ~in_data;
-  end
-
-  assign port_data = ~port_complement;
 
   always_ff @(posedge skid_clock) begin
     skid_complement <= ~in_data;

@@ -329,7 +329,13 @@ module naics
     );
   end
 
-  assign clear_busy = |q_clear_busy;
+  // The sweep flag is registered once for the whole core, so that no quarter's
+  // sweep counter reaches the far quarters' macros in the same cycle. It rises
+  // with the quarters' flags, at the edge that sees the reset, and falls one
+  // cycle after them; every writer waits on it, so no write meets the mask.
+  always_ff @(posedge clk) begin
+    clear_busy <= |q_clear_busy;
+  end
 
   // readies from the quarter that each request names
   always_comb begin
