@@ -127,13 +127,12 @@ floorplan-check: | build-link
 	if [[ $$def == *route* || $$def == *final* ]]; then routed="--routed $$def"; fi; \
 	$(FLOORPLAN_CHECK) --def $(FLOW_PLACED_DEF) $$routed
 
-# the same check must fail on a copy with one SRAM turned upside down
+# every floorplan check must fail on a copy of the layout damaged for it
 floorplan-fault: | build-link
-	mkdir -p build/ci
-	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); open(sys.argv[2], "w").write(re.sub(r"(fakeram\S*\s[^;]*?\+\s*(?:PLACED|FIXED)\s*\(\s*-?\d+\s+-?\d+\s*\)\s*)F?N\b", r"\1S", text, count=1))' \
-	  $(FLOW_PLACED_DEF) build/ci/turned_macro.def
-	! $(FLOORPLAN_CHECK) --def build/ci/turned_macro.def > build/ci/turned_macro.txt
-	grep '^FAIL macro orientation' build/ci/turned_macro.txt
+	$(call LATEST_DEF,none); \
+	routed=; \
+	if [[ $$def == *route* || $$def == *final* ]]; then routed="--routed $$def"; fi; \
+	python3 scripts/floorplan_faults.py --netlist $(SYNTH_NETLIST) --def $(FLOW_PLACED_DEF) $$routed --out build/ci/floorplan_faults
 
 # sign-off's bump sources, regenerated from the floorplan and held to the
 # committed copy

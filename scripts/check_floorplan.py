@@ -23,6 +23,7 @@ TOP_SIGNAL_LAYER = "M7"
 SUPPLY_LAYERS = ("M8", "M9")
 SLVT_SHARE = 32.0
 CHANNEL_UM = 14.0
+PIN_CHANNEL_UM = 4.0
 SIDES = [
     (r"re_", "west"),
     (r"srv_", "north"),
@@ -209,6 +210,8 @@ def main():
                 other_pin_west = macros[other]["place"][2] == "N"
                 if other_pin_west == pin_west:
                     facing.append(f"{name} faces the back of {other}")
+                elif gap < PIN_CHANNEL_UM:
+                    facing.append(f"{name} faces the pins of {other} across {gap:.1f} um")
         if edge - core[0] < 1.0 or core[2] - edge < 1.0:
             facing.append(f"{name} has its pins on the core edge")
     report("macro pin edges", not facing, "; ".join(facing[:4]) or "every SRAM's pin edge faces a channel or its lane")
