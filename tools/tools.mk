@@ -16,6 +16,9 @@ PNR_EXE := $(shell command -v $(LAYPNR))
 PNR_RUN = $(LAYPNR) -no_init -no_splash -threads $(TOOL_THREADS) -exit
 PNR_VERSION = $(LAYPNR) -version
 
+# the router's own commands at the flow's hook points
+ROUTER_HOOKS := tools/router_hooks.tcl
+
 # the stock flow's make, run on the router
 PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS)
 
@@ -24,6 +27,9 @@ SIM = $(POPPY) sim --threads $(TOOL_THREADS)
 SIM_VERILATE = $(POPPY) verilate
 # gate-level runs without the cells' timing blocks
 SIM_NETLIST = $(SIM) -nospecify
+# the top module, and a file of cell models taken only for the cells used
+SIM_TOP = --top-module
+SIM_LIBRARY = -v
 SIM_VERSION = $(POPPY) --version
 
 # equivalence: tools/eqcheck.sh NETLIST WORK_DIR [scan]
