@@ -161,3 +161,4 @@ picture-routed: $(OUT)/flow/6_final.png
 
 # own checks: outputs known after reset, and the scan chains flushed
 include scripts/reset_known.mk
+include scripts/scan_flush.mk

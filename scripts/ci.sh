@@ -70,6 +70,8 @@ step signoff placed make --no-print-directory placed-checks
 step own equivalence make --no-print-directory equivalence
 step own floorplan make --no-print-directory floorplan-check
 step own floorplan-fault make --no-print-directory floorplan-fault
+step own scan-flush make --no-print-directory scan-flush
+step own scan-flush-fault make --no-print-directory scan-flush-fault
 step own power-sources make --no-print-directory power-sources
 
 # a miss that signoff/pending lists is reported here and not counted as failed
