@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
-set of cases came from a later reading of the plan. Each row gives the case
+set of cases came from a later reading of the plan, and a third from a review
+of the latency section after the full-rate run failed. Each row gives the case
 that failed, its severity, the fix and the test or run that shows it. A run
 named ``+test=NAME`` is a run of the top-level testbench.
 
@@ -27,8 +28,7 @@ First review
      - The bound is the pipeline latency without contention. The full-rate
        queueing bound of 88 more cycles is specified and measured.
      - ``+test=latency`` (paced REs, ``FIGURE latency_cycles``, 35 at one
-       lane), ``+test=full_rate`` (asserts 124 + k; at one lane it gives
-       148 + k and stands open, since 14 REs of earlier PRBs can queue ahead)
+       lane), ``+test=full_rate`` (asserts 124 + k; see L-1)
    * - DR-02
      - Latency taken from each PRB's own last RE: in a two-PRB group the
        first PRB's beat can only leave after the second PRB's REs.
@@ -199,3 +199,51 @@ Second review
      - A lane holds a PRB's RE 0 while a pilot of that PRB is still
        outstanding at the estimator.
      - ``+test=ordering``
+
+Latency review
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L-1
+     - One lane, the last symbol carries PRBs 0 to 7, REs back to back. When
+       PRB 7's RE 11 is accepted, 12 REs of PRBs 6 and 7 fill the lane FIFO
+       and 2 more wait in the ingress, so the last RE waits behind 14 REs,
+       not the 11 of its own PRB that the bound of 124 + k counted.
+     - serious
+     - The lane credit count is cut from 12 to 9, so at most 11 REs wait
+       ahead of any RE. The hold of a PRB's RE 0 for a pilot needs no deeper
+       FIFO, since the pilot that it waits for is ahead of it in the stream.
+     - ``+test=full_rate``: 148 + k with 12 credits, 124 + k with 9
+   * - L-2
+     - One PRB in every symbol: the PRB's RE 0 of each new window waits for
+       the decision unit's read of its row, so the lane rate is below the
+       125 REs per 1,000 cycles that the throughput formula gave for N = 1.
+     - minor
+     - The formula is stated for N of 2 or more, and the cause of the lower
+       rate at N = 1 is given.
+     - none: no run measures the rate at N = 1
+   * - L-3
+     - The last RE of a group is a pilot. Its row is complete only once the
+       estimator has written the pilot's update back, and the specification
+       states neither that time nor whether the 36 + k bound covers it.
+     - minor
+     - Open: the estimator's write-back time is not yet stated in the
+       specification.
+     - none: the latency runs do not end a group on a pilot
+   * - L-4
+     - One PRB alone, its 12 REs back to back: the last RE leaves 113 cycles
+       later by the specification's figures, far above 36, since the lane
+       takes one RE per 8 cycles at any lane count.
+     - serious
+     - None in the design. The requirement's "without contention" is read as
+       no RE queued ahead in the lane, and the full-rate bound covers queued
+       REs. This reading is not confirmed by the requirements' owner.
+     - ``+test=latency`` (paced), ``+test=full_rate``

@@ -350,7 +350,7 @@ with the enable bit set.
 Each RE is steered to lane ``prb mod LANES`` with the values that apply to it
 (noise term, window number, pilot flag and port, the pilot symbol, and
 whether the symbol is the window's last). The ingress keeps a credit count of
-12 per lane FIFO and sends an RE only with a credit. A pilot RE waits at the
+9 per lane FIFO and sends an RE only with a credit. A pilot RE waits at the
 ingress for its two sequence bits.
 
 For each PRB of a window's last symbol, at its RE 11, and at the last beat of
@@ -363,7 +363,7 @@ order in which lanes finish their PRBs does not matter.
 Lanes
 ~~~~~
 
-A lane takes one RE per eight cycles, pilot REs included. Its FIFO holds 12
+A lane takes one RE per eight cycles, pilot REs included. Its FIFO holds 9
 REs. At RE 0 of a PRB it reads the PRB's serving row (192 bits) and
 interferer row (256 bits), and holds them for the PRB's twelve REs, so that a
 row written meanwhile takes effect from the next symbol. It then computes the
@@ -477,13 +477,19 @@ group's last PRB, in the window's last symbol, to the group's k-th beat (k
 from 0), which leaves within 36 + k cycles of ``clk``. The bound holds without
 contention: nothing is queued ahead of that RE in its lane, and ``dec_tready``
 is high. It holds when a PRB's REs arrive at one per eight cycles or slower.
-At the full rate a PRB's twelve REs queue at their one lane, and the last
-waits up to 88 cycles more (11 REs ahead of it at 8 cycles each), so the
-latency at the full rate is at most 124 + k cycles.
+At the full rate a PRB's twelve REs queue at their one lane. The last RE then
+has at most 11 REs ahead of it, of its own PRB or of an earlier one: 9 in the
+lane FIFO, which its credits fill, and 2 in the ingress. It waits up to 88
+cycles more at 8 cycles each, so the latency at the full rate is at most
+124 + k cycles. A lane's hold of a PRB's RE 0 for an outstanding pilot or an
+unread row ends before the last RE can be accepted, so it moves the wait to
+the stream and does not add to this bound.
 
-With N PRBs in a symbol each lane takes
+With N PRBs in a symbol, N of 2 or more, each lane takes
 ``125 N / (LANES * ceil(N / LANES))`` REs per 1,000 cycles, which is 125 when
-N is a multiple of ``LANES``.
+N is a multiple of ``LANES``. With one PRB in each symbol the rate is lower,
+because the PRB's RE 0 of each new window waits until the decision unit has
+read the PRB's metric row, and an RE 0 after a pilot waits for the estimator.
 
 .. list-table:: Pipeline budget
    :header-rows: 1

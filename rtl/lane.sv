@@ -83,7 +83,7 @@ module lane
   assign {next_y, next_xs, next_index, next_pilot, next_port, next_bits} = next_entry;
 
   // PRB of the RE 0 in the FIFO; a lane holds at most one RE 0 that is not
-  // yet taken, since it holds twelve REs
+  // yet taken, since it holds fewer REs than a PRB sends
   logic info_clock;
   logic [9:0] waiting_prb;
   logic [WINDOW_BITS-1:0] waiting_window;

@@ -4,7 +4,9 @@ package naics_pkg;
   localparam int LANES = 1;
   localparam int QUARTERS = 4;
   localparam int CARRIERS = 4;
-  localparam int LANE_DEPTH = 12;
+  // At most LANE_DEPTH + 2 REs wait ahead of an RE at the full rate, 11
+  // with 9, which the full-rate latency bound counts on.
+  localparam int LANE_DEPTH = 9;
   localparam int HYPOTHESES = 25;
 
   // row widths
