@@ -63,12 +63,12 @@ lint:
 	verilator --lint-only --timing -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module $(TOP) \
 	  scripts/lint.vlt $(RTL) $(addprefix -v ,$(LINT_MODELS))
 
-# function: sign-off's own runs of the testbench and of its mutants
+# function: sign-off's own runs of the testbench, its coverage and its mutants
 bench: | build-link
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out build/signoff/bench -j $(TOOL_THREADS)
 
 mutants: | build-link
-	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants -j $(TOOL_THREADS)
 
 # synthesis, redone when the content of its inputs changes
 $(SYNTH_DIR)/inputs.sha256: FORCE | build-link

@@ -1,14 +1,13 @@
 #!/usr/bin/env bash
 # A failed step of sign-off is excused by sign-off's own pending rules; any
-# other step only by a pending row under the step's name.
+# other step only by a pending row under the step's name. The function checks
+# run beside the layout chain, and each step leaves its verdict in a file.
 set -uo pipefail
 
 logs=build/ci
-mkdir -p "$logs"
-passed=0
-failed=0
-unlisted=()
-missed=()
+results=$logs/results
+rm -rf "$results"
+mkdir -p "$results"
 pending=$(cat signoff/pending 2>/dev/null | awk '!/^#/ && NF { print $1 }')
 
 listed() {
@@ -24,38 +23,43 @@ step() {
   echo "== $name: $*"
   if "$@" >"$logs/$name.log" 2>&1; then
     if [[ $kind == own ]] && listed "$name"; then
-      failed=$((failed + 1))
       echo "FAIL $name ($((SECONDS - start)) s): it passed, but signoff/pending still lists it; remove the row"
-      unlisted+=("$name (stale pending row)")
+      echo "unlisted stale" >"$results/$name"
       return 1
     fi
-    passed=$((passed + 1))
     echo "PASS $name ($((SECONDS - start)) s)"
+    echo "pass" >"$results/$name"
     return 0
   fi
-  tail -n 25 "$logs/$name.log" | sed 's/^/  /'
+  tail -n 25 "$logs/$name.log" | sed "s/^/  $name: /"
   if [[ $kind == own ]] && listed "$name"; then
-    missed+=("$name")
-    echo "MISS $name ($((SECONDS - start)) s), listed: $(cat signoff/pending 2>/dev/null | grep -m1 "^$name[[:space:]]" | cut -c1-160)"
+    echo "MISS $name ($((SECONDS - start)) s), listed: $(grep -m1 "^$name[[:space:]]" signoff/pending | cut -c1-160)"
+    echo "missed" >"$results/$name"
   else
-    failed=$((failed + 1))
     echo "FAIL $name ($((SECONDS - start)) s)"
-    unlisted+=("$name")
+    echo "unlisted" >"$results/$name"
   fi
   return 1
 }
 
-# function: the bench, then its mutants once every run of it passes
-step signoff bench make --no-print-directory bench
-bench_status=$(python3 -c '
+# function: the bench and its coverage, then its mutants once every run passes
+function_checks() {
+  step signoff bench make --no-print-directory bench
+  local bench_status
+  bench_status=$(python3 -c '
 import json
 checks = dict(json.load(open("build/signoff/bench/report.json"))["checks"])
 print(checks.get("bench", {}).get("status", "none"))' 2>/dev/null || echo none)
-if [[ $bench_status == pass ]]; then
-  step signoff mutants make --no-print-directory mutants
-else
-  echo "== mutants: left out while the bench does not pass ($bench_status)"
-fi
+  if [[ $bench_status == pass ]]; then
+    step signoff mutants make --no-print-directory mutants
+  else
+    echo "== mutants: left out while the bench does not pass ($bench_status)"
+    echo "unlisted" >"$results/mutants"
+  fi
+}
+
+function_checks &
+function_job=$!
 
 step own reset-known make --no-print-directory reset-known
 step own reset-known-fault make --no-print-directory reset-known-fault
@@ -74,12 +78,18 @@ step own scan-flush make --no-print-directory scan-flush
 step own scan-flush-fault make --no-print-directory scan-flush-fault
 step own power-sources make --no-print-directory power-sources
 
+wait $function_job
+
 # a miss that signoff/pending lists is reported here and not counted as failed
-if ((${#missed[@]})); then
-  echo "missed, as signoff/pending lists: ${missed[*]}"
+passed=$(grep -lx pass "$results"/* | wc -l)
+missed=$(grep -lx missed "$results"/* | xargs -r -n1 basename | tr '\n' ' ')
+unlisted=$(grep -l '^unlisted' "$results"/* | xargs -r -n1 basename | tr '\n' ' ')
+failed=$(grep -l '^unlisted' "$results"/* | wc -l)
+if [[ -n $missed ]]; then
+  echo "missed, as signoff/pending lists: $missed"
 fi
-if ((${#unlisted[@]})); then
-  echo "not in signoff/pending: ${unlisted[*]}"
+if [[ -n $unlisted ]]; then
+  echo "not in signoff/pending: $unlisted"
 fi
 echo "$passed passed, $failed failed" | tee "$logs/summary.txt"
-((${#unlisted[@]} == 0))
+[[ -z $unlisted ]]

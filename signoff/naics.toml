@@ -36,6 +36,26 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped for scan flip-flops and stitched into 16 chains in the layout; scan_out is tied low in the RTL"
 
+# reserved fields of the interface
+[[allow]]
+what = "constant_output"
+names = [
+  "dec_tdata[207]", "dec_tdata[210]", "dec_tdata[211]", "dec_tdata[212]", "dec_tdata[213]", "dec_tdata[214]",
+  "dec_tdata[215]", "dec_tdata[216]", "dec_tdata[217]", "dec_tdata[218]", "dec_tdata[219]", "dec_tdata[220]",
+  "dec_tdata[221]", "dec_tdata[222]", "dec_tdata[223]", "dec_tdata[224]", "dec_tdata[225]", "dec_tdata[226]",
+  "dec_tdata[227]", "dec_tdata[228]", "dec_tdata[229]", "dec_tdata[230]", "dec_tdata[231]", "dec_tdata[232]",
+  "dec_tdata[233]", "dec_tdata[234]", "dec_tdata[235]", "dec_tdata[236]", "dec_tdata[237]", "dec_tdata[238]",
+  "dec_tdata[239]", "dec_tdata[240]", "dec_tdata[241]", "dec_tdata[242]", "dec_tdata[243]", "dec_tdata[244]",
+  "dec_tdata[245]", "dec_tdata[246]", "dec_tdata[247]", "dec_tdata[248]", "dec_tdata[249]", "dec_tdata[250]",
+  "dec_tdata[251]", "dec_tdata[252]", "dec_tdata[253]", "dec_tdata[254]", "dec_tdata[255]",
+]
+reason = "reserved bits of the decision beat, 0 by the interface"
+
+[[allow]]
+what = "unread_input"
+names = ["re_tdata[126]", "re_tdata[127]", "re_tuser[7]"]
+reason = "reserved bits of the RE beat and its flags, which the block ignores"
+
 # crossings between clk and srv_clk, and the raw resets
 [[crossing]]
 scheme = "synchroniser"
