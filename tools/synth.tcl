@@ -67,7 +67,7 @@ if {[llength $gates]} {
 
 file mkdir $out
 file delete -force $out/stages
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 write_netlist -flat -paths $out/$top.v
 
 # reports
