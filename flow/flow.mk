@@ -21,10 +21,10 @@ FLOW_SETTINGS = $(NUM_THREADS) $(PLACE_DENSITY) $(SETUP_SLACK_MARGIN) $(HOLD_SLA
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(FLOW_REPORTS) \
   NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) NUM_THREADS=$(NUM_THREADS) \
   PLACE_DENSITY=$(PLACE_DENSITY) SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) \
-  HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) SLVT_CAP=$(SLVT_CAP)
+  HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) SLVT_CAP=$(SLVT_CAP) ROUTER_HOOKS=$(ROUTER_HOOKS)
 FLOW_TOOL_VERSION := $(shell $(PNR_VERSION) 2>/dev/null | tail -1)
 
-.PHONY: flow flow-floorplan flow-scan flow-place flow-cts flow-grt flow-route flow-final flow-clean FORCE
+.PHONY: flow flow-floorplan flow-scan flow-place flow-cts flow-grt flow-route flow-repair flow-final flow-clean FORCE
 
 flow: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png
 flow-floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -33,6 +33,7 @@ flow-place: $(FLOW_DIR)/3_place.odb
 flow-cts: $(FLOW_DIR)/4_cts.odb
 flow-grt: $(FLOW_DIR)/5_1_grt.odb
 flow-route: $(FLOW_DIR)/5_2_route.odb
+flow-repair: $(FLOW_DIR)/5_3_repair.odb
 flow-final: $(FLOW_DIR)/6_final.odb
 
 flow-clean:
@@ -87,7 +88,12 @@ $(FLOW_DIR)/5_2_route.hash: flow/setup.tcl flow/detail_route.tcl $(FLOW_DIR)/5_1
 $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_2_route.def &: $(FLOW_DIR)/5_2_route.hash
 	$(call router_stage,5_2_route,detail_route.tcl)
 
-$(FLOW_DIR)/6_final.hash: flow/setup.tcl flow/final.tcl $(FLOW_SDC) $(FLOW_DIR)/5_2_route.odb FORCE
+$(FLOW_DIR)/5_3_repair.hash: flow/setup.tcl flow/eco.tcl flow/routed_repair.tcl $(FLOW_SDC) $(ROUTER_HOOKS) $(FLOW_DIR)/5_2_route.odb FORCE
+	$(input_hash)
+$(FLOW_DIR)/5_3_repair.odb $(FLOW_DIR)/5_3_repair.def &: $(FLOW_DIR)/5_3_repair.hash
+	$(call router_stage,5_3_repair,routed_repair.tcl)
+
+$(FLOW_DIR)/6_final.hash: flow/setup.tcl flow/final.tcl $(FLOW_SDC) $(FLOW_DIR)/5_3_repair.odb FORCE
 	$(input_hash)
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v \
   $(FLOW_DIR)/6_final.lef $(FLOW_DIR)/6_final.spef &: $(FLOW_DIR)/6_final.hash

@@ -76,6 +76,26 @@ proc read_constraints {} {
     set_false_path -from [get_clocks clk] -to [get_clocks srv_clk] -through $hops
     set_false_path -from [get_clocks srv_clk] -to [get_clocks clk] -through $hops
   }
+  constraints_read
+}
+
+# hooks
+# Each stage calls these at fixed points. The versions here keep to
+# OpenROAD's commands; the file that ROUTER_HOOKS names may define them again
+# with the router's own settings and commands.
+proc constraints_read {} {
+}
+
+# setup and hold on extracted wires, with the procedures of eco.tcl
+# Repair times the routed design from its extraction, then only new and
+# resized cells are legalized and only their nets are routed again.
+proc routed_repair {route_args} {
+  extract_for_timing routed_repair
+  eco_snapshot
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin 0
+  limit_slvt
+  eco_reroute $route_args
 }
 
 proc load_stage {name} {
@@ -222,4 +242,8 @@ proc report_stage {name} {
   close $channel
   puts $summary
   report_design_area
+}
+
+if {[info exists ::env(ROUTER_HOOKS)] && $::env(ROUTER_HOOKS) ne ""} {
+  source $::env(ROUTER_HOOKS)
 }
