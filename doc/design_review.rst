@@ -97,8 +97,9 @@ First review
      - ``dec_tready`` low for one cycle: the stage behind the output register
        sees it a cycle late and overwrites the next beat.
      - minor
-     - Two-entry skid buffer at the east edge, with ``dec_tready`` on its
-       enables only.
+     - Two entries at the east edge, presented in turn. ``dec_tready``
+       reaches only their valid flags and the read pointer; an entry is
+       written only while it is empty.
      - ``+test=backpressure``
    * - DR-11
      - 50 PRBs at four lanes give 120.2 REs per lane per 1,000 cycles, under

@@ -57,9 +57,10 @@ Port budgets
 Budgets count from the mean clock arrival at the block's registers, not from
 the clock port. The chip's clock tree must therefore deliver ``clk`` to the
 block's clock pin with the insertion delay of the block's tree accounted for.
-At ``dec_*`` about a third of the cycle is left inside the block, so every
-output comes from a flip-flop at the east edge and ``dec_tready`` drives only
-the enables of the output skid buffer.
+At ``dec_*`` about a third of the cycle is left inside the block. The outputs
+come from two entries at the east edge through one multiplexer, and
+``dec_tready`` reaches only the entries' valid flags and the read pointer,
+four flip-flops in all.
 
 Latency and throughput
 ----------------------

@@ -393,7 +393,9 @@ carrier, or at the end of the last symbol. On closing, the minimum is taken
 and one beat per PRB present is sent in PRB order, with ``dec_tlast`` on the
 last. The beat buffer holds 16 PRBs. The unit takes no further row while it
 is full, and so back-pressure on ``dec_tready`` stalls the lanes and then the
-RE stream, and no data is dropped.
+RE stream, and no data is dropped. Beats leave through two output entries
+that are presented in turn. An entry is written only while it is empty, and
+``dec_tready`` reaches only the entries' valid flags and the read pointer.
 
 Serving channels
 ~~~~~~~~~~~~~~~~

@@ -15,70 +15,76 @@ module decision_output #(
   input  logic dec_tready
 );
 
-  logic skid_valid;
-  logic skid_last;
-  logic port_load;
+  // Two entries presented in turn. dec_tready reaches only the valid flags
+  // and the read pointer, so the port's third of a cycle carries no fanout to
+  // the data registers, and an entry is written only while it is empty.
+  logic [1:0] entry_valid;
+  logic read_pointer;
+  logic write_pointer;
+
+  // The read pointer has a copy for each slice of the port, each placed
+  // beside the multiplexers that it steers at the east edge.
+  localparam int SLICES = 8;
+  localparam int SLICE_BITS = (WIDTH + SLICES - 1) / SLICES;
+  logic [SLICES-1:0] read_copy;
   logic push;
+  logic pop;
 
-  // dec_tready drives only the enables below
-  assign port_load = dec_tready | ~port_valid;
-  assign in_ready = ~skid_valid;
-  assign push = in_valid & ~skid_valid;
-
-  always_ff @(posedge clk) begin
-    if (reset | quiet) begin
-      port_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else begin
-      if (port_load) begin
-        port_valid <= skid_valid | push;
-      end
-      skid_valid <= ~port_load & (skid_valid | push);
-    end
-  end
+  assign in_ready = ~entry_valid[write_pointer];
+  assign push = in_valid & ~entry_valid[write_pointer];
+  assign port_valid = entry_valid[read_pointer];
+  assign pop = port_valid & dec_tready;
 
   always_ff @(posedge clk) begin
     if (reset | quiet) begin
-      port_last <= 1'b0;
-      skid_last <= 1'b0;
+      entry_valid <= 2'b00;
+      read_pointer <= 1'b0;
+      read_copy <= '0;
+      write_pointer <= 1'b0;
     end else begin
-      if (port_load) begin
-        port_last <= skid_valid ? skid_last : (push & in_last);
+      for (int e = 0; e < 2; e++) begin
+        if (push & (write_pointer == 1'(e))) begin
+          entry_valid[e] <= 1'b1;
+        end else if (pop & (read_pointer == 1'(e))) begin
+          entry_valid[e] <= 1'b0;
+        end
       end
-      if (~skid_valid) begin
-        skid_last <= push & in_last;
+      if (push) begin
+        write_pointer <= ~write_pointer;
+      end
+      if (pop) begin
+        read_pointer <= ~read_pointer;
+        read_copy <= ~read_copy;
       end
     end
   end
 
   // The data registers hold the complement, because the kit's flip-flop has an
-  // inverted output only and synthesis keeps the polarity of each register. The
-  // port is then driven by the flip-flop with no gate behind it.
-  // The port register loads by enable on the free-running clock. Behind a clock
-  // gate, dec_tready would have to reach the gate's enable, whose clock arrives
-  // about 90 ps ahead of the registers, out of the third of a cycle that the
-  // port leaves inside the block.
-  logic skid_clock;
-  logic [WIDTH-1:0] port_complement;
-  logic [WIDTH-1:0] skid_complement;
+  // inverted output only and synthesis keeps the polarity of each register.
+  for (genvar e = 0; e < 2; e++) begin : g_entry
+    logic entry_clock;
+    logic [WIDTH-1:0] complement;
+    logic last;
 
-  always_ff @(posedge clk) begin
-    if (port_load) begin
-      port_complement <= skid_valid ? skid_complement : ~in_data;
+    clock_gate u_gate (
+      .clk(clk),
+      .enable((push & (write_pointer == 1'(e))) | reset),
+      .test_enable(scan_en),
+      .gclk(entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      complement <= ~in_data;
+      last <= in_last;
     end
   end
 
-  assign port_data = ~port_complement;
-
-  clock_gate u_gate_skid (
-    .clk(clk),
-    .enable(~skid_valid | reset),
-    .test_enable(scan_en),
-    .gclk(skid_clock)
-  );
-
-  always_ff @(posedge skid_clock) begin
-    skid_complement <= ~in_data;
+  always_comb begin
+    for (int b = 0; b < WIDTH; b++) begin
+      port_data[b] = read_copy[b / SLICE_BITS] ? ~g_entry[1].complement[b] : ~g_entry[0].complement[b];
+    end
   end
+  // the flag reads low with no beat, also while the entries fill in reset
+  assign port_last = port_valid & (read_pointer ? g_entry[1].last : g_entry[0].last);
 
 endmodule
