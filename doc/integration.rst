@@ -59,8 +59,8 @@ the clock port. The chip's clock tree must therefore deliver ``clk`` to the
 block's clock pin with the insertion delay of the block's tree accounted for.
 At ``dec_*`` about a third of the cycle is left inside the block. The outputs
 come from two entries at the east edge through one multiplexer, and
-``dec_tready`` reaches only the entries' valid flags and the read pointer,
-four flip-flops in all.
+``dec_tready`` reaches only the entries' valid flags and the read pointer
+with its eight copies, eleven flip-flops in all.
 
 Latency and throughput
 ----------------------
