@@ -7,13 +7,16 @@ OPENROAD ?= openroad
 
 # settings
 # The setup margin in ps is about the gap between the A0 and B0 periods
-# (31.5 ps), so that the B0 rounds change few cells. The SLVT cap keeps two
-# points under the specification's 32%.
+# (31.5 ps), so that the B0 rounds change few cells. The hold margin covers
+# the change from estimated to extracted wires up to the tree; repair on
+# global routes pads only real misses, since a margin there padded about
+# 5,000 ends that setup repair had just sped up. The SLVT cap keeps one
+# point under the specification's 32%.
 NUM_THREADS ?= 8
 PLACE_DENSITY ?= 0.60
 SETUP_SLACK_MARGIN ?= 30
-HOLD_SLACK_MARGIN ?= 10
-SLVT_CAP ?= 0.30
+HOLD_SLACK_MARGIN ?= 5
+SLVT_CAP ?= 0.31
 
 FLOW_REPORTS = $(FLOW_DIR)/reports
 FLOW_LOGS = $(FLOW_DIR)/logs
