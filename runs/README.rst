@@ -114,6 +114,37 @@ give the figure. The records below the table give cause and fix.
      - 118,525
      - 64,513 (design area)
 
+   * - layout-e500dab
+     - e500dab
+     - final, GDS and picture
+     - +5.4 placed, -71.3 after the tree, -57.8 at global route, -75.5 routed
+     - -18.0 at global route, -15.6 routed
+     - +10.0 routed
+     - 9,431 tracks at global route
+     - 0
+     - 115,773
+     - 64,351 (design area)
+   * - layout-cbadf60
+     - cbadf60
+     - final, GDS and picture
+     - -42.7 placed, -34.9 after the tree, -84.5 at global route, -78.5 routed
+     - -
+     - +7.4 routed
+     - -
+     - 0
+     - 113,733
+     - 64,098 (design area)
+   * - layout-649e3ec
+     - 649e3ec
+     - final, GDS and picture
+     - -17.1 placed, -31.3 after the tree, -185.8 at global route, -102.5 routed
+     - -16.2 at global route, -14.7 routed
+     - +8.8 routed
+     - -
+     - 0
+     - 112,702
+     - -
+
 Records
 -------
 
@@ -123,3 +154,4 @@ Records
    first_layout
    unit_reductions
    routing_hold
+   routed_setup
