@@ -91,6 +91,15 @@ Fixes and their runs
      - -102.5 (TNS -14.7 ns)
      - +8.8
 
+   * - layout-81e7541
+     - 649e3ec with a hold margin of 5 ps up to the tree and none on global
+       routes, SLVT cap 31%
+     - -17.1
+     - -45.9
+     - -117.9
+     - -117.5; -83.0 after the routed repair stage (TNS -11.5 ns)
+     - +8.2
+
 Notes on the runs:
 
 - The router's sign-off aim (layout-c-aim) timed the registered sweep mask
@@ -107,6 +116,10 @@ Notes on the runs:
 - In layout-649e3ec repair at global route reached -53.2 ps; hold repair
   then added 4,916 delay cells against the 10 ps margin, the SLVT cap swapped
   2,687 cells back, and the incremental route that followed left -185.8 ps.
+  Before that repair only 13 ends, all scan hops, missed hold by up to
+  5.9 ps on global routes, so the misses came from setup repair's faster
+  cells. With no hold margin on global routes (layout-81e7541) hold repair
+  still added 4,948 cells, and the routed repair stage then won 34.5 ps.
 
 Worst routed groups of layout-649e3ec::
 
