@@ -534,7 +534,8 @@ its pilot rate to the lane count. With one lane the block is 86,420 cells
 (run synth-08aeabd), nearest to 88,000; two lanes would give about 135,000,
 more than the 110,000 synthesized cells that one sign-off level holds on
 this machine. ``LANES`` is therefore 1, below its accepted range, and the
-block takes 125 REs per 1,000 cycles.
+block takes 125 REs per 1,000 cycles. The frozen netlist, synthesized at
+high effort, has 83,145 cells.
 
 .. list-table:: Cells by unit
    :header-rows: 1
@@ -543,38 +544,47 @@ block takes 125 REs per 1,000 cycles.
      - Plan, four lanes
      - synth-lanes4
      - synth-08aeabd, one lane
+     - frozen netlist, one lane
    * - lanes
      - 60,000
      - 187,352
      - 48,069
+     - 43,923
    * - RE ingress and context table
      - 4,000
      - 6,237
      - 6,100
+     - 6,166
    * - serving ingress and FIFO
      - 3,000
      - 3,597
      - 3,589
+     - 3,660
    * - estimator
      - 8,000
      - 16,269
      - 6,533
+     - 6,537
    * - bank quarters and answer buses
      - 5,000
      - 15,772
      - 6,978
+     - 8,015
    * - decision and output stage
      - 8,000
      - 23,533
      - 15,131
+     - 14,822
    * - synchronizers and clock multiplexer
      -
      - 21
      - 20
+     - 22
    * - total
      - 88,000
      - 252,781
      - 86,420
+     - 83,145
 
 Floorplan
 ---------
@@ -585,27 +595,27 @@ the core area, taken from the synthesized netlist, and is 62%. The core
 height is a multiple of 2.16 um (eight rows) and its width a multiple of
 0.432 um, with a margin of 2.16 um to the die edge.
 
-.. list-table:: Outline (CI run ci-a09c3c1)
+.. list-table:: Outline of the frozen netlist (run layout-81e7541, RTL of commit 649e3ec)
    :header-rows: 1
 
    * - Figure
      - Value
    * - standard cells
-     - 12,707 um2
+     - 12,399 um2
    * - taps
-     - 163 um2
+     - 163 um2 (5,604 cells)
    * - macros
      - 47,689 um2
    * - core
-     - 397.008 x 246.240 um, 97,759 um2
+     - 395.280 x 246.240 um, 97,334 um2
    * - die
-     - 401.328 x 250.560 um (aspect 1.602)
+     - 399.600 x 250.560 um, 100,124 um2 (aspect 1.595)
    * - starting utilization
-     - 61.95%
+     - 61.90%
    * - channels between facing pin edges
      - 5.022 um
    * - centre gap of the north band
-     - 23.192 um
+     - 21.464 um
 
 The macros stand in two bands, flush with the north and south core edges.
 Quarter q takes the q-th slice from the west. The north band holds each
@@ -658,3 +668,12 @@ from the chip's bumps above it, modelled as sources on M9 at a 50 um pitch
 for each rail, offset by half a pitch between VDD and VSS. The block is one
 level, so its sign-off timing is already flat and the drop limit is not
 shared with another level.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 649e3ec. The last changes before it came from
+the routed timing reports and the full-rate run (runs/routed_setup.rst and
+the latency review in doc/design_review.rst). From the freeze on, an RTL
+change needs a reason from a report, a review or a failing test, and the B0
+clock is reached by timing ECO rounds on the routed A0 database.
