@@ -675,6 +675,6 @@ RTL freeze
 The RTL is frozen at commit 649e3ec. The last changes before it came from
 the routed timing reports and the full-rate run (the run record "Routed
 setup on the one-lane netlist", and the latency review of the design
-review). From the freeze on, an RTL
-change needs a reason from a report, a review or a failing test, and the B0
-clock is reached by timing ECO rounds on the routed A0 database.
+review). From the freeze on, an RTL change needs a reason from a report, a
+review or a failing test, and the B0 clock is reached by timing ECO rounds
+on the routed A0 database.
