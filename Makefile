@@ -37,7 +37,7 @@ LATEST_DEF = def=; \
 	  if [[ $$candidate == $(1) ]]; then break; fi; \
 	done
 
-.PHONY: picture picture-routed tool-check lint bench mutants synth ci-flow layout-setup layout-hold layout-drc equivalence early placed-checks floorplan-check floorplan-fault power-sources ci signoff build-link FORCE
+.PHONY: picture picture-routed tool-check lint bench mutants synth ci-flow layout-setup layout-hold layout-drc equivalence early placed-checks floorplan-check floorplan-fault power-sources power-sources-fault ci signoff build-link FORCE
 
 # the machine's tools, which CI takes as installed
 tool-check:
@@ -139,6 +139,15 @@ floorplan-fault: | build-link
 power-sources: | build-link
 	python3 scripts/power_sources.py $(OUT)/flow/1_floorplan.def $(OUT)/power_sources.toml
 	diff -u signoff/naics.power.toml $(OUT)/power_sources.toml
+
+# the same script must fail on a copy of the floorplan without the VSS straps
+# of the west half
+power-sources-fault: | build-link
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); start = re.search(r"^ *- VSS \(", text, re.M).start(); end = text.index(";", start); \
+	  cut = re.sub(r"\n *NEW M9 \d+ \+ SHAPE STRIPE \( (\d+) [^\n]*", lambda m: "" if int(m.group(1)) < 200000 else m.group(0), text[start:end]); \
+	  open(sys.argv[2], "w").write(text[:start] + cut + text[end:])' $(OUT)/flow/1_floorplan.def $(OUT)/cut_straps.def
+	! python3 scripts/power_sources.py $(OUT)/cut_straps.def $(OUT)/cut_straps.toml > $(OUT)/cut_straps.txt
+	grep '^FAIL power sources: VSS bump' $(OUT)/cut_straps.txt | head -n 3
 
 ci: | build-link
 	bash scripts/ci.sh

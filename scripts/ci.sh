@@ -77,6 +77,7 @@ step own floorplan-fault make --no-print-directory floorplan-fault
 step own scan-flush make --no-print-directory scan-flush
 step own scan-flush-fault make --no-print-directory scan-flush-fault
 step own power-sources make --no-print-directory power-sources
+step own power-sources-fault make --no-print-directory power-sources-fault
 
 wait $function_job
 

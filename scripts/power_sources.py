@@ -4,10 +4,10 @@
 
 Each rail has bumps on a 50 um square pitch, VSS offset from VDD by half a
 pitch in both directions. A bump feeds the M9 strap of its own net nearest
-below it, at the bump's height. Bumps beyond the ends of a net's straps lie
-outside the block and are left out. Exits 1 when a bump over the straps finds
-no strap of its net within half a strap pitch, or when the DEF has no M9
-straps.
+below it, at the bump's height. Bumps outside the core, or within half a
+strap pitch of its west and east edges, are left out. Exits 1 when a bump
+over the core finds no strap of its net within half a strap pitch, or when
+the DEF has no rows or no M9 straps.
 """
 import re
 import sys
@@ -23,6 +23,13 @@ def read_def(path):
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(value) / units for value in re.search(
         r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    rows = [(int(x) / units, int(y) / units, int(x) / units + int(count) * int(step) / units)
+            for x, y, count, step in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+) \d+", text, re.M)]
+    core = None
+    if rows:
+        row_height = min(y for _, y, _ in rows if y > min(y for _, y, _ in rows)) - min(y for _, y, _ in rows)
+        core = (min(x for x, _, _ in rows), min(y for _, y, _ in rows),
+                max(end for _, _, end in rows), max(y for _, y, _ in rows) + row_height)
     section = re.search(r"^SPECIALNETS.*?^END SPECIALNETS", text, re.S | re.M).group(0)
     straps = {}
     for net_text in section.split(";"):
@@ -36,13 +43,16 @@ def read_def(path):
                 continue
             straps.setdefault(name.group(1), []).append(
                 (int(x1) / units, min(int(y1), int(y2)) / units, max(int(y1), int(y2)) / units))
-    return die, straps
+    return die, core, straps
 
 
 def main():
     if len(sys.argv) != 3:
         sys.exit(__doc__)
-    die, straps = read_def(sys.argv[1])
+    die, core, straps = read_def(sys.argv[1])
+    if core is None:
+        print("FAIL power sources: the DEF has no rows")
+        sys.exit(1)
     width = die[2] - die[0]
     height = die[3] - die[1]
     lines = [
@@ -56,10 +66,10 @@ def main():
             print(f"FAIL power sources: no {LAYER} straps on {net}")
             sys.exit(1)
         points = []
-        left = min(strap[0] for strap in straps[net]) - STRAP_PITCH / 2
-        right = max(strap[0] for strap in straps[net]) + STRAP_PITCH / 2
-        bottom = min(strap[1] for strap in straps[net])
-        top = max(strap[2] for strap in straps[net])
+        left = core[0] + STRAP_PITCH / 2
+        right = core[2] - STRAP_PITCH / 2
+        bottom = core[1]
+        top = core[3]
         y = first
         while y < height:
             x = first
