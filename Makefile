@@ -152,9 +152,11 @@ power-sources-fault: | build-link
 ci: | build-link
 	bash scripts/ci.sh
 
+# the whole sign-off, after the project's own checks on the same build
+SIGNOFF_ARGS ?= -j $(TOOL_THREADS)
 signoff: $(FLOW_FINAL_TARGET) | build-link
-	$(MAKE) --no-print-directory floorplan-check
-	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory reset-known reset-known-netlist scan-flush floorplan-check power-sources
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 # the README's picture: the placed layout, drawn wide and made small
 picture: | build-link
