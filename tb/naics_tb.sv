@@ -1424,6 +1424,20 @@ module naics_tb;
     wait_serving();
     send_round('{0, 1}, 4);
     drain();
+
+    // reset after a pilot RE. The next window has no pilots, so every channel must
+    // read back as cleared, and its first RE is a data RE.
+    pilot_style[0] = 2;
+    send_round('{0}, 2);
+    drain();
+    main_reset(10);
+    reset_main_setup();
+    main_release();
+    pilot_style[0] = 1;
+    send_rows(allocation[0]);
+    wait_serving();
+    send_round('{0}, 2);
+    drain();
   endtask
 
   task automatic test_reset_srv();
@@ -1618,6 +1632,13 @@ module naics_tb;
       end
     end
     drain();
+
+    // slow last symbol, so that each open group is closed by the next entry after its row is in
+    for (int w = 0; w < 5; w++) begin
+      send_symbol(0, '{10, 12, 17, 19, 22});
+    end
+    send_symbol(0, '{10, 12, 17, 19, 22}, 10);
+    drain();
   endtask
 
   // full-scale serving row that a pilot's opposite layers cancel and a data RE's
@@ -1669,6 +1690,14 @@ module naics_tb;
     send_round('{3}, 16);
     send_round('{3}, 16);
     drain();
+
+    // sums driven to the positive limit by the penalties of a long window on a zero channel
+    data_style[0] = PHYSICAL;
+    pilot_style[0] = 1;
+    allocation[0] = '{1000};
+    configure(0, settings(1, 1000, 0, 5, 65535, 0, 20, 1'b1));
+    send_round('{0}, 90);
+    drain();
   endtask
 
   task automatic test_detection();
@@ -1706,7 +1735,26 @@ module naics_tb;
       send_round('{0, 1}, 14);
     end
     drain();
-    if (truth_checked < 32) begin
+
+    // strong rank-two 64QAM interferer on PRB 63. Its row ends in the top quarter of the
+    // 24-bit range after a long window without pilots, and is added to that of PRB 62,
+    // which is present in the last symbol alone.
+    allocation[2] = '{63};
+    random_channels(63, 1, 2400.0);
+    noise_sigma[2] = 4.0;
+    fixed_hypothesis[2][0] = 23;
+    check_truth[2] = 1'b1;
+    channel_tolerance = -1;
+    configure(2, settings(2, 62, 0, 55, 2000, 1, 20, 1'b1));
+    send_round('{2}, 14);
+    pilot_style[2] = 1;
+    carrier_symbols[2] = 170;
+    for (int w = 0; w < 169; w++) begin
+      send_symbol(2, '{63});
+    end
+    send_symbol(2, '{62, 63});
+    drain();
+    if (truth_checked < 34) begin
       fail($sformatf("only %0d decisions checked against the transmitted hypothesis", truth_checked));
     end
   endtask
@@ -1767,6 +1815,19 @@ module naics_tb;
     truth_from_window = 0;
     send_symbol(0, '{41});
     send_symbol(0, '{40, 41});
+    drain();
+
+    // decision port held until the beat buffer, the lanes and the close order are full
+    check_truth[0] = 1'b0;
+    dec_mode = READY_NEVER;
+    for (int w = 0; w < 40; w++) begin
+      send_symbol(1, '{200 + w % 4});
+    end
+    wait_cycles(3000);
+    if (re_queue.size() == 0) begin
+      fail("the RE stream did not stall behind the held decision port");
+    end
+    dec_mode = READY_ALWAYS;
     drain();
   endtask
 
