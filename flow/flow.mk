@@ -1,7 +1,6 @@
 FLOW_DIR ?= build/naics/flow
 FLOW_NETLIST ?= build/naics/synth/naics.v
 FLOW_SDC ?= constraints/naics_func.sdc
-FLOW_SCAN_SDC ?= constraints/naics_func_scan.sdc
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
 OPENROAD ?= openroad
@@ -23,7 +22,7 @@ FLOW_REPORTS = $(FLOW_DIR)/reports
 FLOW_LOGS = $(FLOW_DIR)/logs
 FLOW_SETTINGS = $(NUM_THREADS) $(PLACE_DENSITY) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(SLVT_CAP) $(PLATFORM_DIR)
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(FLOW_REPORTS) \
-  NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) SCAN_SDC_FILE=$(FLOW_SCAN_SDC) NUM_THREADS=$(NUM_THREADS) \
+  NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) NUM_THREADS=$(NUM_THREADS) \
   PLACE_DENSITY=$(PLACE_DENSITY) SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) \
   HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) SLVT_CAP=$(SLVT_CAP) ROUTER_HOOKS=$(ROUTER_HOOKS)
 FLOW_TOOL_VERSION := $(shell $(PNR_VERSION) 2>/dev/null | tail -1)
@@ -62,7 +61,7 @@ define router_stage
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_LOGS)/$(1).log
 endef
 
-$(FLOW_DIR)/1_floorplan.hash: flow/setup.tcl flow/floorplan.tcl $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_SCAN_SDC) FORCE
+$(FLOW_DIR)/1_floorplan.hash: flow/setup.tcl flow/floorplan.tcl $(FLOW_NETLIST) $(FLOW_SDC) FORCE
 	$(input_hash)
 $(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/1_floorplan.def &: $(FLOW_DIR)/1_floorplan.hash
 	$(call router_stage,1_floorplan,floorplan.tcl)
@@ -72,17 +71,17 @@ $(FLOW_DIR)/2_scan.hash: flow/setup.tcl flow/scan.tcl $(FLOW_DIR)/1_floorplan.od
 $(FLOW_DIR)/2_scan.odb $(FLOW_DIR)/2_scan.def &: $(FLOW_DIR)/2_scan.hash
 	$(call router_stage,2_scan,scan.tcl)
 
-$(FLOW_DIR)/3_place.hash: flow/setup.tcl flow/place.tcl $(FLOW_SDC) $(FLOW_SCAN_SDC) $(FLOW_DIR)/2_scan.odb FORCE
+$(FLOW_DIR)/3_place.hash: flow/setup.tcl flow/place.tcl $(FLOW_SDC) $(FLOW_DIR)/2_scan.odb FORCE
 	$(input_hash)
 $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def &: $(FLOW_DIR)/3_place.hash
 	$(call router_stage,3_place,place.tcl)
 
-$(FLOW_DIR)/4_cts.hash: flow/setup.tcl flow/clock.tcl $(FLOW_SDC) $(FLOW_SCAN_SDC) $(FLOW_DIR)/3_place.odb FORCE
+$(FLOW_DIR)/4_cts.hash: flow/setup.tcl flow/clock.tcl $(FLOW_SDC) $(FLOW_DIR)/3_place.odb FORCE
 	$(input_hash)
 $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/4_cts.def &: $(FLOW_DIR)/4_cts.hash
 	$(call router_stage,4_cts,clock.tcl)
 
-$(FLOW_DIR)/5_1_grt.hash: flow/setup.tcl flow/global_route.tcl $(FLOW_SDC) $(FLOW_SCAN_SDC) $(FLOW_DIR)/4_cts.odb FORCE
+$(FLOW_DIR)/5_1_grt.hash: flow/setup.tcl flow/global_route.tcl $(FLOW_SDC) $(FLOW_DIR)/4_cts.odb FORCE
 	$(input_hash)
 $(FLOW_DIR)/5_1_grt.odb $(FLOW_DIR)/5_1_grt.def &: $(FLOW_DIR)/5_1_grt.hash
 	$(call router_stage,5_1_grt,global_route.tcl)
@@ -92,12 +91,12 @@ $(FLOW_DIR)/5_2_route.hash: flow/setup.tcl flow/detail_route.tcl $(FLOW_DIR)/5_1
 $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_2_route.def &: $(FLOW_DIR)/5_2_route.hash
 	$(call router_stage,5_2_route,detail_route.tcl)
 
-$(FLOW_DIR)/5_3_repair.hash: flow/setup.tcl flow/eco.tcl flow/routed_repair.tcl $(FLOW_SDC) $(FLOW_SCAN_SDC) $(ROUTER_HOOKS) $(FLOW_DIR)/5_2_route.odb FORCE
+$(FLOW_DIR)/5_3_repair.hash: flow/setup.tcl flow/eco.tcl flow/routed_repair.tcl $(FLOW_SDC) $(ROUTER_HOOKS) $(FLOW_DIR)/5_2_route.odb FORCE
 	$(input_hash)
 $(FLOW_DIR)/5_3_repair.odb $(FLOW_DIR)/5_3_repair.def &: $(FLOW_DIR)/5_3_repair.hash
 	$(call router_stage,5_3_repair,routed_repair.tcl)
 
-$(FLOW_DIR)/6_final.hash: flow/setup.tcl flow/final.tcl $(FLOW_SDC) $(FLOW_SCAN_SDC) $(FLOW_DIR)/5_3_repair.odb FORCE
+$(FLOW_DIR)/6_final.hash: flow/setup.tcl flow/final.tcl $(FLOW_SDC) $(FLOW_DIR)/5_3_repair.odb FORCE
 	$(input_hash)
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v \
   $(FLOW_DIR)/6_final.lef $(FLOW_DIR)/6_final.spef &: $(FLOW_DIR)/6_final.hash

@@ -61,15 +61,21 @@ proc set_wire_values {} {
 # functional constraints, with the scan hops timed
 # The functional constraints hold scan_en at 0, which leaves the chains'
 # hops untimed; the flow frees it, so that repair pads their hold. Setup from
-# scan_en belongs to shift mode at 10 ns, which sign-off times.
+# scan_en belongs to shift mode at 10 ns, and a hop between clk and srv_clk
+# happens only in shift mode, where both domains run on clk; sign-off times
+# both in its shift mode.
 proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
-  read_sdc $::env(SCAN_SDC_FILE)
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
+  set hops [get_pins -quiet -hierarchical */SI]
+  if {[llength $hops] > 0} {
+    set_false_path -from [get_clocks clk] -to [get_clocks srv_clk] -through $hops
+    set_false_path -from [get_clocks srv_clk] -to [get_clocks clk] -through $hops
+  }
   constraints_read
 }
 

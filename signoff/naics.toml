@@ -14,7 +14,7 @@ gds = "build/naics/flow/6_final.gds"
 # A0 period; the B0 configuration gives 709.2
 [[mode]]
 name = "func"
-sdc = ["constraints/naics_func.sdc", "constraints/naics_func_scan.sdc"]
+sdc = ["constraints/naics_func.sdc"]
 vars = { CLK_PERIOD = "740.7" }
 
 [[mode]]
