@@ -5,7 +5,9 @@ Each row is one run that decided something. Synthesis rows give the
 synthesized netlist's figures, layout rows the figures of the stage reached.
 WNS and TNS are setup slack at the slow corner against the A0 period of
 740.7 ps unless the row says otherwise. A dash means that the stage did not
-give the figure. The records below the table give cause and fix.
+give the figure. The records below the table give cause and fix. runs/signoff.csv holds the
+figures of run signoff-81e7541, written by the sign-off command's
+``--record``.
 
 .. list-table::
    :header-rows: 1
@@ -145,6 +147,27 @@ give the figure. The records below the table give cause and fix.
      - 112,702
      - -
 
+   * - layout-81e7541
+     - 81e7541
+     - final, GDS and picture
+     - -17.1 placed, -45.9 after the tree, -117.9 at global route, -117.5 routed, -83.0 after the routed repair
+     - -11.5 routed
+     - +8.2 routed
+     - -
+     - 0
+     - 108,833
+     - 15,890 (cells, sign-off)
+   * - signoff-81e7541
+     - 81e7541
+     - whole sign-off, both modes, three corners
+     - -499.9 func SS (scan hop), -81.2 functional; +5,286 shift SS
+     - -7.34 func SS
+     - +1.6 shift FF, +6.6 func FF
+     - -
+     - 5,948 (V6.S.1-2-3)
+     - 108,833
+     - 15,890
+
 Records
 -------
 
@@ -155,3 +178,4 @@ Records
    unit_reductions
    routing_hold
    routed_setup
+   signoff_first_pass
