@@ -38,7 +38,7 @@ and the sign-off run's failing lines in its record there.
 | signal layers | M1 to M7 | M1 to M7 | floorplan check |
 | router DRC | none | 0 markers | layout-81e7541 |
 | DRC deck | no rule beyond a stock block's | 5,948 V6 spacing markers in the grid's via stacks | signoff-81e7541 |
-| power | (the workload's activity) | 201 mW at TT, 168 mW of it the SRAMs' Liberty figures | signoff-81e7541 |
+| power | no target (the workload's activity) | 201 mW at TT, 168 mW of it the SRAMs' Liberty figures | signoff-81e7541 |
 | static IR drop | 3% per rail | VDD 6.62%, VSS 10.36%, worst at one SRAM in the south-west corner; rows near 2% | signoff-81e7541 |
 | scan | 16 chains | 16 chains of 1,186 flip-flops, flushed | scan flush on layout-81e7541 |
 | coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches (before the last bench cases) | signoff-81e7541 |
