@@ -125,8 +125,11 @@ Diagnosis and what follows:
   from the first VSS bump at (50, 50); VSS has 28 bumps over the core
   against 40 for VDD. The rows stay near 2%.
 - The V6 markers are the grid's stacked vias. Each stack places its V6 cuts
-  34 nm apart where the deck asks 45 nm; the stack connections need a
-  wider cut pitch.
+  34 nm apart where the deck asks 45 nm. A trial floorplan with split cuts
+  of 0.078 um on M6 and M7 for the rail stacks gave single V6 cuts 78 nm
+  apart (14,263 arrays of two became 28,526 single cuts); the SRAM stacks
+  (2,530 arrays) need the same. The change has not been run through layout
+  and the deck.
 - Port buffers were added at placement in run layout-k, which left routed
   setup at -159.8 ps against -83.0 ps; they were not kept.
 - Passed: lock, size, structure, design, equiv, lvs, crossings, placement,
