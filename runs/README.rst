@@ -168,6 +168,17 @@ figures of run signoff-81e7541, written by the sign-off command's
      - 108,833
      - 15,890
 
+   * - ci-0606be7
+     - 0606be7
+     - final, GDS and picture, with bench, coverage and mutants
+     - -83.0 routed (the same database as layout-81e7541)
+     - -11.5 routed
+     - +8.2 routed
+     - -
+     - 0
+     - 108,833
+     - -
+
 Records
 -------
 

@@ -41,8 +41,8 @@ and the sign-off run's failing lines in its record there.
 | power | no target (the workload's activity) | 201 mW at TT, 168 mW of it the SRAMs' Liberty figures | signoff-81e7541 |
 | static IR drop | 3% per rail | VDD 6.62%, VSS 10.36%, worst at one SRAM in the south-west corner; rows near 2% | signoff-81e7541 |
 | scan | 16 chains | 16 chains of 1,186 flip-flops, flushed | scan flush on layout-81e7541 |
-| coverage | 90% of lines and branches | 99.5% of lines, 98.6% of branches (before the last bench cases) | signoff-81e7541 |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 (before the last bench cases) | signoff-81e7541 |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.0% of branches, no exclusion (99.5% and 98.6% before the last bench cases, signoff-81e7541) | ci-0606be7 |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 (27 and 18 before the last bench cases, signoff-81e7541) | ci-0606be7 |
 
 ## Closed and open
 
@@ -89,7 +89,9 @@ is one level, so sign-off timing is already flat.
 
 ## Use
 
-The test command is `bash .ci/run`. It runs, beside each other, the sign-off
+The test command is `bash .ci/run`; the CI run of commit `0606be7`
+(ci-0606be7) took 37 minutes and ended "18 passed, 0 failed", with the
+flow's setup figure as the listed miss. It runs, beside each other, the sign-off
 command's bench, coverage and mutant checks, and the layout chain: the
 project's reset checks, synthesis, the flow at full size to GDS, the flow's
 setup, hold and router figures against `signoff/pending`, the early sign-off
