@@ -89,10 +89,10 @@ is one level, so sign-off timing is already flat.
 
 ## Use
 
-The test command is `bash .ci/run`; the CI run of commit `0606be7`
+The test command is `bash .ci/run`. The CI run of commit `0606be7`
 (ci-0606be7) took 37 minutes and ended "18 passed, 0 failed", with the
-flow's setup figure as the listed miss. It runs, beside each other, the sign-off
-command's bench, coverage and mutant checks, and the layout chain: the
+flow's setup figure as the listed miss. It runs, beside each other, the
+sign-off command's bench, coverage and mutant checks, and the layout chain: the
 project's reset checks, synthesis, the flow at full size to GDS, the flow's
 setup, hold and router figures against `signoff/pending`, the early sign-off
 on the placed design, sign-off's placement checks, the equivalence of the
