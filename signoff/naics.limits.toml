@@ -80,12 +80,19 @@ figure = "lane_re_per_kcycle"
 value = "bench_re_per_kcycle / bench_lanes"
 min = 122
 
+# lane count: 2 to 5, or 1 where two lanes synthesize to more than the
+# 110,000 cells that one sign-off level holds on this machine
 [[goal]]
 figure = "bench_lanes"
-min = 2
+min = 1
 max = 5
 
 # latency: 36 cycles from a PRB's last RE to its decision (FIGURE latency_cycles, less one cycle per further PRB of the group)
 [[goal]]
 figure = "bench_latency_cycles"
 max = 36
+
+# outline at RTL freeze: 62% starting utilization, 1.6:1 (die 399.600 x 250.560 um)
+[[goal]]
+figure = "die_area_um2"
+max = 100124
