@@ -2,18 +2,19 @@
 
     python3 scripts/power_sources.py FLOORPLAN.def OUT.toml
 
-Each rail has bumps on a 50 um square pitch, VSS offset from VDD by half a
-pitch in both directions. A bump feeds the M9 strap of its own net nearest
-below it, at the bump's height. Bumps outside the core, or within half a
-strap pitch of its west and east edges, are left out. Exits 1 when a bump
-over the core finds no strap of its net within half a strap pitch, or when
-the DEF has no rows or no M9 straps.
+Both rails have bumps on the same 50 um square pitch over the whole die,
+the first 25 um in from the die's corner. At each site the VDD bump feeds
+the nearest VDD strap on M9 and the VSS bump the nearest VSS strap, 5 um
+beside it, at the site's height. Sites outside the core are left out. Exits
+1 when a site over the core finds no strap of a net within half a strap
+pitch, or when the DEF has no rows or no M9 straps.
 """
 import re
 import sys
 
 BUMP_PITCH = 50.0
-FIRST_BUMP = {"VDD": 25.0, "VSS": 50.0}
+FIRST_BUMP = 25.0
+NETS = ("VDD", "VSS")
 STRAP_PITCH = 10.0
 LAYER = "M9"
 
@@ -61,18 +62,15 @@ def main():
         "[power]",
     ]
     failed = False
-    for net, first in FIRST_BUMP.items():
+    for net in NETS:
         if not straps.get(net):
             print(f"FAIL power sources: no {LAYER} straps on {net}")
             sys.exit(1)
         points = []
-        left = core[0] + STRAP_PITCH / 2
-        right = core[2] - STRAP_PITCH / 2
-        bottom = core[1]
-        top = core[3]
-        y = first
+        left, bottom, right, top = core
+        y = FIRST_BUMP
         while y < height:
-            x = first
+            x = FIRST_BUMP
             while x < width:
                 if not (left <= x <= right and bottom <= y <= top):
                     x += BUMP_PITCH
