@@ -25,39 +25,17 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# utilization = (cells + taps + macros) / core, die 1.6:1, solved for height
-# margin 2.16 um: 8 rows, 45 M4 tracks; core height on 2.16 um (rows of
-# 0.27, M4 tracks of 0.048), the nearer aspect of the two steps around it;
-# width on 0.432 um (sites of 0.054, M5 tracks)
-# taps estimated as two end caps and one per 50 um of each row
-set utilization 0.62
-set aspect 1.6
+# The outline was fixed at RTL freeze (62% starting utilization at 1.6:1 on
+# the frozen netlist) and is now a figure of the specification: a netlist
+# change moves the utilization, reported below, and leaves the outline alone.
+# margin 2.16 um: 8 rows, 45 M4 tracks; core height on 2.16 um (rows of 0.27,
+# M4 tracks of 0.048), width on 0.432 um (sites of 0.054, M5 tracks)
+set die_width 399.600
+set die_height 250.560
 set margin 2.16
-set row_height 0.27
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 set tap_distance 25.0
-set tap_area [expr {0.108 * $row_height}]
-set tap_estimate 0.0
-for {set pass 0} {$pass < 3} {incr pass} {
-  set core_target [expr {($cell_area + $macro_area + $tap_estimate) / $utilization}]
-  set b [expr {2 * $margin * ($aspect + 1)}]
-  set height [expr {($b + sqrt($b * $b - 4 * $aspect * (4 * $margin * $margin - $core_target))) / (2 * $aspect)}]
-  set best_error 1e30
-  set steps [expr {($height - 2 * $margin) / 2.16}]
-  foreach candidate_steps [list [expr {floor($steps)}] [expr {ceil($steps)}]] {
-    set candidate_height [expr {2.16 * $candidate_steps}]
-    set candidate_width [expr {0.432 * round($core_target / $candidate_height / 0.432)}]
-    set error [expr {abs(($candidate_width + 2 * $margin) / ($candidate_height + 2 * $margin) - $aspect)}]
-    if {$error < $best_error} {
-      set core_height $candidate_height
-      set core_width $candidate_width
-      set best_error $error
-    }
-  }
-  set rows [expr {round($core_height / $row_height)}]
-  set tap_estimate [expr {$rows * (2 + floor($core_width / (2 * $tap_distance))) * $tap_area}]
-}
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
@@ -218,7 +196,8 @@ puts [format "utilization: cells %.1f um2, %d taps %.1f um2, macros %.1f um2, co
 # VDD and VSS straps 5 um apart: each rail every 10 um, so bump points on a
 # 50 um pitch land on straps of both rails
 # Rails and macro pins join M9 by via stacks two cuts wide, which leaves most
-# signal tracks under a strap free.
+# signal tracks under a strap free. The stacks' V6 cuts are split at a 78 nm
+# pitch, since the generator's arrays set them 34 nm apart and the deck asks 45.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -228,11 +207,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5 -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_columns 2
+add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -split_cuts {M6 0.078 M7 0.078}
 define_pdn_grid -name macros -macro -cells $macro_masters -grid_over_boundary \
   -halo [list $halo_x $halo_y $halo_x $halo_y]
 add_pdn_stripe -grid macros -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5 -starts_with POWER
-add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2
+add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2 -split_cuts {M6 0.078 M7 0.078}
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
 pdngen
 
