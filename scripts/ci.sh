@@ -42,20 +42,14 @@ step() {
   return 1
 }
 
-# function: the bench and its coverage, then its mutants once every run passes
+# function: the bench with its coverage, and the mutants beside it
+# The mutant runs only need the bench to build, so both start at once; a
+# failing bench fails CI whatever the mutants give.
 function_checks() {
-  step signoff bench make --no-print-directory bench
-  local bench_status
-  bench_status=$(python3 -c '
-import json
-checks = dict(json.load(open("build/signoff/bench/report.json"))["checks"])
-print(checks.get("bench", {}).get("status", "none"))' 2>/dev/null || echo none)
-  if [[ $bench_status == pass ]]; then
-    step signoff mutants make --no-print-directory mutants
-  else
-    echo "== mutants: left out while the bench does not pass ($bench_status)"
-    echo "unlisted" >"$results/mutants"
-  fi
+  step signoff bench make --no-print-directory bench &
+  local bench_job=$!
+  step signoff mutants make --no-print-directory mutants
+  wait $bench_job
 }
 
 function_checks &
