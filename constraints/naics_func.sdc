@@ -60,13 +60,22 @@ set_output_delay {*}$outside -max [expr {0.65 * $clk_period}] $decision_outputs
 set_output_delay {*}$outside -min 0.0 $decision_outputs
 
 # resets and test ports
-set main_inputs [get_ports {rst_n scan_mode scan_en scan_in[*]}]
+# Scan chain 15 holds the serving domain's flip-flops alone, so its ports
+# are on srv_clk; chains 0 to 14 are on clk.
+set main_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+  scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set main_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+  scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set main_inputs [concat [get_ports {rst_n scan_mode scan_en}] $main_scan_in]
 set_input_delay {*}$outside -max [expr {0.40 * $clk_period}] $main_inputs
 set_input_delay {*}$outside -min 0.0 $main_inputs
-set_input_delay {*}$serving_outside -max [expr {0.40 * $srv_period}] [get_ports srv_rst_n]
-set_input_delay {*}$serving_outside -min 0.0 [get_ports srv_rst_n]
-set_output_delay {*}$outside -max [expr {0.40 * $clk_period}] [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max [expr {0.40 * $clk_period}] $main_scan_out
+set_output_delay {*}$outside -min 0.0 $main_scan_out
+set serving_test [get_ports {srv_rst_n scan_in[15]}]
+set_input_delay {*}$serving_outside -max [expr {0.40 * $srv_period}] $serving_test
+set_input_delay {*}$serving_outside -min 0.0 $serving_test
+set_output_delay {*}$serving_outside -max [expr {0.40 * $srv_period}] [get_ports {scan_out[15]}]
+set_output_delay {*}$serving_outside -min 0.0 [get_ports {scan_out[15]}]
 
 # register crossings between clk and srv_clk
 # Each is bounded by the main period, the shorter of the two, and has no

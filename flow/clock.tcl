@@ -5,17 +5,31 @@ read_constraints
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# SRAM clock pins wait for the register tree
-# The tree builder would give the macros a tree of their own, clocked well
-# ahead of the flops around them. Their pins are taken off the clock net now
-# and hung on the register tree once it is built.
+# SRAM clock gates wait for the register tree
+# Each macro's clock comes from a clock gate of its own. The tree builder
+# would give those a tree of their own, clocked well ahead of the flops
+# around them, so the gates' clock pins are taken off the clock net now and
+# hung on the register tree once it is built. The gates drive up to 84 um of
+# wire to a north macro's pin, so they take the strongest gate of the kit.
 set macro_clocks {}
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 foreach inst [$block getInsts] {
-  if {[$inst isBlock]} {
-    set iterm [$inst findITerm clk]
-    lappend macro_clocks [list $iterm [$iterm getNet]]
-    $iterm disconnect
+  if {![$inst isBlock]} {
+    continue
   }
+  set gate ""
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq ""} {
+    error "macro [$inst getName] has no clock gate"
+  }
+  $gate swapMaster $gate_master
+  set iterm [$gate findITerm CLK]
+  lappend macro_clocks [list $iterm [$iterm getNet] [$inst findITerm clk]]
+  $iterm disconnect
 }
 
 # tree
@@ -30,12 +44,12 @@ clock_tree_synthesis \
   -balance_levels \
   -repair_clock_nets
 
-# macros onto the register tree
-# Each macro gets a buffer of its own at the foot of its pin channel, first
-# fed from the net above the nearest leaf buffer. North macros have their
-# clock pins at the far end, 84 um from the rows, so the buffer is then
-# moved up the tree to the net whose arrival, plus that buffer and wire,
-# comes nearest the mean arrival at the flops.
+# macro clock gates onto the register tree
+# Each gate is placed at the foot of its macro's pin channel, first fed from
+# the net above the nearest leaf buffer. North macros have their clock pins
+# at the far end, 84 um from the rows, so the gate is then moved up the tree
+# to the net whose arrival, plus that gate and wire, comes nearest the mean
+# arrival at the flops.
 proc clock_leaf_buffers {root} {
   set buffers {}
   set nets [list $root]
@@ -76,16 +90,15 @@ proc tree_driver {net} {
 proc arrival {iterm} {
   get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
 }
-set macro_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set macro_buffers {}
+set macro_gates {}
 foreach entry $macro_clocks {
-  lassign $entry iterm root
+  lassign $entry gate_clock root macro_clock
   if {![info exists leaf_buffers($root)]} {
     set leaf_buffers($root) [clock_leaf_buffers $root]
   }
-  set macro [$iterm getInst]
+  set macro [$macro_clock getInst]
   set box [$macro getBBox]
-  lassign [$iterm getAvgXY] found x y
+  lassign [$macro_clock getAvgXY] found x y
   if {[$box yMin] > [[$block getCoreArea] yMin]} {
     set foot [expr {[$box yMin] - 3000}]
   } else {
@@ -101,16 +114,12 @@ foreach entry $macro_clocks {
       set nearest_distance $distance
     }
   }
-  set index [llength $macro_buffers]
-  set buffer [odb::dbInst_create $block $macro_buffer "macro_clock_buffer_$index"]
-  set net [odb::dbNet_create $block "macro_clock_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation $x $foot
-  $buffer setPlacementStatus PLACED
-  lappend macro_buffers [list $buffer $iterm]
+  set gate [$gate_clock getInst]
+  $gate_clock connect [[$nearest findITerm A] getNet]
+  $gate setLocation $x $foot
+  $gate setPlacementStatus PLACED
+  [$macro_clock getNet] setSigType CLOCK
+  lappend macro_gates [list $gate $macro_clock]
 }
 global_connect
 detailed_placement
@@ -127,9 +136,9 @@ foreach inst [$block getInsts] {
   }
 }
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-foreach entry $macro_buffers {
-  lassign $entry buffer iterm
-  set input [$buffer findITerm A]
+foreach entry $macro_gates {
+  lassign $entry gate iterm
+  set input [$gate findITerm CLK]
   set overhead [expr {[arrival $iterm] - [arrival $input]}]
   set feed [$input getNet]
   set best $feed
@@ -146,19 +155,75 @@ foreach entry $macro_buffers {
     $input disconnect
     $input connect $best
   }
-  $buffer setDoNotTouch 1
+  $gate setDoNotTouch 1
 }
 estimate_parasitics -placement
-set macro_arrivals [lmap entry $macro_buffers {arrival [lindex $entry 1]}]
+
+# useful skew at the macros
+# Writes into a macro come from across the core, while its reads often
+# leave with time to spare. A macro whose write side is tighter by more than
+# 20 ps gets one clock buffer in front of its gate, about 20 to 45 ps later.
+# Only one: the estimates here miss the long read wires to the answer stage
+# by up to 200 ps, and a trial that chained buffers up to a 50 ps target
+# reached 90 ps, which made those reads the worst paths at global route.
+# The write side includes the gate's own enable check.
+proc worst_slack {paths} {
+  set worst 1e30
+  foreach path $paths {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set skewed 0
+foreach entry $macro_gates {
+  lassign $entry gate iterm
+  set write_pins [list [sta::db_to_sta_pin [$gate findITerm ENA]]]
+  set read_pins {}
+  foreach macro_pin [[$iterm getInst] getITerms] {
+    set name [[$macro_pin getMTerm] getName]
+    if {[string match *_in* $name] && [$macro_pin getNet] ne "NULL"} {
+      lappend write_pins [sta::db_to_sta_pin $macro_pin]
+    } elseif {[string match rd_out* $name] && [$macro_pin getNet] ne "NULL"} {
+      lappend read_pins [sta::db_to_sta_pin $macro_pin]
+    }
+  }
+  set macro [[$iterm getInst] getName]
+  set write [worst_slack [find_timing_paths -to $write_pins -path_delay max -group_path_count 1]]
+  set read [worst_slack [find_timing_paths -through $read_pins -path_delay max -group_path_count 1]]
+  if {$read - $write <= 20.0} {
+    continue
+  }
+  $gate setDoNotTouch 0
+  set clock_pin [$gate findITerm CLK]
+  set buffer [odb::dbInst_create $block $delay_master "macro_clock_delay_$skewed"]
+  set net [odb::dbNet_create $block "macro_clock_delay_$skewed"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $net
+  [$buffer findITerm Y] connect $net
+  lassign [$gate getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  $gate setDoNotTouch 1
+  incr skewed
+  puts [format "skew: %s write %.1f ps, read %.1f ps, one buffer" $macro $write $read]
+}
+puts "skew: $skewed macros clocked later"
+detailed_placement
+estimate_parasitics -placement
+set macro_arrivals [lmap entry $macro_gates {arrival [lindex $entry 1]}]
 puts [format "clock: %d macros on the register tree, arrival %.1f to %.1f ps against a mean of %.1f ps at the flops" \
-  [llength $macro_buffers] [lindex [lsort -real $macro_arrivals] 0] [lindex [lsort -real $macro_arrivals] end] $mean]
+  [llength $macro_gates] [lindex [lsort -real $macro_arrivals] 0] [lindex [lsort -real $macro_arrivals] end] $mean]
 repair_clock_nets
 report_clock_skew
 
 # repair
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-limit_slvt
+limit_slvt $::env(SETUP_SLACK_MARGIN)
 detailed_placement
 check_placement
 

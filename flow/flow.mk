@@ -8,23 +8,27 @@ OPENROAD ?= openroad
 # settings
 # The setup margin in ps is about the gap between the A0 and B0 periods
 # (31.5 ps), so that the B0 rounds change few cells. The hold margin covers
-# the change from estimated to extracted wires up to the tree; repair on
-# global routes pads only real misses, since a margin there padded about
-# 5,000 ends that setup repair had just sped up. The SLVT cap keeps one
-# point under the specification's 32%.
+# the change from estimated to extracted wires up to the tree. Repair on
+# global routes pads only real misses: at a margin of 0 it still padded
+# about 4,700 ends that met hold narrowly, which setup repair had just sped
+# up, and a margin just under 0 leaves those out. The routed repair then
+# mends any end that extraction shows missing. The SLVT cap keeps one point
+# under the specification's 32%.
 NUM_THREADS ?= 8
 PLACE_DENSITY ?= 0.60
 SETUP_SLACK_MARGIN ?= 30
 HOLD_SLACK_MARGIN ?= 5
+ROUTE_HOLD_SLACK_MARGIN ?= -0.5
 SLVT_CAP ?= 0.31
 
 FLOW_REPORTS = $(FLOW_DIR)/reports
 FLOW_LOGS = $(FLOW_DIR)/logs
-FLOW_SETTINGS = $(NUM_THREADS) $(PLACE_DENSITY) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(SLVT_CAP) $(PLATFORM_DIR)
+FLOW_SETTINGS = $(NUM_THREADS) $(PLACE_DENSITY) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(ROUTE_HOLD_SLACK_MARGIN) $(SLVT_CAP) $(PLATFORM_DIR)
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(FLOW_REPORTS) \
   NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) NUM_THREADS=$(NUM_THREADS) \
   PLACE_DENSITY=$(PLACE_DENSITY) SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) \
-  HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) SLVT_CAP=$(SLVT_CAP) ROUTER_HOOKS=$(ROUTER_HOOKS)
+  HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) ROUTE_HOLD_SLACK_MARGIN=$(ROUTE_HOLD_SLACK_MARGIN) \
+  SLVT_CAP=$(SLVT_CAP) ROUTER_HOOKS=$(ROUTER_HOOKS)
 FLOW_TOOL_VERSION := $(shell $(PNR_VERSION) 2>/dev/null | tail -1)
 
 .PHONY: flow flow-floorplan flow-scan flow-place flow-cts flow-grt flow-route flow-repair flow-final flow-clean FORCE

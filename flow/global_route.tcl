@@ -14,8 +14,8 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin 0
-limit_slvt
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_SLACK_MARGIN)
+limit_slvt $::env(SETUP_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/5_1_congestion_repair.rpt
 check_placement

@@ -56,25 +56,14 @@ proc set_wire_values {} {
   set_wire_rc -clock -layer M5
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+  wire_values_read
 }
 
-# functional constraints, with the scan hops timed
-# The functional constraints hold scan_en at 0, which leaves the chains'
-# hops untimed; the flow frees it, so that repair pads their hold. Setup from
-# scan_en belongs to shift mode at 10 ns, and a hop between clk and srv_clk
-# happens only in shift mode, where both domains run on clk; sign-off times
-# both in its shift mode.
+# functional constraints, as sign-off reads them
 proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
-  }
-  unset_case_analysis [get_ports scan_en]
-  set_false_path -setup -from [get_ports scan_en]
-  set hops [get_pins -quiet -hierarchical */SI]
-  if {[llength $hops] > 0} {
-    set_false_path -from [get_clocks clk] -to [get_clocks srv_clk] -through $hops
-    set_false_path -from [get_clocks srv_clk] -to [get_clocks clk] -through $hops
   }
   constraints_read
 }
@@ -84,6 +73,8 @@ proc read_constraints {} {
 # OpenROAD's commands; the file that ROUTER_HOOKS names may define them again
 # with the router's own settings and commands.
 proc constraints_read {} {
+}
+proc wire_values_read {} {
 }
 
 # setup and hold on extracted wires, with the procedures of eco.tcl
@@ -149,9 +140,14 @@ proc vt_mix {} {
 
 # SLVT held under the cap
 # Repair reaches for SLVT freely. Past the cap, the SLVT cells with the most
-# setup slack on any pin go back to a slower twin of the same footprint, in
-# batches with the timing brought up to date between them, since one path
-# can hold many such cells: LVT where 60 ps are left, RVT where 150 ps are.
+# setup slack on any pin go back to their LVT twin of the same footprint, in
+# batches of 200 with the timing brought up to date between them, since one
+# path can hold many such cells. A batch still slows some paths by more than
+# their slack, so setup repair runs again after it, without SLVT, at the
+# margin that the stage gave. An earlier version also went back to RVT where
+# 150 ps were left and took batches of 500: on the one-lane netlist it turned
+# placement from -12.9 ps after repair to -93.0 ps, weak RVT inverters on
+# long wires having slowed paths by far more than the slack they showed.
 proc slvt_share {} {
   set total 0
   set slvt 0
@@ -190,7 +186,7 @@ proc slvt_cells {} {
   }
   return [list $total $slvt]
 }
-proc limit_slvt {} {
+proc limit_slvt {{margin ""}} {
   set cap $::env(SLVT_CAP)
   set swapped 0
   while {1} {
@@ -202,10 +198,10 @@ proc limit_slvt {} {
     set batch 0
     foreach entry [lsort -real -decreasing -index 2 $slvt] {
       lassign $entry inst stem slack
-      if {$batch >= min($excess, 500) || $slack < 60.0} {
+      if {$batch >= min($excess, 200) || $slack < 60.0} {
         break
       }
-      set twin [expr {$slack > 150.0 ? "${stem}R" : "${stem}L"}]
+      set twin "${stem}L"
       if {[get_lib_cells -quiet */$twin] ne ""} {
         replace_cell $inst [lindex [get_lib_cells */$twin] 0]
         incr batch
@@ -220,6 +216,10 @@ proc limit_slvt {} {
   if {$excess >= 0} {
     set_dont_use {*_ASAP7_75t_SL}
     puts "slvt: at the cap, so repair takes no SLVT"
+  }
+  if {$swapped > 0 && $margin ne ""} {
+    set_dont_use {*_ASAP7_75t_SL}
+    repair_timing -setup -setup_margin $margin
   }
 }
 

@@ -19,6 +19,7 @@ START_UTILIZATION = 62.0
 UTILIZATION_TOLERANCE = 1.5
 CHAINS = 16
 CHAIN_SPREAD = 2
+SERVING_CHAIN = 15
 TOP_SIGNAL_LAYER = "M7"
 SUPPLY_LAYERS = ("M8", "M9")
 SLVT_SHARE = 32.0
@@ -307,10 +308,15 @@ def main():
             broken.append(f"chain {index} has no scan_in[{index}] net")
         chain_lengths.append(length)
     unchained = len(scan_cells - chained)
-    spread = max(chain_lengths) - min(chain_lengths) if chain_lengths else 0
+    # the serving domain's chain is shorter than the main domain's, which are equal
+    main_lengths = [length for index, length in enumerate(chain_lengths) if index != SERVING_CHAIN]
+    serving_length = chain_lengths[SERVING_CHAIN]
+    spread = max(main_lengths) - min(main_lengths)
     synchronizers = [name for name in plain_flops if "sync" not in name]
-    report("scan chains", bool(scan_cells) and not broken and unchained == 0 and spread <= CHAIN_SPREAD,
-           f"{len(scan_cells)} scan flip-flops in {CHAINS} chains of {min(chain_lengths)} to {max(chain_lengths)}, "
+    report("scan chains", bool(scan_cells) and not broken and unchained == 0 and spread <= CHAIN_SPREAD
+           and 0 < serving_length < min(main_lengths),
+           f"{len(scan_cells)} scan flip-flops: {CHAINS - 1} chains of {min(main_lengths)} to {max(main_lengths)}, "
+           f"chain {SERVING_CHAIN} of {serving_length}, "
            f"{unchained} unchained" + (f"; {broken[0]}" if broken else ""))
     report("plain flip-flops", not synchronizers,
            f"{len(plain_flops)} flip-flops off the chains, {len(synchronizers)} of them outside synchronizers"

@@ -34,7 +34,7 @@ name = "fakeram7_256x256"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flip-flops are swapped for scan flip-flops and stitched into 16 chains in the layout; scan_out is tied low in the RTL"
+reason = "flip-flops are swapped for scan flip-flops and stitched into 16 chains in the layout, chain 15 holding the serving domain alone; scan_out is tied low in the RTL"
 
 # reserved fields of the interface
 [[allow]]
