@@ -5,6 +5,7 @@ module bank_quarter
 ) (
   input  logic clk,
   input  logic reset,
+  input  logic scan_en,
   output logic clear_busy,
 
   input  logic [LANES-1:0] chan_req_valid,
@@ -218,9 +219,8 @@ module bank_quarter
     end
   end
 
-  // Write data is taken as it comes: the top holds it at zero while clear_busy
-  // is high, which the sweep writes. Several writers of one macro group meet only
-  // at three or five lanes, where the grants select.
+  // Several writers of one macro group meet only at three or five lanes, where
+  // the grants select.
   if (ONE_WRITER) begin : g_one_writer
     assign metric_wdata = met_wr_data[WRITER];
   end else begin : g_writers
@@ -234,6 +234,39 @@ module bank_quarter
     end
   end
 
+  // The sweep writes zeros, forced at each macro's data pins by a copy of
+  // the sweep flag of its own. One flag would fan out to about 1,100 gates
+  // spread over the quarter; each copy holds the same value as sweep_active
+  // in every cycle.
+  localparam int FLAG_COPIES = METRIC_MACROS + 3;
+  localparam int SERVING_A_COPY = METRIC_MACROS;
+  localparam int SERVING_B_COPY = METRIC_MACROS + 1;
+  localparam int INTERFERER_COPY = METRIC_MACROS + 2;
+
+  logic [FLAG_COPIES-1:0] sweep_copy;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sweep_copy <= '1;
+    end else if (sweep_active && sweep_address == 8'd255) begin
+      sweep_copy <= '0;
+    end
+  end
+
+  logic [METRIC_BITS-1:0] metric_row;
+  logic [SERVING_BITS-1:0] serving_row;
+  logic [INTERFERER_BITS-1:0] interferer_row;
+
+  always_comb begin
+    for (int j = 0; j < METRIC_MACROS; j++) begin
+      metric_row[128*j+:128] = sweep_copy[j] ? '0 : metric_wdata[128*j+:128];
+    end
+  end
+
+  assign serving_row[127:0] = sweep_copy[SERVING_A_COPY] ? '0 : srv_wr_data[127:0];
+  assign serving_row[SERVING_BITS-1:128] = sweep_copy[SERVING_B_COPY] ? '0 : srv_wr_data[SERVING_BITS-1:128];
+  assign interferer_row = sweep_copy[INTERFERER_COPY] ? '0 : est_wr_data;
+
   assign metric_ce = sweep_active | metric_write_any | (|met_rd_grant) | dec_grant;
   assign metric_we = sweep_active | metric_write_any;
   assign serving_ce = sweep_active | channel_read_any | srv_grant;
@@ -245,38 +278,42 @@ module bank_quarter
   for (genvar j = 0; j < METRIC_MACROS; j++) begin : g_metric
     sram_256x128 u_metric (
       .clk(clk),
+      .scan_en(scan_en),
       .ce(metric_ce),
       .we(metric_we),
       .addr(metric_address),
-      .wdata(metric_wdata[128*j+:128]),
+      .wdata(metric_row[128*j+:128]),
       .rdata(metric_rdata[128*j+:128])
     );
   end
 
   sram_256x128 u_serving_a (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(serving_ce),
     .we(serving_we),
     .addr(serving_address),
-    .wdata(srv_wr_data[127:0]),
+    .wdata(serving_row[127:0]),
     .rdata(serving_rdata[127:0])
   );
 
   sram_256x64 u_serving_b (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(serving_ce),
     .we(serving_we),
     .addr(serving_address),
-    .wdata(srv_wr_data[191:128]),
+    .wdata(serving_row[191:128]),
     .rdata(serving_rdata[191:128])
   );
 
   sram_256x256 u_interferer (
     .clk(clk),
+    .scan_en(scan_en),
     .ce(interferer_ce),
     .we(interferer_we),
     .addr(interferer_address),
-    .wdata(est_wr_data),
+    .wdata(interferer_row),
     .rdata(interferer_rdata)
   );
 

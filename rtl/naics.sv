@@ -250,20 +250,6 @@ module naics
     );
   end
 
-  // Write data is held at zero during the clearing sweep, which writes it to
-  // every row. Each writer's bus is masked once here for all quarters.
-  logic [METRIC_BITS-1:0] met_wr_row [LANES];
-  logic [INTERFERER_BITS-1:0] est_wr_row;
-  logic [SERVING_BITS-1:0] srv_wr_row;
-
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      met_wr_row[k] = clear_busy ? '0 : met_wr_data[k];
-    end
-    est_wr_row = clear_busy ? '0 : est_wr_data;
-    srv_wr_row = clear_busy ? '0 : srv_wr_data;
-  end
-
   // quarters: each request names its PRB, and the quarter that holds it answers
   logic [QUARTERS-1:0] q_clear_busy;
   logic [LANES-1:0] q_chan_req_ready [QUARTERS];
@@ -291,6 +277,7 @@ module naics
     ) u_bank_quarter (
       .clk(clk),
       .reset(main_reset),
+      .scan_en(scan_en),
       .clear_busy(q_clear_busy[q]),
       .chan_req_valid(chan_req_valid),
       .chan_req_prb(chan_req_prb),
@@ -302,7 +289,7 @@ module naics
       .met_rsp_valid(q_met_rsp_valid[q]),
       .met_wr_valid(met_wr_valid),
       .met_wr_prb(met_wr_prb),
-      .met_wr_data(met_wr_row),
+      .met_wr_data(met_wr_data),
       .met_wr_ready(q_met_wr_ready[q]),
       .dec_rd_valid(dec_rd_valid),
       .dec_rd_prb(dec_rd_prb),
@@ -317,11 +304,11 @@ module naics
       .est_rsp_valid(q_est_rsp_valid[q]),
       .est_wr_valid(est_wr_valid),
       .est_wr_prb(est_wr_prb),
-      .est_wr_data(est_wr_row),
+      .est_wr_data(est_wr_data),
       .est_wr_ready(q_est_wr_ready[q]),
       .srv_wr_valid(srv_wr_valid),
       .srv_wr_prb(srv_wr_prb),
-      .srv_wr_data(srv_wr_row),
+      .srv_wr_data(srv_wr_data),
       .srv_wr_ready(q_srv_wr_ready[q]),
       .metric_rdata(q_metric_rdata[q]),
       .serving_rdata(q_serving_rdata[q]),
@@ -329,10 +316,11 @@ module naics
     );
   end
 
-  // The sweep flag is registered once for the whole core, so that no quarter's
-  // sweep counter reaches the far quarters' macros in the same cycle. It rises
-  // with the quarters' flags, at the edge that sees the reset, and falls one
-  // cycle after them; every writer waits on it, so no write meets the mask.
+  // The sweep flag is registered once for the RE ingress and the serving writer.
+  // It rises with the quarters' flags, at the edge that sees the reset, and falls
+  // one cycle after them. No write can be granted in that cycle, because no RE
+  // has reached the lanes or the estimator and the serving FIFO has stayed empty
+  // since the reset.
   always_ff @(posedge clk) begin
     clear_busy <= |q_clear_busy;
   end
