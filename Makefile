@@ -13,7 +13,11 @@ SIGNOFF_CONFIG := signoff/naics.toml
 STAMP := python3 scripts/stamp.py
 
 # synthesis
-SYNTH_PERIOD ?= 740.7
+# Synthesis aims 25 ps under the A0 period. On the RTL of the SRAM clock
+# gates it then gave 83,488 cells against 86,795 at 740.7 ps, and the same
+# flow reached -2.3 ps routed at 740.7 ps against -19.8 ps (runs e5 and ra);
+# the lane's deep arithmetic paths set both figures.
+SYNTH_PERIOD ?= 715
 SYNTH_DIR := $(OUT)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 

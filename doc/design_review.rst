@@ -3,8 +3,11 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A second
-set of cases came from a later reading of the plan, and a third from a review
-of the latency section after the full-rate run failed. Each row gives the case
+set of cases came from a later reading of the plan, a third from a review of
+the latency section after the full-rate run failed, and a fourth from a
+review of the two architecture changes made after the RTL freeze (the SRAM
+clock gates and the sweep's zero data forced in each quarter), given the
+requirements and the changed plan only. Each row gives the case
 that failed, its severity, the fix and the test or run that shows it. A run
 named ``+test=NAME`` is a run of the top-level testbench.
 
@@ -248,3 +251,87 @@ Latency review
        no RE queued ahead in the lane, and the full-rate bound covers queued
        REs. This reading is not confirmed by the requirements' owner.
      - ``+test=latency`` (paced), ``+test=full_rate``
+
+Review of the changes after freeze
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F-1
+     - Both changes add cells (32 clock gates, 32 flag copies, skew buffers)
+       and change the clock structure, while the plan still named the old
+       freeze, cell count and outline run; B0 rounds could not be proved
+       against the frozen netlist.
+     - serious
+     - The RTL freeze is declared again at the commit with both changes, the
+       cell figures follow it, and B0 starts from its routed database. The
+       outline stays fixed.
+     - The floorplan check's utilization (62% +/- 1.5), equivalence of the
+       routed netlist with the RTL in CI.
+   * - F-2
+     - The gate's clock pin is earlier than the macro's clock by the gate's
+       own delay, so the chip enable must arrive earlier at the gate than it
+       did at the macro pin, and the plan said it was the same check.
+     - serious
+     - The specification states that the enable is timed at the gate's clock
+       pin as a clock-gating check, and layout repair meets it with the other
+       paths.
+     - Sign-off's setup and hold in both modes at SS, TT and FF, which time
+       the gating checks of all 32 gates.
+   * - F-3
+     - The skew buffer rule took a buffer where the read side led the write
+       side by only 20 ps, while the buffer delays the clock by 20 to 45 ps:
+       write -10 ps and read +15 ps would end at +35 and -30 ps.
+     - minor
+     - A macro gets the buffer only where the gap exceeds 45 ps, the largest
+       delay seen on such a buffer. The buffers are placed in the A0 flow,
+       and B0 keeps them.
+     - Routed setup of the flow and of sign-off.
+   * - F-4
+     - With the test enable tied low, the gate would follow a chip enable
+       raised by shifting flip-flops, and write the macros during shift.
+     - minor
+     - The wrapper's gate enable is the chip enable and not ``scan_en``, which
+       the RTL had; the specification now says so.
+     - None: no simulation watches the macro clocks while ``scan_en`` is high.
+   * - F-5
+     - While ``rst_n`` is held, every macro is clocked and written at address
+       0 in every cycle, at the free-running clock power, for as long as the
+       reset lasts.
+     - minor
+     - None. The sweep needs the writes after release only, but a held reset
+       costs power and no function; the power run covers the workload, not a
+       held reset.
+     - None.
+   * - F-6
+     - 32 macros at 3.63 mW give 116 mW, while the plan put the SRAMs at
+       168 mW; the rest was not explained.
+     - minor
+     - The SRAM figure is the Liberty's access, clock and leakage power
+       together on the workload, and the power record gives the split from
+       the first run on the gated netlist.
+     - Sign-off's power run on the gated netlist.
+   * - F-7
+     - Synthesis could merge the flag copies, which share their next-state
+       logic with the flag, and bring back one driver for 1,088 gates.
+     - minor
+     - Synthesis keeps every register (its register policy is set to keep).
+     - The synthesized netlist holds the 32 copy registers (8 in each
+       quarter).
+   * - F-8
+     - ``srv_rst_n`` alone with the FIFO partly read: the reset table said
+       nothing on ``clk`` is affected, so a FIFO whose write side alone was
+       reset would show stale words as new rows.
+     - serious
+     - The design resets the FIFO's read side with ``srv_rst_n``
+       synchronized into ``clk``, and drops a serving row waiting for its
+       grant; the reset table now says so.
+     - ``+test=reset_srv`` (reset in mid-traffic, rows against the model);
+       the partly read FIFO is not set up on purpose.

@@ -446,6 +446,21 @@ gcd(``LANES``, 4). At 1, 3 or 5 lanes a lane reaches every quarter, and its
 answer buses have one register stage after the quarter is selected, so lane
 reads answer two cycles after the request (one cycle at 2 or 4 lanes).
 
+After reset each quarter clears its own macros. Its sweep flag is set at the
+edge that sees the reset. While the flag is set the quarter refuses every
+request and writes zeros to all its macros, at address 0 during the reset and
+then at addresses 0 to 255 in the 256 cycles after release. The zeros are
+forced at each macro's write-data pins by a copy of the quarter's flag, one
+register for each macro, set by the reset and cleared with the flag, so that
+every copy equals the flag in every cycle and no register drives more than
+256 gates. A register at the top takes the OR of the four flags and holds
+the RE ingress and the serving writer. It falls one cycle after the quarters'
+flags. No write can be granted in that cycle, because the lanes and the
+estimator write only after REs that the ingress has not yet passed, and the
+serving FIFO, emptied by the reset, has taken no packet since. This holds
+when each reset lasts as long as the integration notes require (section
+Clocks and resets).
+
 Reset
 -----
 
@@ -468,8 +483,10 @@ lowered at the edge before its logic is reset.
        with both ready outputs low. Configuration must then be sent again.
    * - ``srv_rst_n``
      - The serving writer and the FIFO are reset, and a packet in progress is
-       dropped up to its ``srv_tlast``. ``srv_tready`` is low. Nothing on
-       ``clk`` is affected.
+       dropped up to its ``srv_tlast``. ``srv_tready`` is low. The FIFO's read
+       side on ``clk`` is emptied too, by ``srv_rst_n`` synchronized into
+       ``clk``, and a serving row waiting for its grant is dropped. Nothing
+       else on ``clk`` is affected.
 
 Latency and throughput
 ----------------------
@@ -533,9 +550,11 @@ estimator were then reduced at unchanged function, the estimator by sizing
 its pilot rate to the lane count. With one lane the block is 86,420 cells
 (run synth-08aeabd), nearest to 88,000; two lanes would give about 135,000,
 more than the 110,000 synthesized cells that one sign-off level holds on
-this machine. ``LANES`` is therefore 1, below its accepted range, and the
-block takes 125 REs per 1,000 cycles. The frozen netlist, synthesized at
-high effort, has 83,145 cells.
+this machine. ``LANES`` is therefore 1, which the specification accepts
+where two lanes exceed what one sign-off level holds, and the block takes 125
+REs per 1,000 cycles. The netlist of the first freeze, synthesized at high
+effort, had 83,145 cells; that of the present freeze, synthesized at 715 ps,
+has 83,488.
 
 .. list-table:: Cells by unit
    :header-rows: 1
@@ -589,11 +608,13 @@ high effort, has 83,145 cells.
 Floorplan
 ---------
 
-The outline is a rectangle of aspect 1.6:1, long side east-west. Starting
-utilization is the area of the standard cells, the taps and the macros over
-the core area, taken from the synthesized netlist, and is 62%. The core
-height is a multiple of 2.16 um (eight rows) and its width a multiple of
-0.432 um, with a margin of 2.16 um to the die edge.
+The outline is a rectangle of aspect 1.6:1, long side east-west, fixed at
+RTL freeze: the die is 399.600 x 250.560 um (100,124 um2), the core 395.280 x
+246.240 um with a margin of 2.16 um to the die edge. It was sized for a
+starting utilization of 62% (the area of the standard cells, the taps and
+the macros over the core area, taken from the synthesized netlist) on the
+frozen netlist. A later netlist moves the utilization, which the floorplan
+check reports against 62% +/- 1.5 points, and leaves the outline alone.
 
 .. list-table:: Outline of the frozen netlist (run layout-81e7541, RTL of commit 649e3ec)
    :header-rows: 1
@@ -630,6 +651,12 @@ no taps. The ingress sits at the west end, by the ``re_*`` pins, and the
 decision unit at the east end, by the ``dec_*`` pins. ``clk``, ``rst_n`` and
 the scan ports are at the centre of the south edge.
 
+Every switching port has a buffer beside its pin, put in before global
+placement. The registers within two cells of a ``re_t*``, ``srv_t*`` or
+``dec_t*`` pin are held in a band by their edge during placement: 20 um deep
+along the west and east edges over the span of the pins, and the centre gap's
+rows below the serving pins.
+
 .. code-block:: none
 
                          north: srv_* (centre)
@@ -644,37 +671,72 @@ the scan ports are at the centre of the south edge.
 
 Signals use M1 to M7. The grid has M1 and M2 rails, straps on M8
 (horizontal) and M9 (vertical), and via stacks to the rails and to the
-macros' M4 supply pins.
+macros' M4 supply pins. The stacks place single V6 cuts 78 nm apart, since
+the grid generator's two-cut arrays set them 34 nm apart against the 45 nm
+V6 spacing of the kit's rules.
 
 Clocks, scan and power
 ----------------------
 
-``clk`` enters at the centre of the south edge. The SRAM clock pins hang on
-the register tree, each behind its own buffer attached where its arrival
-matches the registers' mean. The lane's registers sit behind clock gates, one
-for each group of pipeline stages, with ``scan_en`` as test enable; a gate's
-enable includes the reset, and valid flags stay on the free-running clock.
-``srv_clk`` has its own tree. In shift mode the test clock multiplexer
-clocks the serving domain from ``clk``, so all chains shift on one clock.
+``clk`` enters at the centre of the south edge. The lane's registers sit
+behind clock gates, one for each group of pipeline stages, with ``scan_en`` as
+test enable; a gate's enable includes the reset, and valid flags stay on the
+free-running clock. ``srv_clk`` has its own tree. In shift mode the test clock
+multiplexer clocks the serving domain from ``clk``, so all chains shift on one
+clock.
+
+Each SRAM is clocked through a clock gate of its own, enabled by the macro's
+chip enable and not ``scan_en``, so the macro sees a clock edge only in
+cycles that access it. The gate latches its enable while ``clk`` is low. The
+chip enable must therefore settle before the rising edge of the access at the
+gate's own clock pin, which is earlier than the macro's clock by the gate's
+delay; this is timed as a clock-gating check. Every access and its read data
+fall in the same cycle as with a free-running macro clock. Each gate stands at the foot of its macro's pin channel and
+hangs on the register tree where the macro's arrival comes nearest the
+registers' mean. A macro whose write paths have less slack than its read
+paths by over 45 ps after the tree gets one clock buffer in front of its
+gate, which clocks it about 20 to 45 ps later. The SRAMs are
+on no scan chain, so their gates have the test enable tied low and the enable
+held low while ``scan_en`` is high, which keeps the shifting flip-flops from
+writing them.
 
 After the floorplan every flip-flop but those of the synchronizers is
 replaced by the kit's scan flip-flop, which inverts, and after global
 placement the flip-flops are stitched by location into 16 chains, from
 ``scan_in[i]`` to ``scan_out[i]``, with ``scan_en`` as the shift enable.
+Chains 0 to 14 hold the ``clk`` domain's flip-flops in equal shares, and
+chain 15 holds the serving domain's alone, so that no hop joins the two
+clocks. In the functional mode the ports of chain 15 are timed on
+``srv_clk`` and the others on ``clk``; in shift mode all are on ``clk``.
 
 The static drop is held to 3% on each rail at the workload's power, with
 0.9, 1.4 and 2.6 mW per 256x64, 256x128 and 256x256 macro. The block is fed
-from the chip's bumps above it, modelled as sources on M9 at a 50 um pitch
-for each rail, offset by half a pitch between VDD and VSS. The block is one
-level, so its sign-off timing is already flat and the drop limit is not
-shared with another level.
+from the chip's bumps above it, modelled as sources on M9: both rails on
+one 50 um grid over the whole die, starting 25 um from the die's corner, with
+each VSS bump on the VSS strap beside its VDD bump (40 bumps for each
+rail). The block is one level, so its sign-off timing is already flat and
+the drop limit is not shared with another level.
+
+The SRAM Liberty charges about 1.345 pJ on every clock edge at a macro,
+whether or not the cycle accesses it. With free-running macro clocks this
+gave 3.63 mW for each macro, and 168 mW of the block's 201 mW at TT (run
+signoff-81e7541). With the gated clocks the macros' clock power follows their
+accesses. During the reset and the clearing sweep every macro is clocked in
+every cycle. No power run has been made on the gated clocks yet.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 649e3ec. The last changes before it came from
-the routed timing reports and the full-rate run (the run record "Routed
+The RTL was first frozen at commit 649e3ec. The last changes before it came
+from the routed timing reports and the full-rate run (the run record "Routed
 setup on the one-lane netlist", and the latency review of the design
 review). From the freeze on, an RTL change needs a reason from a report, a
-review or a failing test, and the B0 clock is reached by timing ECO rounds
-on the routed A0 database.
+review or a failing test.
+
+Two changes followed, each with its reason in the run records "Static IR
+drop" and "Functional setup at the slow corner": a clock gate for each SRAM
+(the power and IR reports) and the sweep's zero data forced at each macro by
+a flag copy of its own (a timing report). Both had the design review of the
+section "Review of the changes after freeze". The RTL is frozen again at
+commit 1f36c88, with the outline unchanged, and the B0 clock is reached by
+timing ECO rounds on the routed A0 database of that netlist.

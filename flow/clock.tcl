@@ -162,11 +162,13 @@ estimate_parasitics -placement
 # useful skew at the macros
 # Writes into a macro come from across the core, while its reads often
 # leave with time to spare. A macro whose write side is tighter by more than
-# 20 ps gets one clock buffer in front of its gate, about 20 to 45 ps later.
-# Only one: the estimates here miss the long read wires to the answer stage
-# by up to 200 ps, and a trial that chained buffers up to a 50 ps target
-# reached 90 ps, which made those reads the worst paths at global route.
-# The write side includes the gate's own enable check.
+# 45 ps gets one clock buffer in front of its gate, which clocks it about 20
+# to 45 ps later; below that gap the buffer could leave the read side worse
+# than the write side was. Only one: the estimates here miss the long read
+# wires to the answer stage by up to 200 ps, and a trial that chained
+# buffers up to a 50 ps target reached 90 ps, which made those reads the
+# worst paths at global route. The write side includes the gate's own
+# enable check.
 proc worst_slack {paths} {
   set worst 1e30
   foreach path $paths {
@@ -191,7 +193,7 @@ foreach entry $macro_gates {
   set macro [[$iterm getInst] getName]
   set write [worst_slack [find_timing_paths -to $write_pins -path_delay max -group_path_count 1]]
   set read [worst_slack [find_timing_paths -through $read_pins -path_delay max -group_path_count 1]]
-  if {$read - $write <= 20.0} {
+  if {$read - $write <= 45.0} {
     continue
   }
   $gate setDoNotTouch 0
