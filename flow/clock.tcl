@@ -199,7 +199,7 @@ foreach entry $macro_gates {
   $gate setDoNotTouch 0
   set clock_pin [$gate findITerm CLK]
   set buffer [odb::dbInst_create $block $delay_master "macro_clock_delay_$skewed"]
-  set net [odb::dbNet_create $block "macro_clock_delay_$skewed"]
+  set net [odb::dbNet_create $block "macro_clock_delayed_$skewed"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [$clock_pin getNet]
   $clock_pin disconnect
