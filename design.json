@@ -63,17 +63,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=full_rate",
-      "+test=reset_main",
-      "+test=reset_srv",
+      "+test=latency,full_rate",
+      "+test=reset_main,reset_srv",
       "+test=backpressure",
       "+test=config_in_window",
       "+test=partial",
       "+test=saturation",
       "+test=detection",
       "+test=ordering",
-      "+test=backpressure +seed=2"
+      "+test=backpressure +seed=2",
+      "+test=pilot_end",
+      "+test=single_prb"
     ]
   },
   "spec": "doc/plan.rst",

@@ -231,17 +231,31 @@ Latency review
        the decision unit's read of its row, so the lane rate is below the
        125 REs per 1,000 cycles that the throughput formula gave for N = 1.
      - minor
-     - The formula is stated for N of 2 or more, and the cause of the lower
-       rate at N = 1 is given.
-     - none: no run measures the rate at N = 1
+     - The rate is lower only in short windows. The lane's pacing is
+       stated: an RE at most once in seven cycles, and a token every eight
+       cycles, up to seven held. The lane makes up the waits of RE 0 (taken
+       13 cycles after RE 11 for a PRB that follows itself, 32 after a pilot
+       at RE 11, 38 at a window's start), so a window of S symbols takes the
+       larger of 96 S cycles and 77 S cycles plus its waits. The rate at
+       N = 1 is 125 in windows of 14 symbols and 104 in windows of one
+       symbol.
+     - ``+test=single_prb`` (full rate, within 2 of the stated rate): 125
+       with LTE CRS and with NR DMRS in windows of 14 symbols, 104 in
+       windows of one symbol
    * - L-3
      - The last RE of a group is a pilot. Its row is complete only once the
        estimator has written the pilot's update back, and the specification
        states neither that time nor whether the 36 + k bound covers it.
      - minor
-     - Open: the estimator's write-back time is not yet stated in the
-       specification.
-     - none: the latency runs do not end a group on a pilot
+     - The write-back time is stated: 23 cycles from the pilot's acceptance
+       when its lane is empty, 19 of them from the lane's take to the
+       write. Such a group meets the bound (35 + k). At one RE per 8
+       cycles the pilot can find REs queued ahead, which the lane does not
+       make up while it takes pilots at the estimator's rate, and the bound
+       is missed. The frozen RTL has no fix, and the miss is listed.
+     - ``+test=pilot_end`` fails: 49 + k against 36 + k, with the NR DMRS in
+       the last symbol and with a pilot at RE 11 of every symbol of a
+       one-PRB group; 35 + k with 16 PRBs and a pilot at RE 11
    * - L-4
      - One PRB alone, its 12 REs back to back: the last RE leaves 113 cycles
        later by the specification's figures, far above 36, since the lane

@@ -1309,19 +1309,19 @@ module naics_tb;
     end
   endtask
 
-  task automatic latency_windows(int gap, int symbols, bit wait_between);
+  task automatic latency_windows(int gap, int symbols, bit wait_between, int pilot_type = 0);
     allocation[0] = prb_range(0, 16);
     random_channels(0, 16, 260.0);
     noise_sigma[0] = 24.0;
     send_rows(allocation[0]);
     wait_serving();
     measure_latency = 1'b1;
-    configure(0, settings(1, 0, 0, 77, noise_term(2.0 * 24.0 * 24.0), 0, 20, 1'b1));
+    configure(0, settings(1, 0, pilot_type, 77, noise_term(2.0 * 24.0 * 24.0), 0, 20, 1'b1));
     carrier_symbols[0] = symbols;
 
     // one PRB a group
     send_symbol(0, prb_range(0, LANES), gap);
-    configure(0, settings(2, 0, 0, 77, noise_term(2.0 * 24.0 * 24.0), 0, 20, 1'b1));
+    configure(0, settings(2, 0, pilot_type, 77, noise_term(2.0 * 24.0 * 24.0), 0, 20, 1'b1));
     for (int w = 1; w < symbols; w++) begin
       send_symbol(0, prb_range(0, LANES), gap);
     end
@@ -1331,7 +1331,7 @@ module naics_tb;
 
     // two PRBs a group
     send_symbol(0, prb_range(0, 2 * LANES), gap);
-    configure(0, settings(16, 0, 0, 77, noise_term(2.0 * 24.0 * 24.0), 0, 20, 1'b1));
+    configure(0, settings(16, 0, pilot_type, 77, noise_term(2.0 * 24.0 * 24.0), 0, 20, 1'b1));
     for (int w = 1; w < symbols; w++) begin
       send_symbol(0, prb_range(0, 2 * LANES), gap);
     end
@@ -1368,6 +1368,61 @@ module naics_tb;
     // the symbol before the last carries no pilots, so no RE 0 waits for the estimator
     latency_windows(0, 3, 1'b1);
     report_latency("full_rate_latency_cycles");
+  endtask
+
+  function automatic void clear_latency();
+    latency_max = -1000000;
+    latency_groups = 0;
+    latency_misses = 0;
+  endfunction
+
+  // groups that end on a pilot RE: NR windows of three symbols end on the DMRS symbol,
+  // then every symbol of two-symbol windows ends on a pilot at RE 11
+  task automatic test_pilot_end();
+    latency_bound = 36;
+    latency_windows(7, 3, 1'b0, 1);
+    report_latency("dmrs_end_latency_cycles");
+    clear_latency();
+    pilot_style[0] = 2;
+    latency_windows(7, 2, 1'b0, 0);
+    report_latency("pilot_end_latency_cycles");
+  endtask
+
+  // accepted REs per 1,000 cycles over the windows after the first, one PRB in every symbol
+  task automatic single_prb_rate(string figure, int pilot_type, int symbols, int windows, int marker, int expected);
+    int rate;
+    configure(0, settings(1, 0, pilot_type, 101, noise_term(2.0 * 24.0 * 24.0), 3, 20, 1'b1));
+    for (int window = 0; window < windows; window++) begin
+      if (window == 1) begin
+        next_marker = marker;
+      end
+      if (window == windows - 1) begin
+        next_marker = marker + 1;
+      end
+      send_round('{0}, symbols);
+    end
+    drain();
+    if (!marker_cycle.exists(marker) || !marker_cycle.exists(marker + 1)) begin
+      fail($sformatf("steady windows of %0d symbols not reached", symbols));
+      return;
+    end
+    rate = int'((marker_count[marker + 1] - marker_count[marker]) * 1000 / (marker_cycle[marker + 1] - marker_cycle[marker]));
+    $display("windows of %0d symbols, pilot type %0d: %0d REs in %0d cycles", symbols, pilot_type, marker_count[marker + 1] - marker_count[marker], marker_cycle[marker + 1] - marker_cycle[marker]);
+    $display("FIGURE %s %0d", figure, rate);
+    if (rate < expected - 2 || rate > expected + 2) begin
+      fail($sformatf("%0d REs per 1,000 cycles with one PRB in windows of %0d symbols, expected %0d within 2", rate, symbols, expected));
+    end
+  endtask
+
+  task automatic test_single_prb();
+    allocation[0] = '{5};
+    random_channels(5, 1, 260.0);
+    noise_sigma[0] = 24.0;
+    send_rows(allocation[0]);
+    wait_serving();
+    single_prb_rate("single_prb_re_per_kcycle", 0, 14, 4, 1, 125);
+    single_prb_rate("single_prb_nr_re_per_kcycle", 1, 14, 4, 3, 125);
+    single_prb_rate("single_symbol_re_per_kcycle", 1, 1, 40, 5, 104);
   endtask
 
   task automatic reset_main_setup();
@@ -1831,13 +1886,11 @@ module naics_tb;
     drain();
   endtask
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
+  // bench settings that a test may change, and random sources seeded from the run
+  function automatic void defaults();
     random = new(longint'(seed));
     timing_random = new(longint'(seed) + 1000);
     junk = new(longint'(seed) + 2000);
-    model = new();
     for (int c = 0; c < 4; c++) begin
       pilot_style[c] = 0;
       check_truth[c] = 1'b0;
@@ -1847,15 +1900,27 @@ module naics_tb;
       carrier_slot[c] = 0;
       pending_settings[c] = settings(1, 0, 0, 0, 0, 0, 1, 1'b0);
       active_settings[c] = pending_settings[c];
+      fixed_hypothesis[c].delete();
+      allocation[c].delete();
     end
-    for (int h = 0; h < 25; h++) begin
-      hypothesis_count[h] = 0;
-    end
+    re_gap_percent = 0;
+    serving_gap_percent = 0;
+    serving_range = 120;
+    full_scale_rows = 1'b0;
+    dec_mode = READY_ALWAYS;
+    dec_percent = 100;
+    dec_period = 1;
+    truth_from_window = 2;
+    channel_tolerance = -1;
+    measure_latency = 1'b0;
+    latency_bound = 36;
+    clear_latency();
     random_channels(0, 1024, 0.0);
     clear_generator();
-    $display("test %s, seed %0d, clock period %0d ps, %0d lanes", test_name, seed, period_ps, LANES);
-    startup();
-    case (test_name)
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "latency": test_latency();
       "full_rate": test_full_rate();
@@ -1867,8 +1932,41 @@ module naics_tb;
       "saturation": test_saturation();
       "detection": test_detection();
       "ordering": test_ordering();
-      default: fail($sformatf("unknown test %s", test_name));
+      "pilot_end": test_pilot_end();
+      "single_prb": test_single_prb();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // +test=a,b runs the tests in turn, with a main reset between them
+  initial begin
+    string names[$];
+    int start;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    model = new();
+    for (int h = 0; h < 25; h++) begin
+      hypothesis_count[h] = 0;
+    end
+    defaults();
+    $display("test %s, seed %0d, clock period %0d ps, %0d lanes", test_name, seed, period_ps, LANES);
+    startup();
+    foreach (names[i]) begin
+      if (i > 0) begin
+        drain();
+        main_reset(10);
+        defaults();
+        main_release();
+      end
+      run_test(names[i]);
+    end
     finish_bench();
   end
 
