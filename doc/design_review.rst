@@ -246,7 +246,7 @@ Latency review
      - The last RE of a group is a pilot. Its row is complete only once the
        estimator has written the pilot's update back, and the specification
        states neither that time nor whether the 36 + k bound covers it.
-     - minor
+     - serious
      - The write-back time is stated: 23 cycles from the pilot's acceptance
        when its lane is empty, 19 of them from the lane's take to the
        write. Such a group meets the bound (35 + k). At one RE per 8

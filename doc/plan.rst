@@ -504,11 +504,48 @@ cycles more at 8 cycles each, so the latency at the full rate is at most
 unread row ends before the last RE can be accepted, so it moves the wait to
 the stream and does not add to this bound.
 
+The estimator writes a pilot's update into the interferer row 23 cycles
+after the pilot RE is accepted, when nothing is queued ahead of the pilot in
+its lane: 4 cycles in the ingress and 19 from the lane's take of the pilot
+to the write. A read in the next cycle returns the updated row. When the
+last RE of a group is a pilot, the lane reports the row complete after this
+write, the decision unit reads the row 7 cycles later, and beat k leaves
+35 + k cycles after the pilot, within the bound. At one RE per eight cycles
+the bound does not cover such a group, and the design misses it there. A
+PRB's RE 0 can wait for the PRB's set-up or for an earlier pilot of the PRB
+while the REs behind it are accepted, and a lane takes pilots no faster than
+the estimator, one per eight cycles, so it does not make up that wait before
+a pilot at the end of the symbol. The pilot then waits up to 14 cycles
+behind queued REs, and beat k leaves up to 49 + k cycles after it
+(``+test=pilot_end``, a listed miss).
+
 With N PRBs in a symbol, N of 2 or more, each lane takes
 ``125 N / (LANES * ceil(N / LANES))`` REs per 1,000 cycles, which is 125 when
-N is a multiple of ``LANES``. With one PRB in each symbol the rate is lower,
-because the PRB's RE 0 of each new window waits until the decision unit has
-read the PRB's metric row, and an RE 0 after a pilot waits for the estimator.
+N is a multiple of ``LANES``.
+
+A lane takes an RE only when it holds a token and its previous RE is at
+least seven cycles back. It gains a token every eight cycles and holds at
+most seven, so it takes one RE per eight cycles on average and makes up a
+wait of up to 56 cycles. Pilot REs are taken at most one per eight cycles.
+With one PRB in each symbol the PRB follows itself, and its RE 0 is taken
+after its RE 11 as the table gives.
+
+.. list-table:: Wait of RE 0 after the same PRB's RE 11
+   :header-rows: 1
+
+   * - Case
+     - Cycles
+   * - within a window (the PRB's set-up)
+     - 13 to 16 (16 after an LTE CRS symbol)
+   * - RE 11 is a pilot (the estimator's write)
+     - 32
+   * - at a window's start (the decision unit's read of the row)
+     - 38
+
+A window of S symbols takes the larger of 96 S cycles and the sum of 77
+cycles per symbol (up to 88 for a symbol of pilots) and these waits.
+Windows of 14 symbols take 96 S cycles and keep 125 REs per 1,000 cycles;
+windows of one symbol take 115 cycles, which gives 104 (``+test=single_prb``).
 
 .. list-table:: Pipeline budget
    :header-rows: 1
