@@ -179,6 +179,97 @@ figures of run signoff-81e7541, written by the sign-off command's
      - 108,833
      - -
 
+   * - m2
+     - 1f36c88 RTL with one zero-mask flag a quarter, trial flow
+     - global routing
+     - -86.4 placed, -51.1 after the tree, -40.2 at global route
+     - -
+     - +8.3 at global route
+     - 15,224 tracks at global route
+     - -
+     - 114,346
+     - -
+   * - m3
+     - 1f36c88, trial flow (skew buffer chains)
+     - global routing
+     - +11.8 placed, -53.6 after the tree, -115.5 at global route
+     - -24.5 at global route
+     - +2.8 at global route
+     - 13,374 tracks at global route
+     - -
+     - 110,366
+     - -
+   * - m4
+     - 1f36c88, port registers held by their edges
+     - global routing
+     - +0.7 placed, -30.9 after the tree, -90.6 at global route
+     - -
+     - +1.8 at global route
+     - 14,133 tracks at global route
+     - -
+     - 111,859
+     - -
+   * - m5
+     - 1f36c88, one skew buffer where the gap exceeds 20 ps
+     - final, GDS and picture
+     - +0.7 placed, -27.1 after the tree, -40.5 at global route, -52.5 routed, -21.4 after the routed repair
+     - -1.1 at global route, -1.2 routed
+     - +7.7 routed
+     - -
+     - 0
+     - 115,719
+     - -
+   * - m6
+     - m5 without skew buffers
+     - final, GDS and picture
+     - -26.6 after the tree, -29.6 at global route, -71.1 routed
+     - -4.2 at global route
+     - +3.6 routed
+     - -
+     - 0
+     - 112,840
+     - -
+   * - ra
+     - m5, routed repair rounds kept for any gain
+     - routed repair
+     - -19.8 routed (-51.3 at 709.2 ps, 1,454 ends)
+     - -0.75 routed (-25.3 at 709.2 ps)
+     - +8.2 routed
+     - -
+     - -
+     - 115,816
+     - -
+   * - e3
+     - ra with synthesis at 715 ps
+     - routed repair
+     - +19.0 placed, -17.5 after the tree, -7.8 at global route, -48.8 routed, -5.4 after the routed repair
+     - -0.01 routed
+     - +8.5 routed
+     - -
+     - -
+     - 112,170
+     - -
+   * - e4
+     - ra with synthesis at 709.2 ps
+     - routed repair
+     - +14.5 placed, -21.5 after the tree, -115.0 at global route, -104.5 routed, -16.3 after the routed repair
+     - -1.6 at global route
+     - +6.7 routed
+     - -
+     - -
+     - 111,600
+     - -
+   * - e5
+     - e3 with the skew buffer only where the gap exceeds 45 ps (the flow of 71d7584)
+     - routed repair
+     - +19.0 placed, -7.7 after the tree, -71.8 at global route, -77.8 routed, -2.3 after the routed repair (-33.8 at 709.2 ps, 949 ends)
+     - -0.007 routed (-9.4 at 709.2 ps)
+     - +9.5 routed
+     - -
+     - -
+     - 113,103
+     - -
+
 Records
 -------
 
@@ -190,3 +281,5 @@ Records
    routing_hold
    routed_setup
    signoff_first_pass
+   functional_setup
+   scan_domains

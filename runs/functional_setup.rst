@@ -1,0 +1,166 @@
+Functional setup at the slow corner
+===================================
+
+Run signoff-81e7541 left 592 functional ends short of setup at SS, the worst
+at -81.2 ps, and the flow's own extracted figure was -83.0 ps. Three groups
+stood out: ``dec_tready`` into the read pointer's copies, the estimator's
+write data and the sweep's zero mask into quarter 0's macros, and macro reads
+into the estimator and the decision unit. The runs below took the RTL of
+commit 1f36c88 (the SRAM clock gates and the per-quarter zero data) through
+the flow while the flow changed. Figures are the flow's own at 740.7 ps, with
+extracted parasitics after routing.
+
+Where the loss arose
+--------------------
+
+In layout-81e7541 setup fell at each stage: -17.1 ps placed, -45.9 ps after
+the tree, -117.9 ps at global route and -83.0 ps routed after repair. The
+global-route estimate matched extraction (-117.9 ps against -117.5 ps on the
+same netlist before the routed repair), so the loss lay between the tree and
+global routing. Timing the tree's database of that run both ways, without
+any repair between, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics on the database after the tree (81e7541)
+     - WNS
+     - TNS
+     - Failing ends
+   * - placement estimate (setRC values)
+     - -43.8 ps
+     - -4.8 ns
+     - 450
+   * - global-route estimate
+     - -143.8 ps
+     - -27.3 ns
+     - 941
+
+The placement estimate was 100 ps short on the worst paths, so placement and
+the tree's repair worked against optimistic wires, and at global route
+repair then padded about 4,700 hold ends that met narrowly (the router's
+hold repair at a margin of 0 still pads for coupling). Three changes
+followed: placement and global-route estimates from the extraction rules (a
+router hook), a global-route hold margin just under 0, and repair rounds on
+extracted wires kept for any gain.
+
+Causes found in the trial runs
+------------------------------
+
+- The per-quarter zero mask first came from one flag per quarter, which
+  drove about 1,100 gates: placed -86.4 ps on ``sweep_active`` into quarter
+  0's metric macros (m2). One flag copy per macro ended it (m3, +11.8 ps
+  placed).
+- The SLVT cap sent SLVT cells with over 150 ps of slack back to RVT, 500 at
+  a time: placement went from -12.9 ps after repair to -93.0 ps after 4,452
+  swaps (first m2 run), weak RVT inverters on long wires having slowed whole
+  paths. Cells now go back to LVT only, 200 at a time, and setup repair
+  without SLVT follows.
+- Macro clocks delayed by a chain of buffers up to a 50 ps target reached
+  about 90 ps, and the reads of those macros into the answer stage became
+  the worst paths at global route (m3 -115.5 ps, m4 -90.6 ps): the estimates
+  after the tree missed those long read wires by up to 200 ps. One buffer,
+  and only where the write side trails the read side by over 45 ps, took
+  its place.
+- Routed repair options gained nothing more: a larger margin (rd), an area
+  price of 20 (rb), the router's high effort (rc), a clock-tree repair on
+  the routed database (rt), and useful skew asked of the tree builder (e1,
+  e2: the builder found it did not pay and built the same tree).
+- The worst ends left are the lane's arithmetic (``u_product_x.partial`` to
+  ``x_level``, about 30 cells of SLVT logic) and ``dec_tready`` into the
+  read pointer's copies. Synthesis at 715 ps gave a netlist 3,300 cells
+  smaller with shorter logic (e3, e5); at 709.2 ps it was worse (e4).
+
+.. list-table:: Trial runs on the RTL of commit 1f36c88 (setup at 740.7 ps)
+   :header-rows: 1
+
+   * - Run
+     - Change against the one before
+     - Placed
+     - Tree
+     - Global route
+     - Routed, repaired
+   * - m2
+     - port buffers, serving scan chain, one zero-mask flag a quarter,
+       macro skew by buffer chains
+     - -86.4 ps
+     - -51.1 ps
+     - -40.2 ps
+     - -
+   * - m3
+     - a flag copy a macro
+     - +11.8 ps
+     - -53.6 ps
+     - -115.5 ps
+     - -
+   * - m4
+     - port registers held by their edges
+     - +0.7 ps
+     - -30.9 ps
+     - -90.6 ps
+     - -
+   * - m5
+     - one skew buffer where the gap exceeds 20 ps
+     - +0.7 ps
+     - -27.1 ps
+     - -40.5 ps
+     - -21.4 ps
+   * - m6
+     - m5 without skew buffers
+     - +0.7 ps
+     - -26.6 ps
+     - -29.6 ps
+     - -71.1 ps
+   * - ra
+     - m5, routed repair rounds kept for any gain
+     - -
+     - -
+     - -
+     - -19.8 ps (TNS -0.75 ns)
+   * - e3
+     - ra with synthesis at 715 ps
+     - +19.0 ps
+     - -17.5 ps
+     - -7.8 ps
+     - -5.4 ps
+   * - e4
+     - ra with synthesis at 709.2 ps
+     - +14.5 ps
+     - -21.5 ps
+     - -115.0 ps
+     - -16.3 ps
+   * - e5
+     - e3 with the skew buffer only where the gap exceeds 45 ps
+     - +19.0 ps
+     - -7.7 ps
+     - -71.8 ps
+     - -2.3 ps (4 ends, TNS -7 ps)
+
+The global-route figure swings most from run to run: after repair the
+incremental route of the repaired nets brought one long macro read (a weak
+AND-OR cell driving the read data across a quarter to the answer stage) from
+about -5 ps to -70 ps in e5; routed repair then mended it.
+
+Slack at the B0 period
+----------------------
+
+.. list-table:: The same databases timed at 709.2 ps (flow/report_period.tcl)
+   :header-rows: 1
+
+   * - Run
+     - WNS
+     - TNS
+     - Failing ends
+   * - ra
+     - -51.3 ps
+     - -25.3 ns
+     - 1,454
+   * - e5
+     - -33.8 ps
+     - -9.4 ns
+     - 949
+
+The flow of commit 71d7584 is that of e5, and ``make signoff`` rebuilt the
+same database from a clean build folder (the synthesized netlist matched
+e5's byte for byte); its sign-off figures are in the run record "Sign-off
+of the refrozen netlist".

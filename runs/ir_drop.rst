@@ -1,0 +1,39 @@
+Static IR drop
+==============
+
+Run signoff-81e7541 measured the static drop at the workload's power
+(201 mW at TT) against the specification's 3%::
+
+    ir drop/VDD fail 6.6223 % (at most 3), 46.4 mV at
+        g_quarter[0].u_bank_quarter.u_serving_b.u_macro (10.52, 23.328)
+    ir drop/VSS fail 10.363 % (at most 3), 72.5 mV at
+        g_quarter[0].u_bank_quarter.u_serving_b.u_macro (10.52, 22.944)
+
+Both worst nodes lay at quarter 0's serving macro in the south-west corner;
+the rows stayed near 2%. Three causes were found.
+
+- The bump model. VSS had 28 source points against VDD's 40: both axes of
+  the VSS grid were offset by half a pitch, so no VSS bump lay within 50 um
+  of the west or south edges, and the corner macro drew its ground current
+  from bumps 50 to 70 um away.
+- Macro power. power/instances.tsv gave every macro 3.63 mW of internal
+  power whether accessed or not (for example
+  ``g_quarter[3].u_bank_quarter.u_interferer.u_macro fakeram7_256x256
+  internal 0.00363 W``): the SRAM Liberty charges about 1.345 pJ on each
+  clock edge, and the macro clocks ran freely at 1.35 GHz, 116 mW for the
+  32 macros. Sign-off adds the specification's 0.9, 1.4 and 2.6 mW per
+  macro on top.
+- The grid at the macros: the corner macro's supply pins reach M9 only
+  through the stacks under its M8 straps.
+
+Fixes:
+
+- Both rails have bumps on one 50 um grid over the whole die, starting
+  25 um from the die's corner, each VSS bump on the VSS strap beside its VDD
+  bump: 40 points for each rail (scripts/power_sources.py, which still fails
+  on a floorplan copy without the west VSS straps).
+- Each SRAM is clocked through a clock gate of its own, enabled by its chip
+  enable and held off in shift (an RTL change after freeze, commit 1f36c88,
+  with the design review's section "Review of the changes after freeze").
+- The grid was left as it was until the two changes above had been
+  measured.
