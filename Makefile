@@ -26,6 +26,7 @@ include tools/tools.mk
 # no tool runs with more than four threads
 NUM_THREADS ?= $(TOOL_THREADS)
 -include flow/flow.mk
+include flow/views.mk
 
 # what the flow leaves: a DEF for each stage, in order
 FLOW_DEFS ?= $(addprefix $(OUT)/flow/,1_floorplan.def 2_scan.def 3_place.def 4_cts.def 5_1_grt.def 5_2_route.def 6_final.def)
