@@ -26,6 +26,7 @@ include tools/tools.mk
 # no tool runs with more than four threads
 NUM_THREADS ?= $(TOOL_THREADS)
 -include flow/flow.mk
+-include flow/b0.mk
 include flow/views.mk
 
 # what the flow leaves: a DEF for each stage, in order
@@ -42,7 +43,7 @@ LATEST_DEF = def=; \
 	  if [[ $$candidate == $(1) ]]; then break; fi; \
 	done
 
-.PHONY: picture picture-routed tool-check lint bench mutants synth ci-flow layout-setup layout-hold layout-drc equivalence early placed-checks floorplan-check floorplan-fault power-sources power-sources-fault ci signoff build-link FORCE
+.PHONY: picture picture-routed tool-check lint bench mutants synth ci-flow layout-setup layout-hold layout-drc equivalence early placed-checks floorplan-check floorplan-fault power-sources power-sources-fault b0 b0-equivalence b0-changes-fault signoff-b0 ci signoff build-link FORCE
 
 # the machine's tools, which CI takes as installed
 tool-check:
@@ -156,6 +157,36 @@ power-sources-fault: | build-link
 
 ci: | build-link
 	bash scripts/ci.sh
+
+# B0: timing ECO rounds on the routed A0 database, with the count of changed
+# and moved cells against A0
+b0: $(B0_DIR)/b0_final.gds $(B0_DIR)/b0_changes.txt | build-link
+
+# every round's netlist and the final one proved equal to the RTL, as for A0
+b0-equivalence: $(SYNTH_NETLIST) $(B0_DIR)/b0_final.v
+	for name in $(B0_NAMES) b0_final; do \
+	  echo "equivalence: $(B0_DIR)/$$name.v"; \
+	  $(EQUIV_RUN) $(B0_DIR)/$$name.v $(B0_DIR)/equivalence/$$name $(SYNTH_DIR)/stages scan || exit 1; \
+	done
+
+# the count must fail on a copy of A0 with every 30th placed cell one site
+# east, 3.3% of the cells against the 2% allowed to move
+b0-changes-fault: | build-link
+	mkdir -p $(B0_DIR)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); start = text.index("\nCOMPONENTS "); end = text.index("\nEND COMPONENTS"); \
+	  lines = text[start:end].split("\n"); \
+	  placed = [index for index, line in enumerate(lines) if "+ PLACED" in line and not re.match(r"\s*-\s+\S+\s+(TAPCELL|FILLER|DECAP)", line)]; \
+	  chosen = set(placed[::30]); \
+	  shift = lambda line: re.sub(r"(PLACED \( )(-?\d+)", lambda match: match.group(1) + str(int(match.group(2)) + 54), line); \
+	  lines = [shift(line) if index in chosen else line for index, line in enumerate(lines)]; \
+	  open(sys.argv[2], "w").write(text[:start] + "\n".join(lines) + text[end:])' $(B0_START).def $(B0_DIR)/moved_cells.def
+	! $(B0_CHANGES) $(B0_DIR)/moved_cells.def > $(B0_DIR)/moved_cells.txt
+	cat $(B0_DIR)/moved_cells.txt
+	grep '^FAIL eco moved' $(B0_DIR)/moved_cells.txt
+
+# sign-off of B0 at 1.41 GHz
+signoff-b0: b0 | build-link
+	signoff run signoff/naics_b0.toml $(SIGNOFF_ARGS)
 
 # the whole sign-off, after the project's own checks on the same build
 SIGNOFF_ARGS ?= -j $(TOOL_THREADS)
