@@ -270,6 +270,57 @@ figures of run signoff-81e7541, written by the sign-off command's
      - 113,103
      - -
 
+   * - bench-1f36c88
+     - 1f36c88 (bench before the L-2 and L-3 runs)
+     - sign-off's design, bench and coverage checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - mutants-1f36c88
+     - 1f36c88 (bench before the L-2 and L-3 runs)
+     - sign-off's mutant check: 29 of 30, 19 of 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - layout-0ad52b5
+     - 0ad52b5 (make signoff, clean build folder)
+     - final, GDS and picture
+     - +19.0 placed, -7.7 after the tree, -71.8 at global route, -77.8 routed, -2.3 after the routed repair
+     - -0.007 routed
+     - +9.5 routed
+     - -
+     - 0
+     - 113,103
+     - -
+   * - b0-e5
+     - 84b5804 B0 rounds on a copy of e5's database
+     - three ECO rounds at 709.2 ps
+     - -27.5 at 709.2 ps (-25.4 in sign-off's slack check)
+     - -0.53 at 709.2 ps
+     - +4.4 func FF (+0.8 sign-off), -5.2 shift FF (sign-off)
+     - -
+     - 0
+     - 113,135 instances, 1,684 changed, 294 moved
+     - -
+   * - ci-0885291
+     - 0885291
+     - CI: 17 passed, 1 failed (coverage stopped on the failing pilot_end run, then listed)
+     - -2.3 routed (the database of layout-0ad52b5)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+
 Records
 -------
 
@@ -283,3 +334,7 @@ Records
    signoff_first_pass
    functional_setup
    scan_domains
+   port_buffers
+   v6_spacing
+   ir_drop
+   b0_rounds

@@ -1,0 +1,72 @@
+B0 timing ECO rounds
+====================
+
+``make b0`` raises the main clock to 709.2 ps by rounds of cell swaps on
+the routed A0 database. Run b0-e5 took a copy of the A0 database of run e5
+(the flow of commit 71d7584, which the clean build of layout-0ad52b5
+repeated stage for stage) through three rounds. The router's own repair,
+run on that extracted database with several option sets, changed 3 cells
+for 0.1 ps, and its routed repair rounds undid themselves, so each round
+swaps cells by script: on the worst path of each end short of +5 ps it
+tries a faster Vt, then another size in the same family, and keeps a swap
+only if the end gains, worst and total slack do not fall and no pin of the
+cell drops below 5 ps of hold. Clock nets and their drivers are not
+touched. Only the changed cells are legalized and only their nets routed
+again.
+
+.. list-table:: Rounds of run b0-e5, at 709.2 ps (flow timer, extracted)
+   :header-rows: 1
+
+   * - Round
+     - WNS / TNS / failing ends before
+     - After
+     - Hold at FF
+     - Changed: round / total
+     - Moved: round / total
+     - SLVT
+   * - b0_1
+     - -33.8 ps / -9.41 ns / 949
+     - -27.7 ps / -0.81 ns / 119
+     - +4.4 ps
+     - 1,532 / 1,532 (1.35%)
+     - 208 / 208 (0.18%)
+     - 30.0%
+   * - b0_2
+     - -27.7 ps / -0.81 ns / 119
+     - -27.5 ps / -0.58 ns / 78
+     - +4.4 ps
+     - 133 / 1,649 (1.46%)
+     - 64 / 269 (0.24%)
+     - 30.1%
+   * - b0_3
+     - -27.5 ps / -0.58 ns / 78
+     - -27.5 ps / -0.53 ns / 77
+     - +4.4 ps
+     - 50 / 1,684 (1.49%)
+     - 28 / 294 (0.26%)
+     - 30.1%
+
+Shares are of A0's 113,135 instances, taps and fill aside; the limits are
+4% changed and 2% moved. No cell was added or removed. Every round routed
+with no router marker, and every round's netlist was proved equivalent to
+the RTL (``make b0-equivalence``: "Verdict: EQUIVALENT (exit 0)" for b0_1,
+b0_2, b0_3 and b0_final, with scan_en held at 0 and the 32 SRAMs compared
+at their pins). A second ``make b0`` gave byte-identical round databases.
+
+Sign-off's slack check alone on the B0 database (``--only slack``) read:
+
+- setup, func SS: -25.4 ps, ``u_product_x.partial[0][1][5]`` to
+  ``x_level[0][6]`` in the lane, 42 of 42,026 ends;
+- hold, func FF: +0.8 ps;
+- hold, shift FF: -5.2 ps, ``u_srv_ingress.u_fifo.write_gray[0]`` to the
+  first stage of its synchronizer on ``clk``, on cells that no round
+  changed;
+- the period goal read 0.7092 ns.
+
+The ends left are the lane's ``x_level`` registers, behind 25 to 29 stages
+of logic already in SLVT, with about 26 ps of clock skew against them
+(launch at 333 ps, capture at 291 ps); sizing under the frozen tree does not
+recover them. The shift-mode hold miss lies on a path that the flow never
+times, since it repairs hold in the functional mode only. Both are in
+signoff/pending. No whole sign-off of B0 has been run, so its frozen,
+changed and moved goals have not been judged by the command.
