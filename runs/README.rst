@@ -321,6 +321,27 @@ figures of run signoff-81e7541, written by the sign-off command's
      - -
      - -
 
+   * - signoff-0ad52b5
+     - 0ad52b5 (the database of layout-0ad52b5)
+     - whole sign-off, both modes, three corners; not finished in the session (DRC 94 of 208 windows, VSS drop and seven checks outstanding)
+     - +0.9 func SS, +84.4 TT, +118.7 FF; +5,361 shift SS
+     - -
+     - +7.3 func FF, -4.9 shift FF
+     - -
+     - no V6 marker in 94 windows
+     - 113,103
+     - -
+   * - ci-61c904b
+     - 61c904b
+     - CI: 18 passed, 0 failed, 47 minutes beside the whole sign-off
+     - -2.3 routed (the flow's figure, listed)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+
 Records
 -------
 
@@ -338,3 +359,4 @@ Records
    v6_spacing
    ir_drop
    b0_rounds
+   signoff_refrozen

@@ -162,5 +162,8 @@ Slack at the B0 period
 
 The flow of commit 71d7584 is that of e5, and ``make signoff`` rebuilt the
 same database from a clean build folder (the synthesized netlist matched
-e5's byte for byte); its sign-off figures are in the run record "Sign-off
-of the refrozen netlist".
+e5's byte for byte). Sign-off timed it met at every corner: +0.9 ps at SS on
+``u_product_x.partial[0][0][12]`` to ``x_level[0][6]``, +84.4 ps at TT and
++118.7 ps at FF (run signoff-0ad52b5, record "Sign-off of the refrozen
+netlist"), while the flow's own extraction reads -2.3 ps on the same path
+group.

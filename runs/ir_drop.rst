@@ -37,3 +37,26 @@ Fixes:
   with the design review's section "Review of the changes after freeze").
 - The grid was left as it was until the two changes above had been
   measured.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - Figure
+     - signoff-81e7541
+     - signoff-0ad52b5
+   * - power in the drop analysis
+     - 201 mW
+     - 86.9 mW
+   * - a 256x256 macro (instances.tsv)
+     - 3.77 mW
+     - 0.18 mW
+   * - VDD drop
+     - 6.62% (46.4 mV)
+     - 3.75% (26.2 mV)
+   * - VSS drop
+     - 10.36% (72.5 mV)
+     - not finished in the session
+
+VDD still misses 3%. The next step is the grid at the macros: via stacks and
+straps from M9 down to the macros' M4 supply pins where the drop map shows
+the worst nodes.

@@ -30,3 +30,12 @@ span, which is a little wider than the centre gap, so its box also covers
 the quarter-2 interferer macro beside the gap; cells cannot be placed there,
 so only the gap's rows take the registers, as intended, but the box is wider
 than it needs to be.
+
+Result: run signoff-0ad52b5 found one port without a buffer, against 322
+before::
+
+    port_buffers: 1 ports meet logic with no buffer or pad between: srv_tvalid
+
+Its buffer from the step before global placement did not survive repair;
+the cause has not been traced. Functional setup met at every corner in the
+same run (+0.9 ps at SS), so the buffers cost no routed setup there.

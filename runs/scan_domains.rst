@@ -39,7 +39,8 @@ floorplan check takes 15 chains of equal length and a shorter chain 15.
        on ``srv_clk``
    * - worst scan-hop setup, func SS
      - -499.9 ps
-     - see "Sign-off of the refrozen netlist"
+     - no hop between the clocks; functional setup met at every corner,
+       +0.9 ps at SS on a lane path (run signoff-0ad52b5)
    * - exceptions the flow added to the SDC
      - false paths through every scan input between the clocks, ``scan_en``
        freed

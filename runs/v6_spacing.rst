@@ -19,3 +19,9 @@ still to follow.
 Fix: both connections that stack through V6, the rails' (M2 to M9) and the
 SRAMs' (M4 to M9), split their V6 cuts at 78 nm in the floorplan, so that
 each cut stands alone 46 nm from the next.
+
+Result: the deck of run signoff-0ad52b5 had finished 94 of its 208 windows
+when the session ended, and none of them held a ``V6.S.1-2-3`` marker (in
+run signoff-81e7541 the markers lay spread over the whole grid). The rest of
+the deck, and the comparison of every class with a stock block's, were not
+read.

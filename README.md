@@ -14,17 +14,24 @@ picture`; [doc/routed.png](doc/routed.png) shows the same layout routed.
 
 Neither level is signed off. The whole sign-off run signoff-0ad52b5, on the
 database that `make signoff` rebuilt from a clean build folder at commit
-`0ad52b5`, ended in a verdict that had not been read when this README was written (the run was still going; the checks that had ended are below). The RTL is frozen again at commit `1f36c88`
-(a clock gate for each SRAM, and the sweep's zero data forced in each
-quarter). The figures below come from that run and its layout unless a row
-names another run; the runs are in [runs/README.rst](runs/README.rst).
+`0ad52b5`, gave no verdict within this session: after 3 h 30 min its DRC had
+done 94 of 208 windows, and the VSS drop and the clocks, sdc, constrained,
+exceptions, macros, routing and goals checks had not reported. It had
+already failed electrical, slack (one shift-mode hold end), rtl (registers
+that synthesis at 715 ps restructured, since listed as retimed) and gatesim,
+coverage and mutants (the failing pilot_end run, since listed). The RTL is
+frozen again at commit `1f36c88` (a clock gate for each SRAM, and the
+sweep's zero data forced in each quarter). The figures below come from that
+run and its layout unless a row names another run; the runs are in
+[runs/README.rst](runs/README.rst), this run's results in its record "Sign-off
+of the refrozen netlist".
 
 ## Targets and results
 
 | Target | Specification | A0 (1.35 GHz) | B0 (1.41 GHz) |
 |---|---|---|---|
-| main clock | 740.7 ps (A0), 709.2 ps (B0) | -2.3 ps at SS in the flow, routed and extracted (4 ends, layout-0ad52b5); sign-off's slack check not yet read | -25.4 ps setup at SS after three ECO rounds (b0-e5, sign-off's slack check) |
-| hold | at least 0 at SS and FF | +9.5 ps in the flow (layout-0ad52b5); sign-off's not yet read | +0.8 ps func FF; -5.2 ps shift FF (b0-e5) |
+| main clock | 740.7 ps (A0), 709.2 ps (B0) | setup met: +0.9 ps SS, +84.4 ps TT, +118.7 ps FF (functional); shift +5,361 ps at SS. The flow's own extracted figure: -2.3 ps | -25.4 ps setup at SS after three ECO rounds (b0-e5, sign-off's slack check) |
+| hold | at least 0 at SS and FF | +18.0 ps SS, +15.2 ps TT, +7.3 ps FF (functional); shift +18.0, +9.4 and -4.9 ps (one end missing at FF) | +0.8 ps func FF; -5.2 ps shift FF (b0-e5) |
 | ECO changes | at most 4% changed, 2% moved | - | 1,684 changed (1.49%), 294 moved (0.26%) of 113,135 (b0-e5) |
 | cells | about 88,000 | 83,488 synthesized (sign-off counts 83,199), 113,103 routed | 113,103 (no cell added) |
 | lanes | 1 to 5 | 1 | 1 |
@@ -36,9 +43,9 @@ names another run; the runs are in [runs/README.rst](runs/README.rst).
 | outline | 1.6:1, die at most 100,124 um2 | die 399.600 x 250.560 um (1.595:1, 100,124 um2), starting utilization 62.1% | as A0 |
 | signal layers | M1 to M7 | M1 to M7 | M1 to M7 |
 | router DRC | none | 0 markers | 0 markers |
-| DRC deck | no rule beyond a stock block's | not yet read | not run |
-| power | no target (the workload's activity) | not yet read | not run |
-| static IR drop | 3% per rail | not yet read | not run |
+| DRC deck | no rule beyond a stock block's | not finished: no V6 spacing marker in the 94 of 208 windows done (5,948 in signoff-81e7541) | not run |
+| power | no target (the workload's activity) | 86.9 mW in the IR analysis (201 mW before the SRAM clock gates); the SRAM figures rest on typical-only models | not run |
+| static IR drop | 3% per rail | VDD 3.75% (6.62% before); VSS not finished | not run |
 | scan | 16 chains | 15 of 1,184 to 1,185 on clk, chain 15 of 884 on the serving domain; all 16 flushed | as A0 |
 | coverage | 90% of lines and branches | not measured while the pilot_end run fails; 99.78% and 99.06% without it (bench-1f36c88) | - |
 | mutants | 26 of 30, 14 of 20 in control | not drawn while the pilot_end run fails; 29 of 30 and 19 of 20 without it (mutants-1f36c88) | - |
@@ -51,20 +58,28 @@ exceptions of its own); buffers on every switching port, placed before
 global placement, with the port registers held by their edges; the fixed
 outline; the bump model (both rails on one 50 um grid); the SRAM clock gates
 and per-quarter zero data, with their design review; the V6 cut spacing in
-the grid's stacks (its deck result not yet read); the estimator's write-back time in the
+the grid's stacks (no marker in the 94 DRC windows done); the estimator's write-back time in the
 specification and runs for the latency review's L-2 and L-3; the hand-off
 views with their read-back check (`make views`, `make views-check`); the B0
 rounds as a make target with equivalence of every round.
 
 Open, each with its figure in `signoff/pending`:
 
-- setup at 740.7 ps: -2.3 ps at SS in the flow (the lane's arithmetic
-  into `x_level`), sign-off's figures not yet read; B0 at 709.2 ps: -25.4 ps
-  after three ECO rounds, and -5.2 ps of shift-mode hold at FF;
+- shift-mode hold at FF: -4.9 ps on one crossing that shift mode times on
+  one clock; the flow repairs hold in the functional mode only;
+- 82 scan-enable pins over the slew limit (the flow no longer buffers the
+  `scan_en` tree since it reads the committed SDC), and one port
+  (`srv_tvalid`) without a buffer;
+- the static drop: VDD 3.75% against 3%, VSS not yet measured; the grid at
+  the macros is the fix not yet made;
 - latency: groups that end on a pilot RE leave at 49 + k cycles against
-  36 + k (`+test=pilot_end`); while that run fails, sign-off's coverage and
-  mutant checks cannot judge the bench;
-- the whole sign-off of B0 has not been run, nor `signoff run --release`.
+  36 + k (`+test=pilot_end`); while that run fails, sign-off's coverage,
+  mutant and netlist-simulation checks cannot judge the bench;
+- the flow's own setup figure, -2.3 ps, against sign-off's +0.9 ps;
+- B0 at 709.2 ps: -25.4 ps after three ECO rounds, and -5.2 ps of
+  shift-mode hold; no whole sign-off of B0, no release;
+- the DRC, the VSS drop and the remaining checks of signoff-0ad52b5, which
+  did not finish in this session.
 
 Weaknesses found and not yet closed: the mutant that ignores the close
 queue's space (re_ingress, `~last_symbol` term) survives, since with 9
@@ -102,7 +117,7 @@ project's reset checks, synthesis, the flow at full size to GDS, the flow's
 setup, hold and router figures against `signoff/pending`, the early sign-off
 on the placed design, sign-off's placement checks, the equivalence of the
 routed netlist with the RTL, the floorplan, scan and bump-source checks and
-their fault runs. It ends with a count line; the CI run of commit `0885291` (ci-0885291) took 47 minutes on a loaded machine and ended "17 passed, 1 failed", the failure being the coverage check stopped by the failing pilot_end run, which signoff/pending has listed since. `make signoff` rebuilds
+their fault runs. It ends with a count line; the CI run of commit `61c904b` (ci-61c904b) took 47 minutes on a machine that also ran the whole sign-off, and ended "18 passed, 0 failed", with the flow's setup figure as the listed miss. `make signoff` rebuilds
 A0 and runs the project's checks and the whole sign-off; `make b0` and `make
 signoff-b0` do the same for B0, whose whole sign-off has not been run.
 `make views` writes the hand-off views. `build/` must be a link to a folder
