@@ -188,11 +188,18 @@ b0-changes-fault: | build-link
 signoff-b0: b0 | build-link
 	signoff run signoff/naics_b0.toml $(SIGNOFF_ARGS)
 
-# the whole sign-off, after the project's own checks on the same build
+# the whole sign-off of both levels, each after the project's own checks on
+# the same build: A0, then the B0 rounds on its routed database. A failing
+# A0 verdict does not stop B0; make fails at the end if either failed.
 SIGNOFF_ARGS ?= -j $(TOOL_THREADS)
 signoff: $(FLOW_FINAL_TARGET) | build-link
 	$(MAKE) --no-print-directory reset-known reset-known-netlist scan-flush floorplan-check power-sources
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory b0 b0-equivalence || exit 1; \
+	$(MAKE) --no-print-directory scan-flush DEF=$(B0_DIR)/b0_final.def SCAN_FLUSH_DIR=$(B0_DIR)/scan_flush || exit 1; \
+	signoff run signoff/naics_b0.toml $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
 
 # the README's picture: the placed layout, drawn wide and made small
 picture: | build-link

@@ -311,10 +311,12 @@ on M9 (1.6 um wide, each net every 10 um, ``VDD`` and ``VSS`` 5 um apart).
 The M9 straps are the block's supply pins.
 
 The block is fed from the chip's bumps directly above it. The drop analysis
-takes them as 40 source points for each net on M9, on a 50 um grid over the
-die: ``VDD`` at x = 24.66 + 50 i um and y = 25 + 50 j um (i from 0 to 7, j
-from 0 to 4), and ``VSS`` 5 um east of each ``VDD`` point, on its own
-strap. A bump map that feeds the block from other points changes the drop.
+takes 40 bumps for each net, 16 um square pads on a 50 um pitch over the
+die: ``VDD`` at x = 12.5 + 50 i um and ``VSS`` at x = 37.5 + 50 i um (i from
+0 to 7), both at y = 25 + 50 j um (j from 0 to 4). Each pad feeds the M9
+strap of its net beneath it (the nearest one, about 2 um away in x) along
+16 um, given as ten source points 1.6 um apart.
+A bump map that feeds the block from other points changes the drop.
 
 .. list-table:: Power and static drop, A0, run signoff-0ad52b5
    :header-rows: 1

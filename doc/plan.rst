@@ -748,10 +748,12 @@ clocks. In the functional mode the ports of chain 15 are timed on
 
 The static drop is held to 3% on each rail at the workload's power, with
 0.9, 1.4 and 2.6 mW per 256x64, 256x128 and 256x256 macro. The block is fed
-from the chip's bumps above it, modelled as sources on M9: both rails on
-one 50 um grid over the whole die, starting 25 um from the die's corner, with
-each VSS bump on the VSS strap beside its VDD bump (40 bumps for each
-rail). The block is one level, so its sign-off timing is already flat and
+from the chip's bumps above it, modelled as sources on M9. Each rail has
+40 bumps on a 50 um square pitch over the whole die, in rows 25 um from the
+south edge, with the VSS columns 25 um east of the VDD columns (VDD from
+12.5 um, VSS from 37.5 um). A bump is a 16 um square pad, so it feeds the
+M9 strap of its net beneath it along 16 um, and the analysis takes that
+length of strap as ten source points. The block is one level, so its sign-off timing is already flat and
 the drop limit is not shared with another level.
 
 The SRAM Liberty charges about 1.345 pJ on every clock edge at a macro,

@@ -1,5 +1,5 @@
 B0_DIR ?= build/naics/b0
-B0_START ?= $(FLOW_DIR)/5_3_repair
+B0_START ?= $(FLOW_DIR)/5_4_shift
 
 # settings
 # Each end is aimed 5 ps past the B0 period, for the new wires of resized

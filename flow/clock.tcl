@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 load_stage 3_place
+keep_port_buffers
 read_constraints
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -219,7 +220,11 @@ estimate_parasitics -placement
 set macro_arrivals [lmap entry $macro_gates {arrival [lindex $entry 1]}]
 puts [format "clock: %d macros on the register tree, arrival %.1f to %.1f ps against a mean of %.1f ps at the flops" \
   [llength $macro_gates] [lindex [lsort -real $macro_arrivals] 0] [lindex [lsort -real $macro_arrivals] end] $mean]
-repair_clock_nets
+
+# No clock-net repair follows the tree. It once buffered a 136 um trunk that
+# the tree builder had balanced with one RVT buffer, and a quarter of the
+# tree came 67 ps late (-89.2 ps at this stage, against +3.8 ps without it
+# on the same placement).
 report_clock_skew
 
 # repair

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage 5_3_repair
+load_stage 5_4_shift
 set ::clock_tree_built 1
 read_constraints
 

@@ -1,6 +1,7 @@
 FLOW_DIR ?= build/naics/flow
 FLOW_NETLIST ?= build/naics/synth/naics.v
 FLOW_SDC ?= constraints/naics_func.sdc
+FLOW_SHIFT_SDC ?= constraints/naics_shift.sdc
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
 OPENROAD ?= openroad
@@ -12,26 +13,36 @@ OPENROAD ?= openroad
 # global routes pads only real misses: at a margin of 0 it still padded
 # about 4,700 ends that met hold narrowly, which setup repair had just sped
 # up, and a margin just under 0 leaves those out. The routed repair then
-# mends any end that extraction shows missing. The SLVT cap keeps one point
-# under the specification's 32%.
+# mends any end that extraction shows missing, and cell swaps after it aim
+# the ends still short at a few ps over sign-off's figure, which read 3 ps
+# better than the flow's in run signoff-0ad52b5. The shift stage pads the
+# shift-mode hold misses to the same hold margin. The SLVT cap keeps one
+# point under the specification's 32%.
+#
+# constraints beyond the committed SDC
+# The stages read the functional SDC as it stands, and the shift stage the
+# shift SDC. The one change is in the shift stage, which lifts the case
+# analysis on scan_en: the timer gives a constant net no slew, and sign-off
+# judges the slews of the scan_en tree in both modes.
 NUM_THREADS ?= 8
 PLACE_DENSITY ?= 0.60
 SETUP_SLACK_MARGIN ?= 30
 HOLD_SLACK_MARGIN ?= 5
 ROUTE_HOLD_SLACK_MARGIN ?= -0.5
+ROUTE_SWAP_MARGIN ?= 5
 SLVT_CAP ?= 0.31
 
 FLOW_REPORTS = $(FLOW_DIR)/reports
 FLOW_LOGS = $(FLOW_DIR)/logs
-FLOW_SETTINGS = $(NUM_THREADS) $(PLACE_DENSITY) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(ROUTE_HOLD_SLACK_MARGIN) $(SLVT_CAP) $(PLATFORM_DIR)
+FLOW_SETTINGS = $(NUM_THREADS) $(PLACE_DENSITY) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(ROUTE_HOLD_SLACK_MARGIN) $(ROUTE_SWAP_MARGIN) $(SLVT_CAP) $(PLATFORM_DIR)
 FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(FLOW_REPORTS) \
-  NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) NUM_THREADS=$(NUM_THREADS) \
+  NETLIST=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) SHIFT_SDC_FILE=$(FLOW_SHIFT_SDC) NUM_THREADS=$(NUM_THREADS) \
   PLACE_DENSITY=$(PLACE_DENSITY) SETUP_SLACK_MARGIN=$(SETUP_SLACK_MARGIN) \
-  HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) ROUTE_HOLD_SLACK_MARGIN=$(ROUTE_HOLD_SLACK_MARGIN) \
+  HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) ROUTE_HOLD_SLACK_MARGIN=$(ROUTE_HOLD_SLACK_MARGIN) ROUTE_SWAP_MARGIN=$(ROUTE_SWAP_MARGIN) \
   SLVT_CAP=$(SLVT_CAP) ROUTER_HOOKS=$(ROUTER_HOOKS)
 FLOW_TOOL_VERSION := $(shell $(PNR_VERSION) 2>/dev/null | tail -1)
 
-.PHONY: flow flow-floorplan flow-scan flow-place flow-cts flow-grt flow-route flow-repair flow-final flow-clean FORCE
+.PHONY: flow flow-floorplan flow-scan flow-place flow-cts flow-grt flow-route flow-repair flow-shift flow-final flow-clean FORCE
 
 flow: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png
 flow-floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -41,6 +52,7 @@ flow-cts: $(FLOW_DIR)/4_cts.odb
 flow-grt: $(FLOW_DIR)/5_1_grt.odb
 flow-route: $(FLOW_DIR)/5_2_route.odb
 flow-repair: $(FLOW_DIR)/5_3_repair.odb
+flow-shift: $(FLOW_DIR)/5_4_shift.odb
 flow-final: $(FLOW_DIR)/6_final.odb
 
 flow-clean:
@@ -100,7 +112,12 @@ $(FLOW_DIR)/5_3_repair.hash: flow/setup.tcl flow/eco.tcl flow/routed_repair.tcl 
 $(FLOW_DIR)/5_3_repair.odb $(FLOW_DIR)/5_3_repair.def &: $(FLOW_DIR)/5_3_repair.hash
 	$(call router_stage,5_3_repair,routed_repair.tcl)
 
-$(FLOW_DIR)/6_final.hash: flow/setup.tcl flow/final.tcl $(FLOW_SDC) $(FLOW_DIR)/5_3_repair.odb FORCE
+$(FLOW_DIR)/5_4_shift.hash: flow/setup.tcl flow/eco.tcl flow/shift.tcl $(FLOW_SHIFT_SDC) $(ROUTER_HOOKS) $(FLOW_DIR)/5_3_repair.odb FORCE
+	$(input_hash)
+$(FLOW_DIR)/5_4_shift.odb $(FLOW_DIR)/5_4_shift.def &: $(FLOW_DIR)/5_4_shift.hash
+	$(call router_stage,5_4_shift,shift.tcl)
+
+$(FLOW_DIR)/6_final.hash: flow/setup.tcl flow/final.tcl $(FLOW_SDC) $(FLOW_DIR)/5_4_shift.odb FORCE
 	$(input_hash)
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v \
   $(FLOW_DIR)/6_final.lef $(FLOW_DIR)/6_final.spef &: $(FLOW_DIR)/6_final.hash

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 load_stage 4_cts
+keep_port_buffers
 set ::clock_tree_built 1
 read_constraints
 

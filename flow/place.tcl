@@ -10,6 +10,7 @@ set db [ord::get_db]
 # placer puts it by its pin and repair sizes it with the rest. The scan ports
 # have no logic yet: their buffers come with the chains.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+keep_port_buffers scan_*
 
 # port registers at their edges
 # The registers within two cells of a re_, srv_ or dec_ port are held in a
@@ -240,6 +241,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   puts "scan chain $chain: [llength $order] flops"
 }
 global_connect
+
+keep_port_buffers
 
 # repair and legalize
 estimate_parasitics -placement

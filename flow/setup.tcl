@@ -89,6 +89,29 @@ proc routed_repair {route_args} {
   eco_reroute $route_args
 }
 
+# port buffers kept
+# Repair once removed the buffer of srv_tvalid and drove the port straight
+# into logic, so a net from a port to its one buffer is kept out of repair.
+# The buffer itself can still be resized. Each stage that repairs sets the
+# mark again after loading its database.
+proc keep_port_buffers {{skip ""}} {
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    if {$skip ne "" && [string match $skip [$bterm getName]]} {
+      continue
+    }
+    if {[regexp {^(BUF|HB)} [[[[lindex [$net getITerms] 0] getInst] getMaster] getName]]} {
+      $net setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "port buffers: $kept port nets kept out of repair"
+}
+
 proc load_stage {name} {
   global results_dir
   read_timing_views

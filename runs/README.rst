@@ -341,6 +341,46 @@ figures of run signoff-81e7541, written by the sign-off command's
      - 0
      - -
      - -
+   * - x3
+     - 42b436a with the port nets kept from repair after placement (netlist of 1f36c88)
+     - final
+     - +18.7 placed, -89.2 after the tree, -87.1 at global route, -81.0 after the routed repair
+     - -
+     - -77.5 shift (before the shift stage)
+     - -
+     - 0
+     - 109,869
+     - -
+   * - x5
+     - x3 with the port nets kept before placement and no clock-net repair after the tree
+     - final
+     - +18.1 placed, -4.3 after the tree, -11.5 at global route, -10.1 after the routed repair
+     - -
+     - +9.4 func, +5.7 shift after the shift stage
+     - -
+     - 0
+     - 111,843
+     - -
+   * - x8
+     - x5 with cell swaps after the routed repair (the flow of the commit that adds runs/scan_shift.rst)
+     - final, GDS and picture
+     - -4.3 after the tree, -11.5 at global route, +2.7 after the routed repair and swaps
+     - 0 routed
+     - +5.1 func, +5.1 shift after the shift stage
+     - -
+     - 0
+     - 111,843
+     - -
+   * - ir1
+     - the database of layout-0ad52b5 with the bumps as 16 um pads
+     - sign-off's power and drop checks alone: VDD 3.19%, VSS 2.45% at 86.9 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records
 -------
@@ -358,5 +398,6 @@ Records
    port_buffers
    v6_spacing
    ir_drop
+   scan_shift
    b0_rounds
    signoff_refrozen

@@ -167,3 +167,56 @@ e5's byte for byte). Sign-off timed it met at every corner: +0.9 ps at SS on
 +118.7 ps at FF (run signoff-0ad52b5, record "Sign-off of the refrozen
 netlist"), while the flow's own extraction reads -2.3 ps on the same path
 group.
+
+Clock-net repair and routed swaps
+---------------------------------
+
+Run x3 took the flow of layout-0ad52b5 with the port nets kept out of repair
+(record "Port buffers") and fell from -7.7 ps to -89.2 ps after the tree. The
+worst ends were the ``dec_tdata`` ports, launched from the read-pointer
+copies at 401 ps against a mean clock arrival near 305 ps::
+
+    30.7   34.5 ^ clkbuf_0_clk/Y (BUFx12_ASAP7_75t_L)
+    48.3   82.8 ^ clkbuf_leaf_0_clk/Y (BUFx12_ASAP7_75t_L)
+    67.3  150.0 ^ wire50249/Y (BUFx3_ASAP7_75t_R)
+    69.5  219.5 ^ clkbuf_2_2__f_clk/Y (BUFx12_ASAP7_75t_L)
+
+The tree builder had balanced a trunk of 136 um from the die's centre to a
+level-2 buffer in the east. The clock-net repair after the tree then found
+it too long and split it with one RVT BUFx3, which made the east quarter of
+the tree 67 ps late. On x3's placement the tree stage read -24.5 ps with
+the builder buffering every 60 um itself (a longer tree, 343 to 374 ps) and
++3.8 ps with no clock-net repair after the tree (288 to 321 ps, no clock pin
+over the slew limit), so that repair is gone from flow/clock.tcl.
+
+The routed repair still left ends of the lane short (run x5: -10.1 ps, the
+rotation registers behind the front end's filter outputs). The B0 rounds'
+cell swaps (Vt first, then size, kept only where the end gains and hold
+keeps 5 ps) now also run at the end of the A0 routed repair, aimed at
++5 ps. In run x8 (the whole flow again, from the floorplan) they changed 77
+cells on x5's routed database (64 Vt swaps, 12 sizes, then one more Vt
+swap) and took the stage from -10.1 ps to +2.7 ps, with hold at +5.1 ps.
+
+.. list-table:: Runs on the netlist of commit 1f36c88, at 740.7 ps (flow timer)
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - After the tree
+     - Global route
+     - Routed, repaired
+   * - x3
+     - e5 with port nets kept from repair (after placement)
+     - -89.2 ps
+     - -87.1 ps
+     - -81.0 ps
+   * - x5
+     - port nets kept before placement, no clock-net repair
+     - -4.3 ps
+     - -11.5 ps
+     - -10.1 ps
+   * - x8
+     - x5 with swaps after the routed repair (commit of this record)
+     - -4.3 ps
+     - -11.5 ps
+     - +2.7 ps

@@ -60,3 +60,44 @@ Fixes:
 VDD still misses 3%. The next step is the grid at the macros: via stacks and
 straps from M9 down to the macros' M4 supply pins where the drop map shows
 the worst nodes.
+
+Bump pads
+---------
+
+A bump is not a point: each is a 16 um square pad, which touches the M9
+strap of its net beneath it along 16 um. The sources had been one strap
+width (1.6 um) at each bump, so all of a bump's current entered M9 through
+one small square. The generator now gives each bump ten points along that
+length of its strap. The 16 um pads would have overlapped with VSS only
+5 um beside VDD, so the VSS columns now stand 25 um east of the VDD columns
+(VDD from 12.5 um, VSS from 37.5 um, both every 50 um, rows from 25 um):
+40 bumps and 400 points for each rail. The generator's check that a missing
+strap fails still holds (``make power-sources-fault``).
+
+Run ir1 took sign-off's power and drop checks alone (``--only power,ir``) on
+the database of layout-0ad52b5 with the new sources::
+
+    ir drop/VDD fail 3.1906 % (at most 3), 22.3 mV at
+        g_lane[0].u_lane.u_engine.link_delay[2][1][13]$_DFF_P_ (114.183, 82.89)
+    VSS: 2.45 % (17.1 mV), at clkbuf_0_srv_clk (207.8, 167.9)
+
+.. list-table:: Static drop at 86.9 mW
+   :header-rows: 1
+
+   * - Sources
+     - VDD
+     - VSS
+   * - one point per bump, VSS beside VDD (signoff-0ad52b5)
+     - 3.75%
+     - not finished
+   * - 16 um pads, VSS 25 um east (ir1)
+     - 3.19%
+     - 2.45%
+
+The worst VDD node is no longer at a macro. It lies in the lane's logic in
+the middle band, 8 um from a VDD bump, where the drop map (25 um tiles) is
+a broad bowl of 15 to 22 mV over the densest logic. The segment currents
+there run mostly along the M1 and M2 rails (19 mA of rail current in a
+20 um window against 1.8 mA up the stacks): the rails reach M9 only through
+the stacks under the M9 straps of their net, every 10 um, and a rail is
+0.018 um wide. Halving that distance is the next step.

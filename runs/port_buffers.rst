@@ -39,3 +39,13 @@ before::
 Its buffer from the step before global placement did not survive repair;
 the cause has not been traced. Functional setup met at every corner in the
 same run (+0.9 ps at SS), so the buffers cost no routed setup there.
+
+The lost buffer was traced in run x3. The database after placement already
+showed ``srv_tvalid`` driving logic directly (``remap37060 AND2x2`` and
+``u_srv_ingress._1835_``): the timing-driven placement's own repair had
+removed the buffer before the chains were stitched. The net from each port
+to its one buffer is now marked dont-touch right after the buffers are
+inserted, before global placement, and again when each later stage that
+repairs loads its database (the scan ports once their chains are stitched);
+the buffer itself can still be resized. In run x8 the mark held 496 port
+nets, and ``srv_tvalid`` kept its buffer through every stage.

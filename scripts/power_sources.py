@@ -2,18 +2,23 @@
 
     python3 scripts/power_sources.py FLOORPLAN.def OUT.toml
 
-Both rails have bumps on the same 50 um square pitch over the whole die,
-the first 25 um in from the die's corner. At each site the VDD bump feeds
-the nearest VDD strap on M9 and the VSS bump the nearest VSS strap, 5 um
-beside it, at the site's height. Sites outside the core are left out. Exits
-1 when a site over the core finds no strap of a net within half a strap
-pitch, or when the DEF has no rows or no M9 straps.
+Each rail has bumps on a 50 um square pitch over the whole die, in rows
+25 um from the die's south edge. VDD columns start 12.5 um from the west
+edge and VSS columns 25 um east of them, so neighbouring pads stand 25 um
+apart. A bump is a 16 um square pad, which touches the nearest strap of its
+net on M9 along 16 um: that length of strap is given as source points, one
+strap width apart. Sites outside the core are left out. Exits 1 when a site
+over the core finds no strap of its net within half a strap pitch, or when
+the DEF has no rows or no M9 straps.
 """
 import re
 import sys
 
 BUMP_PITCH = 50.0
-FIRST_BUMP = 25.0
+FIRST_ROW = 25.0
+FIRST_COLUMN = {"VDD": 12.5, "VSS": 37.5}
+PAD = 16.0
+STRAP_WIDTH = 1.6
 NETS = ("VDD", "VSS")
 STRAP_PITCH = 10.0
 LAYER = "M9"
@@ -67,10 +72,11 @@ def main():
             print(f"FAIL power sources: no {LAYER} straps on {net}")
             sys.exit(1)
         points = []
+        bumps = 0
         left, bottom, right, top = core
-        y = FIRST_BUMP
+        y = FIRST_ROW
         while y < height:
-            x = FIRST_BUMP
+            x = FIRST_COLUMN[net]
             while x < width:
                 if not (left <= x <= right and bottom <= y <= top):
                     x += BUMP_PITCH
@@ -80,13 +86,18 @@ def main():
                     print(f"FAIL power sources: {net} bump at ({x:.2f}, {y:.2f}) has no strap beneath it")
                     failed = True
                 else:
-                    points.append(f'["{LAYER}", {nearest[0]:.3f}, {y:.3f}]')
+                    bumps += 1
+                    steps = int(round((PAD - STRAP_WIDTH) / STRAP_WIDTH))
+                    for step in range(steps + 1):
+                        point_y = y - (PAD - STRAP_WIDTH) / 2 + step * STRAP_WIDTH
+                        if nearest[1] <= point_y <= nearest[2]:
+                            points.append(f'["{LAYER}", {nearest[0]:.3f}, {point_y:.3f}]')
                 x += BUMP_PITCH
             y += BUMP_PITCH
         lines.append(f"sources.{net} = [")
         lines.extend(f"  {point}," for point in points)
         lines.append("]")
-        print(f"power sources: {net} {len(points)} bumps")
+        print(f"power sources: {net} {bumps} bumps, {len(points)} points")
     if failed:
         sys.exit(1)
     with open(sys.argv[2], "w") as out:
