@@ -232,13 +232,14 @@ Latency review
        125 REs per 1,000 cycles that the throughput formula gave for N = 1.
      - minor
      - The rate is lower only in short windows. The lane's pacing is
-       stated: an RE at most once in seven cycles, and a token every eight
-       cycles, up to seven held. The lane makes up the waits of RE 0 (taken
-       13 cycles after RE 11 for a PRB that follows itself, 32 after a pilot
-       at RE 11, 38 at a window's start), so a window of S symbols takes the
-       larger of 96 S cycles and 77 S cycles plus its waits. The rate at
-       N = 1 is 125 in windows of 14 symbols and 104 in windows of one
-       symbol.
+       stated: a token every eight cycles, up to seven held, an RE at least
+       seven cycles after the last evaluated RE and five after any RE. The
+       lane makes up the waits of RE 0 (13 cycles after RE 11 for a PRB
+       that follows itself, 22 to 23 after a pilot at RE 11, 38 at a
+       window's start), so a window of S symbols takes the larger of 96 S
+       cycles and 77 S cycles plus its waits (57 for a symbol of NR DMRS
+       pilots). The rate at N = 1 is 125 in windows of 14 symbols and 104
+       in windows of one symbol.
      - ``+test=single_prb`` (full rate, within 2 of the stated rate): 125
        with LTE CRS and with NR DMRS in windows of 14 symbols, 104 in
        windows of one symbol
@@ -247,15 +248,22 @@ Latency review
        estimator has written the pilot's update back, and the specification
        states neither that time nor whether the 36 + k bound covers it.
      - serious
-     - The write-back time is stated: 23 cycles from the pilot's acceptance
-       when its lane is empty, 19 of them from the lane's take to the
-       write. Such a group meets the bound (35 + k). At one RE per 8
-       cycles the pilot can find REs queued ahead, which the lane does not
-       make up while it takes pilots at the estimator's rate, and the bound
-       is missed. The frozen RTL has no fix, and the miss is listed.
-     - ``+test=pilot_end`` fails: 49 + k against 36 + k, with the NR DMRS in
-       the last symbol and with a pilot at RE 11 of every symbol of a
-       one-PRB group; 35 + k with 16 PRBs and a pilot at RE 11
+     - The write-back time is stated. The first RTL missed the bound at one
+       RE per eight cycles (49 + k): RE 0 waited for the previous symbol's
+       pilot and its set-up, the lane made up one cycle per RE, and pilots
+       went at the estimator's one per eight cycles. After the freeze the
+       lane was changed (section "Review of the pilot path change" below):
+       pilots other than RE
+       0 and RE 11 skip the evaluation, a pilot goes to the estimator
+       directly, the set-up reads without waiting for the PRB's pilots and
+       takes a still outstanding pilot's row from the estimator's write, a
+       lone lane's estimator engine takes a pilot every four cycles, and
+       other REs move the pilot sequence to their symbol. The write lands
+       14 cycles after the pilot's acceptance, the row is complete 25
+       cycles after the take, and beat k leaves at 36 + k, with no margin.
+     - ``+test=pilot_end`` (bench-pilot): 36 + k with the NR DMRS in the
+       last symbol and with a pilot at RE 11 of every symbol of a one-PRB
+       group (49 + k before the change)
    * - L-4
      - One PRB alone, its 12 REs back to back: the last RE leaves 113 cycles
        later by the specification's figures, far above 36, since the lane
@@ -349,3 +357,82 @@ Review of the changes after freeze
        grant; the reset table now says so.
      - ``+test=reset_srv`` (reset in mid-traffic, rows against the model);
        the partly read FIFO is not set up on purpose.
+
+Review of the pilot path change
+-------------------------------
+
+The change of row L-3 (pilot pacing, direct pilot path, forwarded set-up
+row, a two-unit estimator engine for a lone lane, sequence warm-up) was
+reviewed by one reviewer given only the requirements and the changed plan.
+The reviewer checked the pacing rules with a small model of the plan's own
+figures; nothing of the project was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - P-1
+     - Lateness left over from earlier waits. With one PRB in every symbol
+       and 14-symbol windows back to back at exactly one RE per eight
+       cycles, the 38-cycle wait at each window's start is made up by one
+       cycle per evaluated RE only, so by the plan's figures the last pilot
+       of the second window is taken 6 cycles late with nothing queued
+       (42 + k). Likewise a burst that empties the token count, followed by
+       the group at one RE per eight cycles in phase with the token ticks,
+       leaves every RE waiting 7 cycles (42 + k). The token count and the
+       window-start wait were there before the change.
+     - serious
+     - None yet. Proposed: hold the estimator's and the metric row's writes
+       of a PRB until the decision unit's read, instead of holding its RE 0,
+       and drop the token count or make a full count a stated condition of
+       the bound. Listed as open.
+     - None: ``+test=pilot_end`` runs windows of three and of two symbols
+       back to back and meets 36 + k; no run has back-to-back 14-symbol
+       windows at exactly one RE per eight cycles or the burst case
+   * - P-2
+     - The wait of RE 0 after a pilot at RE 11 is given as 18 cycles in the
+       latency text and 22 to 23 in the table of waits; a queued RE 0
+       cannot be taken later than one that arrives later.
+     - serious
+     - The latency text gives the case that ``+test=pilot_end`` measures
+       (18 cycles, RE 0 arriving 8 cycles after the pilot). The table's
+       figure has not been traced again since the change and stands
+       unreconciled. The bound has no margin in that case.
+     - ``+test=pilot_end``: 36 + k
+   * - P-3
+     - Two pilots of one PRB five cycles apart (an NR DMRS symbol of pilots
+       only, ports alternating): the second pilot's row read would come
+       before the first one's write and lose its update.
+     - serious
+     - No fault in the design: the estimator takes a row still in its own
+       row stage or write register from there, not from the bank. The plan
+       did not say so and now does.
+     - Every run with NR DMRS at the full rate compares each decision beat,
+       channel fields included, with the bit-exact model
+       (``+test=detection`` and the others)
+   * - P-4
+     - The latency figures disagree: the pipeline budget table gives 32
+       cycles with 4 to spare, while the report of a row ending on a pilot
+       comes 25 cycles after the take (36 in all, none to spare).
+     - minor
+     - None yet; the budget table is to be made one with the text.
+     - ``+test=pilot_end``
+   * - P-5
+     - The 57-cycle symbol holds only where every RE is a pilot; with pilots
+       at every other RE the shortest symbol is 67 cycles.
+     - minor
+     - None: both stay under the 96 cycles of a symbol at the stated rate.
+     - None
+   * - P-6
+     - The sequence warm-up does nothing for a symbol whose RE 0 is a pilot
+       (LTE CRS with NID mod 3 = 0, or DMRS group 0), which then waits for
+       a full restart of the generator, a time the plan does not give.
+     - minor
+     - None yet. The full-rate runs with such symbols keep 125 REs per
+       1,000 cycles.
+     - ``+test=workload`` (the sustained workload, which measures the rate)

@@ -255,8 +255,8 @@ A group's k-th decision beat leaves within 36 + k ``clk`` cycles of the
 acceptance of the last RE of the group's last PRB, when the REs of a PRB
 arrive no faster than one per eight cycles and ``dec_tready`` is high. When a
 PRB's REs arrive back to back they queue at the lane, and the bound becomes
-124 + k cycles. A group that ends on a neighbour pilot at one RE per eight
-cycles can take up to 49 + k cycles, a listed miss of the specification.
+124 + k cycles. A group that ends on a neighbour pilot meets the same
+36 + k bound at one RE per eight cycles.
 The block has one lane and takes 125 REs per 1,000 cycles.
 
 Scan
@@ -307,7 +307,7 @@ Power
 The block has one supply, ``VDD`` (0.7 V nominal), with ``VSS``. Its grid
 has rails on M1 and M2 along the rows, straps on M8 (0.36 um every 1.62 um
 for each net over the rows, 1.6 um every 10 um over the macros) and straps
-on M9 (1.6 um wide, each net every 10 um, ``VDD`` and ``VSS`` 5 um apart).
+on M9 (1.6 um wide, each net every 5 um, ``VDD`` and ``VSS`` 2.5 um apart).
 The M9 straps are the block's supply pins.
 
 The block is fed from the chip's bumps directly above it. The drop analysis

@@ -351,7 +351,9 @@ Each RE is steered to lane ``prb mod LANES`` with the values that apply to it
 (noise term, window number, pilot flag and port, the pilot symbol, and
 whether the symbol is the window's last). The ingress keeps a credit count of
 9 per lane FIFO and sends an RE only with a credit. A pilot RE waits at the
-ingress for its two sequence bits.
+ingress for its two sequence bits. Every other RE moves the sequence
+generator to its own symbol and index without waiting, so that the first
+pilot of a symbol does not wait for the generator to restart.
 
 For each PRB of a window's last symbol, at its RE 11, and at the last beat of
 that symbol, the ingress queues a close-order entry for the decision unit:
@@ -363,22 +365,29 @@ order in which lanes finish their PRBs does not matter.
 Lanes
 ~~~~~
 
-A lane takes one RE per eight cycles, pilot REs included. Its FIFO holds 9
-REs. At RE 0 of a PRB it reads the PRB's serving row (192 bits) and
+A lane takes one RE per eight cycles on average, pilot REs included. Its FIFO
+holds 9 REs. At RE 0 of a PRB it reads the PRB's serving row (192 bits) and
 interferer row (256 bits), and holds them for the PRB's twelve REs, so that a
 row written meanwhile takes effect from the next symbol. It then computes the
 per-PRB terms. Each RE passes serving cancellation and the matched filter,
-streamed by antenna. A pilot RE's y' goes to the estimator. Other REs are
-evaluated for all 24 hypotheses in the next eight-cycle slot and added into
-the RE sum. At RE 11 the lane reads the PRB's metric row, adds the RE sum and
-writes it back.
+streamed by antenna. A pilot RE's y' goes to the estimator antenna by antenna
+as it is cancelled, or through a staging register while the estimator still
+holds the previous pilot. Other REs are evaluated for all 24 hypotheses and
+added into the RE sum. A pilot skips the evaluation, except at RE 0 and RE
+11, where it passes through the evaluation and adds nothing, because RE 0
+clears the RE sum and RE 11 updates the row. At RE 11 the lane reads the
+PRB's metric row, adds the RE sum and writes it back.
 
 A lane holds the RE 0 of a PRB while a pilot of that PRB that it sent to the
 estimator has not been written back, so every symbol uses the channel that
-includes all earlier pilots. In a window's last symbol it reports the PRB's
-row as complete only once that PRB has no pilot outstanding. It holds the
-RE 0 of a PRB whose row is complete but not yet read by the decision unit, so
-that no row of a new window overwrites a row that is still to be decided.
+includes all earlier pilots. It reads the PRB's rows without waiting for
+those pilots. Where one is still outstanding at the read, the lane takes the
+interferer row and its Gram terms from the estimator's write of the PRB's
+last pilot, which the estimator holds in the cycle after the write. In a
+window's last symbol it reports the PRB's row as complete only once that PRB
+has no pilot outstanding. It holds the RE 0 of a PRB whose row is complete
+but not yet read by the decision unit, so that no row of a new window
+overwrites a row that is still to be decided.
 
 Decision
 ~~~~~~~~
@@ -504,31 +513,42 @@ cycles more at 8 cycles each, so the latency at the full rate is at most
 unread row ends before the last RE can be accepted, so it moves the wait to
 the stream and does not add to this bound.
 
-The estimator writes a pilot's update into the interferer row 23 cycles
-after the pilot RE is accepted, when nothing is queued ahead of the pilot in
-its lane: 4 cycles in the ingress and 19 from the lane's take of the pilot
+A pilot of a PRB whose previous pilot has not yet been written takes the
+interferer row from the estimator's row stage or write register instead of
+the bank, so every update builds on the one before. The estimator writes a
+pilot's update into the interferer row 14 cycles after the pilot RE is
+accepted, when nothing is queued ahead of the pilot in
+its lane: 4 cycles in the ingress and 10 from the lane's take of the pilot
 to the write. A read in the next cycle returns the updated row. When the
-last RE of a group is a pilot, the lane reports the row complete after this
-write, the decision unit reads the row 7 cycles later, and beat k leaves
-35 + k cycles after the pilot, within the bound. At one RE per eight cycles
-the bound does not cover such a group, and the design misses it there. A
-PRB's RE 0 can wait for the PRB's set-up or for an earlier pilot of the PRB
-while the REs behind it are accepted, and a lane takes pilots no faster than
-the estimator, one per eight cycles, so it does not make up that wait before
-a pilot at the end of the symbol. The pilot then waits up to 14 cycles
-behind queued REs, and beat k leaves up to 49 + k cycles after it
-(``+test=pilot_end``, a listed miss).
+last RE of a group is a pilot, the lane reports the row complete once both
+this write and the metric row's write are done, 25 cycles after the take,
+since the metric row is written later than the pilot's update. The decision
+unit reads the row 7 cycles after the report, so beat k leaves 36 + k cycles
+after the pilot, within the bound.
+
+At one RE per eight cycles a PRB's RE 0 can wait for the PRB's set-up or for
+an earlier pilot of the PRB while the REs behind it are accepted. The lane
+makes up one cycle of that wait for each evaluated RE and three for each
+pilot that skips the evaluation. The tightest case is a one-PRB group whose
+symbols each end on a pilot at RE 11 (``+test=pilot_end``). RE 0 of its last
+symbol is taken 18 cycles after the previous pilot, 10 cycles after it
+arrives, and the lane has made that up by RE 10, so the last pilot finds
+nothing queued and beat k leaves 36 + k cycles after it, at the bound. The
+bound has no margin there.
 
 With N PRBs in a symbol, N of 2 or more, each lane takes
 ``125 N / (LANES * ceil(N / LANES))`` REs per 1,000 cycles, which is 125 when
 N is a multiple of ``LANES``.
 
-A lane takes an RE only when it holds a token and its previous RE is at
-least seven cycles back. It gains a token every eight cycles and holds at
-most seven, so it takes one RE per eight cycles on average and makes up a
-wait of up to 56 cycles. Pilot REs are taken at most one per eight cycles.
-With one PRB in each symbol the PRB follows itself, and its RE 0 is taken
-after its RE 11 as the table gives.
+A lane takes an RE only when it holds a token, its last evaluated RE is at
+least seven cycles back and its previous RE at least five. The front end
+holds an evaluated RE's z for seven cycles. A pilot's y' is complete in the
+fifth cycle after its take, when a staged pilot moves on to the estimator,
+and the estimator takes a pilot every four cycles. The lane gains a token
+every eight cycles and holds at most seven, so it takes one RE per eight
+cycles on average and makes up a wait of up to 56 cycles. With one PRB in
+each symbol the PRB follows itself, and its RE 0 is taken after its RE 11 as
+the table gives.
 
 .. list-table:: Wait of RE 0 after the same PRB's RE 11
    :header-rows: 1
@@ -536,14 +556,14 @@ after its RE 11 as the table gives.
    * - Case
      - Cycles
    * - within a window (the PRB's set-up)
-     - 13 to 16 (16 after an LTE CRS symbol)
+     - 13
    * - RE 11 is a pilot (the estimator's write)
-     - 32
+     - 22 to 23
    * - at a window's start (the decision unit's read of the row)
      - 38
 
 A window of S symbols takes the larger of 96 S cycles and the sum of 77
-cycles per symbol (up to 88 for a symbol of pilots) and these waits.
+cycles per symbol (57 for a symbol of NR DMRS pilots) and these waits.
 Windows of 14 symbols take 96 S cycles and keep 125 REs per 1,000 cycles;
 windows of one symbol take 115 cycles, which gives 104 (``+test=single_prb``).
 
@@ -590,8 +610,9 @@ more than the 110,000 synthesized cells that one sign-off level holds on
 this machine. ``LANES`` is therefore 1, which the specification accepts
 where two lanes exceed what one sign-off level holds, and the block takes 125
 REs per 1,000 cycles. The netlist of the first freeze, synthesized at high
-effort, had 83,145 cells; that of the present freeze, synthesized at 715 ps,
-has 83,488.
+effort, had 83,145 cells; that of the second, synthesized at 715 ps, had
+83,488, and that of the present freeze, with the pilot path change, has
+84,215.
 
 .. list-table:: Cells by unit
    :header-rows: 1
@@ -707,8 +728,10 @@ rows below the serving pins.
     west: re_*        south: clk, rst_n, scan_* (centre)       east: dec_*
 
 Signals use M1 to M7. The grid has M1 and M2 rails, straps on M8
-(horizontal) and M9 (vertical), and via stacks to the rails and to the
-macros' M4 supply pins. The stacks place single V6 cuts 78 nm apart, since
+(horizontal) and M9 (vertical, each net every 5 um), and via stacks to the
+rails and to the macros' M4 supply pins. The rails are 0.018 um wide, so
+the M9 pitch, which sets the distance from a cell to the nearest stack of
+its net, decides most of the drop in the dense logic. The stacks place single V6 cuts 78 nm apart, since
 the grid generator's two-cut arrays set them 34 nm apart against the 45 nm
 V6 spacing of the kit's rules.
 

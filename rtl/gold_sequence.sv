@@ -7,7 +7,10 @@ module gold_sequence
   input  logic sequence_valid,
   input  sequence_request_t sequence_request,
   output logic sequence_ready,
-  output logic [1:0] sequence_bits
+  output logic [1:0] sequence_bits,
+
+  // a request that only moves the generator, with no answer
+  input  logic sequence_warm
 );
 
   localparam int LENGTH = 31;
@@ -156,8 +159,8 @@ module gold_sequence
   logic restart;
   logic advance;
 
-  assign restart = sequence_valid & ~hit & ~busy & (~key_match | (window_valid & (request_chunk < window_chunk)));
-  assign advance = sequence_valid & ~hit & ~busy & ~restart & window_valid;
+  assign restart = (sequence_valid | sequence_warm) & ~hit & ~busy & (~key_match | (window_valid & (request_chunk < window_chunk)));
+  assign advance = (sequence_valid | sequence_warm) & ~hit & ~busy & ~restart & window_valid;
 
   // the request stays until it is answered, so the factor registers follow it
   always_ff @(posedge clk) begin

@@ -5,6 +5,7 @@ module ich_estimator
   input  logic reset,
 
   input  logic sequence_valid,
+  input  logic sequence_warm,
   input  sequence_request_t sequence_request,
   output logic sequence_ready,
   output logic [1:0] sequence_bits,
@@ -13,6 +14,7 @@ module ich_estimator
   input  pilot_item_t pilot_item [LANES],
   output logic [LANES-1:0] pilot_ready,
   output logic [LANES-1:0] pilot_written,
+  output logic [INTERFERER_BITS-1:0] pilot_row [LANES],
 
   output logic rd_valid,
   output logic [9:0] rd_prb,
@@ -26,9 +28,9 @@ module ich_estimator
   input  logic wr_ready
 );
 
-  // an engine serves two lanes or one, with a unit (the I or Q part of one antenna) for
-  // each, and so takes a pilot per four or eight cycles; a PRB stays with its lane, so
-  // no PRB is in two engines
+  // an engine serves two lanes or one, with two units (the I and Q parts of one antenna),
+  // and so takes a pilot per four cycles; a PRB stays with its lane, so no PRB is in two
+  // engines
   localparam int ENGINES = (LANES + 1) / 2;
   localparam int ENGINE_BITS = (ENGINES > 1) ? $clog2(ENGINES) : 1;
 
@@ -36,6 +38,7 @@ module ich_estimator
     .clk(clk),
     .reset(reset),
     .sequence_valid(sequence_valid),
+    .sequence_warm(sequence_warm),
     .sequence_request(sequence_request),
     .sequence_ready(sequence_ready),
     .sequence_bits(sequence_bits)
@@ -54,7 +57,7 @@ module ich_estimator
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
     localparam int FIRST = 2 * e;
     localparam int SERVED = (LANES - FIRST > 1) ? 2 : 1;
-    localparam int UNITS = SERVED;
+    localparam int UNITS = 2;
     localparam int STEPS = 8 / UNITS;
     localparam int STEP_BITS = $clog2(STEPS);
     localparam int FIRST_STEPS = 3 - UNITS;
@@ -170,7 +173,7 @@ module ich_estimator
         .clk(clk),
         .received_i(received_i),
         .received_q(received_q),
-        .quadrature((UNITS > 1) ? 1'(u) : step[0]),
+        .quadrature(1'(u)),
         .bits(item.bits),
         .estimate(estimate_values[12*u +: 12])
       );
@@ -245,7 +248,8 @@ module ich_estimator
     assign ready_held = occupied & entry_estimated & (match_row ? move : (match_write & (write_summed | write_landed)));
     assign ready_response = occupied & entry_estimated & ~match_row & ~match_write & waiting & row_free;
     assign head_ready = ready_held | (ready_response & engine_rsp_valid[e]);
-    assign land = engine_rsp_valid[e] & waiting & ~ready_response & (~write_valid | write_transfer) & ~move;
+    // nothing lands in a transfer, so that the lane can take the written row a cycle later
+    assign land = engine_rsp_valid[e] & waiting & ~ready_response & ~write_valid & ~move;
 
     // only the pilot's own diagonal is summed; the other port's does not change, and
     // every write keeps a row consistent, so it comes with the source row
@@ -304,7 +308,7 @@ module ich_estimator
     // leaves, and the last step waits for the move
     assign move = row_valid & (row_step == STEP_BITS'(STEPS - 1)) & ~write_valid;
     assign issue = row_valid & ((row_step != STEP_BITS'(STEPS - 1)) | move);
-    assign turn = row_valid & (row_step != STEP_BITS'(STEPS - 1)) & ((UNITS > 1) | row_step[0]);
+    assign turn = row_valid & (row_step != STEP_BITS'(STEPS - 1));
     assign row_turned = {row_channel[47:0], row_channel[191:48]};
 
     always_comb begin
@@ -318,7 +322,7 @@ module ich_estimator
         source = row_turned;
         estimate = '0;
         for (int a = 1; a < 4; a++) begin
-          if (((UNITS > 1) ? int'(row_step) : int'(row_step) / 2) == a - 1) begin
+          if (int'(row_step) == a - 1) begin
             estimate = entry_estimate[24*a +: 24];
           end
         end
@@ -380,11 +384,11 @@ module ich_estimator
       end
     end
 
-    // parts of the bottom antenna; with one unit the Q part follows the I part
+    // I and Q parts of the bottom antenna
     always_comb begin
       for (int u = 0; u < UNITS; u++) begin
         logic part;
-        part = (UNITS > 1) ? 1'(u) : row_step[0];
+        part = 1'(u);
         gram_first[12*u +: 12] = part ? row_channel[23:12] : row_channel[11:0];
         gram_second[12*u +: 12] = part ? row_channel[47:36] : row_channel[35:24];
         gram_crossed[12*u +: 12] = part ? row_channel[35:24] : row_channel[47:36];
@@ -400,7 +404,6 @@ module ich_estimator
       .issue(issue),
       .issue_first(row_step == '0),
       .issue_last(row_step == STEP_BITS'(STEPS - 1)),
-      .issue_quadrature((UNITS == 1) & row_step[0]),
       .first(gram_first),
       .second(gram_second),
       .crossed(gram_crossed),
@@ -485,6 +488,11 @@ module ich_estimator
     end
 
     assign pilot_written[FIRST +: SERVED] = written;
+
+    // written rows for the lanes' set-up
+    for (genvar k = 0; k < SERVED; k++) begin : g_row
+      assign pilot_row[FIRST + k] = engine_wr_data[e];
+    end
   end
 
   // bank ports shared by the engines

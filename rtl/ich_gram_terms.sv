@@ -4,11 +4,10 @@ module ich_gram_terms #(
   input  logic clk,
   input  logic reset,
 
-  // parts of one antenna, I then Q, or one part with the quadrature flag
+  // parts of one antenna, I then Q
   input  logic issue,
   input  logic issue_first,
   input  logic issue_last,
-  input  logic issue_quadrature,
   input  logic [12*PARTS-1:0] first,
   input  logic [12*PARTS-1:0] second,
   input  logic [12*PARTS-1:0] crossed,
@@ -51,7 +50,6 @@ module ich_gram_terms #(
   logic held_valid;
   logic held_first;
   logic held_last;
-  logic held_quadrature;
   logic [23:0] held_square;
   logic signed [24:0] held_real;
   logic signed [24:0] held_cross;
@@ -67,7 +65,6 @@ module ich_gram_terms #(
   always_ff @(posedge clk) begin
     held_first <= issue_first;
     held_last <= issue_last;
-    held_quadrature <= issue_quadrature;
     held_square <= square;
     held_real <= real_product;
     held_cross <= cross_product;
@@ -91,11 +88,7 @@ module ich_gram_terms #(
       real_total = real_sum + 27'(held_real);
       cross_total = cross_sum;
     end
-    if (held_quadrature) begin
-      cross_total = cross_total - 27'(held_cross);
-    end else begin
-      cross_total = cross_total + 27'(held_cross);
-    end
+    cross_total = cross_total + 27'(held_cross);
   end
 
   always_ff @(posedge clk) begin

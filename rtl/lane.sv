@@ -35,6 +35,7 @@ module lane
   output pilot_item_t pilot_item,
   input  logic pilot_ready,
   input  logic pilot_written,
+  input  logic [INTERFERER_BITS-1:0] pilot_row,
 
   // completed rows of last symbols
   output logic done_valid,
@@ -49,10 +50,13 @@ module lane
     end
   end
 
-  // an RE is taken at most once per seven cycles, and on average once per
-  // eight through a token count, so that a lane held back at the start of a
-  // PRB catches up within a few PRBs
+  // Pilots other than RE 0 and RE 11 skip the evaluation. An RE is taken at
+  // least seven cycles after the last evaluated RE, whose z the front end
+  // holds that long, and at least five after any RE. A token count keeps the
+  // average at one RE per eight cycles, so that a lane held back at the start
+  // of a PRB catches up.
   localparam int SPACING = 7;
+  localparam int FRONT_SPACING = 5;
   localparam int TOKENS = 7;
 
   localparam int STAGES = 23;
@@ -63,6 +67,7 @@ module lane
   logic [STAGES-1:0] first;
   logic [STAGES-1:0] last;
   logic [STAGES-1:0] pilot;
+  logic [STAGES-1:0] evaluated;
 
   // the RE to be taken next
   logic fifo_empty;
@@ -175,10 +180,11 @@ module lane
   // PRB set-up, overlapping the REs of the PRB in hand. A PRB that follows
   // itself waits until its previous REs are all taken, so that the tracker
   // knows their pilots.
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     SETUP_IDLE,
     SETUP_REQUEST,
     SETUP_WAIT,
+    SETUP_FORWARD,
     SETUP_BUILD
   } setup_state_t;
 
@@ -195,8 +201,31 @@ module lane
   assign setup_start = (setup_state == SETUP_IDLE) & candidate_valid
                        & ~(|(live[12:0] & first[12:0]))
                        & ~(current_open & (candidate_prb == context_prb))
-                       & ~pilot_hit[0] & ~done_hit & (~candidate_last | done_space);
-  assign capture = (setup_state == SETUP_WAIT) & chan_rsp_valid;
+                       & ~done_hit & (~candidate_last | done_space);
+
+  // The rows are read without waiting for the PRB's pilots. Where one is
+  // still outstanding at the read, the interferer row and its terms come
+  // instead from the estimator's write of the last one, which pilot_row
+  // holds in the cycle of pilot_written.
+  logic forward_needed;
+  logic forward;
+  logic response;
+
+  assign response = (setup_state == SETUP_WAIT) & chan_rsp_valid;
+  assign forward = forward_needed & pilot_written & ~pilot_hit[0];
+  assign capture = (response & (~forward_needed | forward)) | ((setup_state == SETUP_FORWARD) & forward);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      forward_needed <= 1'b0;
+    end else begin
+      if ((setup_state == SETUP_REQUEST) & chan_req_ready) begin
+        forward_needed <= pilot_hit[0];
+      end else if (capture) begin
+        forward_needed <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -232,7 +261,14 @@ module lane
           end
         end
         SETUP_WAIT: begin
-          if (chan_rsp_valid) begin
+          if (capture) begin
+            setup_state <= SETUP_BUILD;
+          end else if (chan_rsp_valid) begin
+            setup_state <= SETUP_FORWARD;
+          end
+        end
+        SETUP_FORWARD: begin
+          if (capture) begin
             setup_state <= SETUP_BUILD;
           end
         end
@@ -291,7 +327,7 @@ module lane
 
   clock_gate u_gate_pending (
     .clk(clk),
-    .enable(capture | reset),
+    .enable(response | (forward_needed & pilot_written) | reset),
     .test_enable(scan_en),
     .gclk(pending_clock)
   );
@@ -303,8 +339,17 @@ module lane
     .gclk(row_clock)
   );
 
+  // a forwarded row is taken at every write while one is needed, the last
+  // being the PRB's own
   always_ff @(posedge pending_clock) begin
-    pending_row <= chan_rsp_data[SERVING_BITS+CHANNEL_BITS-1:0];
+    if (response) begin
+      pending_row[SERVING_BITS-1:0] <= chan_rsp_data[SERVING_BITS-1:0];
+    end
+    if (forward_needed) begin
+      pending_row[SERVING_BITS+:CHANNEL_BITS] <= pilot_row[CHANNEL_BITS-1:0];
+    end else begin
+      pending_row[SERVING_BITS+:CHANNEL_BITS] <= chan_rsp_data[SERVING_BITS+:CHANNEL_BITS];
+    end
   end
 
   always_ff @(posedge row_clock) begin
@@ -336,14 +381,14 @@ module lane
 
   // product unit Y takes the set-up's operations in cycles that no RE
   // taken so far uses
-  assign product_free = ~(|live[8:3]);
+  assign product_free = ~(|evaluated[8:3]);
 
   lane_prb_terms u_prb_terms (
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
     .start(capture),
-    .gram_in(chan_rsp_data[447:384]),
+    .gram_in(forward_needed ? pilot_row[INTERFERER_BITS-1:CHANNEL_BITS] : chan_rsp_data[447:384]),
     .noise_in(setup_noise),
     .product_free(product_free),
     .previous_taken(previous_taken),
@@ -467,17 +512,32 @@ module lane
 
   assign move = staging_full & (~pilot_valid | pilot_ready);
 
+  // a pilot taken while the output is free goes straight to it, one antenna
+  // a cycle, and is offered from t = 1
+  logic [3:0] direct;
+  logic direct_take;
+
+  assign direct_take = take & next_pilot & ~pilot_valid & ~staging_full;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      direct <= '0;
+    end else begin
+      direct <= {direct[2:0], direct_take};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       staging_full <= 1'b0;
       pilot_valid <= 1'b0;
     end else begin
-      if (live[3] & pilot[3]) begin
+      if (live[3] & pilot[3] & ~direct[3]) begin
         staging_full <= 1'b1;
       end else if (move) begin
         staging_full <= 1'b0;
       end
-      if (move) begin
+      if (move | (live[0] & direct[0])) begin
         pilot_valid <= 1'b1;
       end else if (pilot_ready) begin
         pilot_valid <= 1'b0;
@@ -493,13 +553,13 @@ module lane
   );
 
   always_ff @(posedge staging_clock) begin
-    if (take) begin
+    if (take & next_pilot) begin
       staging_prb <= (next_index == 4'd0) ? waiting_prb : context_prb;
       staging_port <= next_port;
       staging_bits <= next_bits;
     end
     for (int antenna = 0; antenna < 4; antenna++) begin
-      if (live[antenna] & pilot[antenna]) begin
+      if (live[antenna] & pilot[antenna] & ~direct[antenna]) begin
         staging_yp[30*antenna+:30] <= cancelled;
       end
     end
@@ -509,26 +569,43 @@ module lane
 
   clock_gate u_gate_output (
     .clk(clk),
-    .enable(move | reset),
+    .enable(move | direct_take | (|(live[3:0] & direct)) | reset),
     .test_enable(scan_en),
     .gclk(output_clock)
   );
 
   always_ff @(posedge output_clock) begin
-    pilot_item.prb <= staging_prb;
-    pilot_item.port <= staging_port;
-    pilot_item.bits <= staging_bits;
-    pilot_item.yp <= staging_yp;
+    if (move) begin
+      pilot_item.prb <= staging_prb;
+      pilot_item.port <= staging_port;
+      pilot_item.bits <= staging_bits;
+      pilot_item.yp <= staging_yp;
+    end
+    if (direct_take) begin
+      pilot_item.prb <= (next_index == 4'd0) ? waiting_prb : context_prb;
+      pilot_item.port <= next_port;
+      pilot_item.bits <= next_bits;
+    end
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      if (live[antenna] & direct[antenna]) begin
+        pilot_item.yp[30*antenna+:30] <= cancelled;
+      end
+    end
   end
 
   // taking an RE
   logic take_prb_ready;
+  logic next_evaluated;
+  logic spaced;
 
   assign take_prb_ready = (next_index != 4'd0) | ((setup_state == SETUP_BUILD) & terms_ready & row_ready);
+  assign next_evaluated = ~next_pilot | (next_index == 4'd0) | (next_index == 4'd11);
+  assign spaced = ~(|live[FRONT_SPACING-2:0]) & ~(|evaluated[SPACING-2:0]);
 
-  assign take = next_valid & (tokens != 3'd0) & ~(|live[SPACING-2:0]) & take_prb_ready
+  // a pilot may follow another once the staged one moves out in this cycle
+  assign take = next_valid & (tokens != 3'd0) & spaced & take_prb_ready
                 & ((next_index != 4'd11) | (row_state == ROW_HELD))
-                & (~next_pilot | (~staging_full & ~tracker_full));
+                & (~next_pilot | ((~staging_full | move) & ~tracker_full));
 
   lane_fifo #(
     .WIDTH(ENTRY_BITS),
@@ -547,9 +624,11 @@ module lane
   always_ff @(posedge clk) begin
     if (reset) begin
       live <= '0;
+      evaluated <= '0;
       credit <= 1'b0;
     end else begin
       live <= {live[STAGES-2:0], take};
+      evaluated <= {evaluated[STAGES-2:0], take & next_evaluated};
       credit <= take;
     end
   end
@@ -584,7 +663,7 @@ module lane
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
-    .live(live),
+    .live(evaluated),
     .first(first),
     .last(last),
     .pilot(pilot),
@@ -620,7 +699,7 @@ module lane
   logic [9:0] query_prb [2];
   logic [9:0] head_prb;
 
-  assign query_prb[0] = candidate_prb;
+  assign query_prb[0] = chan_req_prb;
   assign query_prb[1] = head_prb;
 
   lane_pilot_tracker u_pilot_tracker (

@@ -91,6 +91,7 @@ module naics
 
   // pilot sequence
   logic sequence_valid;
+  logic sequence_warm;
   sequence_request_t sequence_request;
   logic sequence_ready;
   logic [1:0] sequence_bits;
@@ -121,6 +122,7 @@ module naics
   pilot_item_t pilot_item [LANES];
   logic [LANES-1:0] pilot_ready;
   logic [LANES-1:0] pilot_written;
+  logic [INTERFERER_BITS-1:0] pilot_row [LANES];
 
   // lanes to decision
   logic [LANES-1:0] done_valid;
@@ -167,6 +169,7 @@ module naics
     .lane_item(lane_in_item),
     .lane_credit(lane_credit),
     .sequence_valid(sequence_valid),
+    .sequence_warm(sequence_warm),
     .sequence_request(sequence_request),
     .sequence_ready(sequence_ready),
     .sequence_bits(sequence_bits),
@@ -198,6 +201,7 @@ module naics
     .clk(clk),
     .reset(main_reset),
     .sequence_valid(sequence_valid),
+    .sequence_warm(sequence_warm),
     .sequence_request(sequence_request),
     .sequence_ready(sequence_ready),
     .sequence_bits(sequence_bits),
@@ -205,6 +209,7 @@ module naics
     .pilot_item(pilot_item),
     .pilot_ready(pilot_ready),
     .pilot_written(pilot_written),
+    .pilot_row(pilot_row),
     .rd_valid(est_rd_valid),
     .rd_prb(est_rd_prb),
     .rd_ready(est_rd_ready),
@@ -244,6 +249,7 @@ module naics
       .pilot_item(pilot_item[k]),
       .pilot_ready(pilot_ready[k]),
       .pilot_written(pilot_written[k]),
+      .pilot_row(pilot_row[k]),
       .done_valid(done_valid[k]),
       .done_prb(done_prb[k]),
       .done_ready(done_ready[k])

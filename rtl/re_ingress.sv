@@ -17,6 +17,7 @@ module re_ingress
   input  logic [LANES-1:0] lane_credit,
 
   output logic sequence_valid,
+  output logic sequence_warm,
   output sequence_request_t sequence_request,
   input  logic sequence_ready,
   input  logic [1:0] sequence_bits,
@@ -152,6 +153,9 @@ module re_ingress
 
   // a pilot's bits are kept once answered, should its lane have no credit yet
   assign sequence_valid = second_valid & second_item.pilot & ~bits_held;
+  // other REs warm the generator for their symbol, so that its first pilot
+  // does not wait for a restart
+  assign sequence_warm = second_valid & ~second_item.pilot;
   assign sequence_request = second_request;
   assign bits_ready = ~second_item.pilot | bits_held | (sequence_valid & sequence_ready);
   assign pilot_bits = bits_held ? held_bits : sequence_bits;
