@@ -220,3 +220,19 @@ swap) and took the stage from -10.1 ps to +2.7 ps, with hold at +5.1 ps.
      - -4.3 ps
      - -11.5 ps
      - +2.7 ps
+
+Useful skew at the routed stage (tried, not kept)
+-------------------------------------------------
+
+On the netlist of the pilot path change (run x9) the routed repair and the
+swaps left -14.1 ps, on the lane's ``x_level`` registers and the estimator's
+``row_channel`` registers. Most of those flip-flops' own outputs had 30 to
+53 ps to spare at 740.7 ps, so run x10 tried useful skew on the routed
+database ahead of the swaps: each flip-flop that missed the 5 ps margin and
+whose outputs kept 30 ps was moved onto a new clock net behind one
+BUFx2. It moved 490 flip-flops on 99 clock nets, but not the ``x_level``
+registers, which had less than 30 ps at that point, and it cost 36 hold
+delay cells; the stage ended at -17.3 ps against -14.1 ps without it. The
+step was taken out again. Choosing the flip-flops by their own missing
+slack, and timing each one again after its move, would be the next form
+of it.

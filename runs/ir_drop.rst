@@ -101,3 +101,37 @@ there run mostly along the M1 and M2 rails (19 mA of rail current in a
 20 um window against 1.8 mA up the stacks): the rails reach M9 only through
 the stacks under the M9 straps of their net, every 10 um, and a rail is
 0.018 um wide. Halving that distance is the next step.
+
+M9 strap pitch
+--------------
+
+Run x6 took the flow of that time with the M9 straps of each net every 5 um
+instead of 10 um (VDD and VSS 2.5 um apart, 1.6 um wide), so that every
+rail reaches a stack of its net within 2.5 um. Run ir2 then took sign-off's
+power and drop checks alone on x6's routed database, with the pad sources
+regenerated for the new straps::
+
+    ir: drop/VDD 2.16 % (15.1 mV), drop/VSS 1.79 % (12.5 mV) at 86.7 mW
+
+.. list-table:: Static drop, pad sources
+   :header-rows: 1
+
+   * - M9 pitch for each net
+     - VDD
+     - VSS
+     - Run
+   * - 10 um
+     - 3.19%
+     - 2.45%
+     - ir1 (database of layout-0ad52b5)
+   * - 5 um
+     - 2.16%
+     - 1.79%
+     - ir2 (database of run x6)
+
+The stacks under the added straps cost routing room on M3 to M7: x6 read
+-28.4 ps at global route against -11.5 ps for the same netlist with the
+10 um pitch (run x5), and -2.4 ps after the routed repair against -10.1 ps,
+so the loss at global route was made up on the routed database. The pitch
+is now 5 um in flow/floorplan.tcl, and scripts/power_sources.py looks for
+a strap within half that pitch.
