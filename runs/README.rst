@@ -381,6 +381,56 @@ figures of run signoff-81e7541, written by the sign-off command's
      - -
      - -
      - -
+   * - x6
+     - the flow of 42b436a with the M9 straps every 5 um (netlist of 1f36c88)
+     - final, GDS
+     - +17.5 placed, +3.4 after the tree, -28.4 at global route, -2.4 after the routed repair
+     - -
+     - +5.2 func
+     - -
+     - 0
+     - 115,193
+     - -
+   * - ir2
+     - the database of x6
+     - sign-off's power and drop checks alone: VDD 2.16%, VSS 1.79% at 86.7 mW
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - bench-pilot
+     - be70595 (the pilot path change), run bench2
+     - sign-off's bench and coverage: 12 runs pass; pilot_end 36 + k, dmrs_end 36 + k, latency 35, full_rate 124, single_prb 125/125/104; lines 99.26%, branches 98.63%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - x9
+     - the flow of 308b03b on the netlist of the pilot path change (84,215 cells)
+     - final
+     - -43.4 placed, -33.1 after the tree, -94.8 at global route, -14.1 after the routed repair and swaps
+     - -0.13 routed
+     - +5.0
+     - -
+     - 0
+     - 118,360
+     - -
+   * - x10
+     - x9's routed database with useful skew ahead of the swaps
+     - routed repair
+     - -17.3 (not kept)
+     - -
+     - +0.1
+     - -
+     - 0
+     - 118,489
+     - -
 
 Records
 -------
