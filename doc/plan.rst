@@ -799,6 +799,13 @@ Two changes followed, each with its reason in the run records "Static IR
 drop" and "Functional setup at the slow corner": a clock gate for each SRAM
 (the power and IR reports) and the sweep's zero data forced at each macro by
 a flag copy of its own (a timing report). Both had the design review of the
-section "Review of the changes after freeze". The RTL is frozen again at
-commit 1f36c88, with the outline unchanged, and the B0 clock is reached by
-timing ECO rounds on the routed A0 database of that netlist.
+section "Review of the changes after freeze". The RTL was frozen again at
+commit 1f36c88, with the outline unchanged.
+
+A third change followed from a failing test: groups that end on a pilot RE
+left at 49 + k cycles against 36 + k (``+test=pilot_end``, run record
+"Latency of groups that end on a pilot RE"). The pilot path change had the
+design review of the section "Review of the pilot path change". The RTL is
+frozen again at commit be70595, with the outline unchanged, and the B0
+clock is reached by timing ECO rounds on the routed A0 database of that
+netlist.

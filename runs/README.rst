@@ -449,5 +449,6 @@ Records
    v6_spacing
    ir_drop
    scan_shift
+   pilot_path
    b0_rounds
    signoff_refrozen
