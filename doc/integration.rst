@@ -318,21 +318,21 @@ strap of its net beneath it (the nearest one, about 2 um away in x) along
 16 um, given as ten source points 1.6 um apart.
 A bump map that feeds the block from other points changes the drop.
 
-.. list-table:: Power and static drop, A0, run signoff-0ad52b5
+.. list-table:: Power and static drop, A0, run so-power (database of commit 975e7fb)
    :header-rows: 1
 
    * - Figure
      - Value
    * - power at TT on the workload, at 740.7 ps
-     - (from signoff-0ad52b5)
-   * - of which the 32 SRAMs, an estimate from their typical-only models
-     - (from signoff-0ad52b5)
+     - 86.1 mW
    * - worst static drop on ``VDD`` (limit 3%)
-     - (from signoff-0ad52b5)
+     - 2.12% (14.8 mV)
    * - worst static drop on ``VSS`` (limit 3%)
-     - (from signoff-0ad52b5)
-   * - place of the worst drop
-     - (from signoff-0ad52b5)
+     - 1.82% (12.7 mV)
+
+The SRAMs' share of the power is an estimate, since their models are
+typical-only; the power report's split by instance was not read for this
+run.
 
 The drop analysis charges each macro with 0.9, 1.4 and 2.6 mW (256x64,
 256x128 and 256x256), which are estimates. The block is one level, so its
@@ -473,7 +473,7 @@ of the die.
    * - one top cell ``naics``, bounding box equal to the die
      - KLayout
      - top cell ``naics``, (0, 0) to (399.600, 250.560) um, 43 layers,
-       326 cells
+       400 cells
    * - LEF and the three models read, every pin of the netlist present in
        each with its direction, every signal pin on the die edge, a test top
        around ``naics`` linked
@@ -481,7 +481,7 @@ of the die.
      - 503 pins in the LEF and in each model, all 503 linked at the test top
    * - netlist linked against the kit's cells and SRAM views
      - OpenROAD
-     - 113,103 cells, 32 macros, 503 ports
+     - 116,969 cells, 32 macros, 503 ports
    * - every net with a load annotated from the SPEF
      - OpenSTA
      - none missing at any corner (253 drivers without a load have no
@@ -497,36 +497,32 @@ the model under the test top in OpenSTA. The model must stay within 2 ps of
 the router's flat timing, and must never be more than 2 ps optimistic
 against OpenSTA's. A positive difference below is pessimism of the model.
 
-.. list-table:: Models against flat timing at 415 pins, A0 (ps)
+.. list-table:: Models against flat timing at 415 pins, A0 views of the database of commit 975e7fb (ps)
    :header-rows: 1
 
    * - Corner
      - Model against the router
-     - Against OpenSTA, input setup
-     - Against OpenSTA, input hold
-     - Against OpenSTA, clock to output
+     - Model against OpenSTA, pessimistic by up to
+     - Model against OpenSTA, optimistic by up to
    * - SS
-     - 0.6 at most
-     - -0.3 to +8.6
-     - -0.1 to +11.5
-     - -0.2 to +0.8
+     - 0.5 at most
+     - 32.8
+     - 0.8
    * - TT
-     - 0.4 at most
-     - -0.2 to +4.8
-     - 0.0 to +8.7
-     - -0.1 to +0.5
-   * - FF
      - 0.3 at most
-     - -0.1 to +3.1
-     - 0.0 to +7.4
-     - 0.0 to +0.4
+     - 23.6
+     - 0.1
+   * - FF
+     - 0.2 at most
+     - 17.6
+     - 0.1
 
 The models reproduce the router's flat timing. OpenSTA, on the same netlist
-and parasitics, finds the inputs' setup and hold needs up to 11.5 ps smaller
-than the router does, most of all at the ``re_*`` pins, so the models are
-that much pessimistic for a chip timed in OpenSTA. Since the models agree
-with the router that wrote them, the difference lies between the two timers'
-delay calculation, and it was not traced further. Without the global derates
+and parasitics, finds port timing up to 32.8 ps easier than the router
+does, so the models are that much pessimistic for a chip timed in OpenSTA
+(11.5 ps on the database of the first refrozen netlist). Since the models
+agree with the router that wrote them, the difference lies between the two
+timers' delay calculation, and it was not traced further. Without the global derates
 at the test top, the models' clock-to-output figures came out about 5%
 under the flat figures (up to 25 ps at SS), which is why the derates must be
 applied.
@@ -546,5 +542,6 @@ Not checked
   at the chip needs the flat netlist with the shift constraints.
 * The SRAM timing and power rest on the kit's typical-only views at every
   corner.
-* B0's views were made and read back only from a trial ECO database, not
-  from the final B0 database.
+* B0's views come from the B0 database of the same build (``make b0`` on
+  the database of commit 975e7fb); their read-back figures are in the run
+  record "Sign-off of the netlist of the pilot path change".

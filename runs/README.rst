@@ -431,6 +431,46 @@ figures of run signoff-81e7541, written by the sign-off command's
      - 0
      - 118,489
      - -
+   * - signoff-975e7fb
+     - 975e7fb (make signoff, clean build folder; netlist of be70595)
+     - whole sign-off, stopped by a full disk after 50 minutes: lock, size, structure, design, equiv, bench, coverage, crossings passed
+     - -25.7 (the flow's figure)
+     - -
+     - +5.0 func and shift (the flow's figure)
+     - -
+     - 0
+     - 116,969
+     - -
+   * - so-timing, so-layout, so-drc, so-power, so-function
+     - the database of signoff-975e7fb, checks run with --only
+     - slack, electrical, clocks, sdc, constrained, exceptions, parasitics, corners; lvs, placement, macros, grid, routing, rtl; drc; power, ir; gatesim, mutants
+     - -20.7 func SS (26 ends), +76.4 TT, +94.6 FF; shift +5,319
+     - -0.224 func SS
+     - +4.6 SS, +5.2 TT, +2.4 FF in both modes
+     - -
+     - deck passed on 208 windows; router 0
+     - 116,969
+     - 16,592
+   * - b0-975e7fb
+     - make b0 on the database of signoff-975e7fb
+     - three ECO rounds at 709.2 ps, every netlist equivalent; frozen check passed
+     - -57.4 at 709.2 ps (flow)
+     - -9.01 at 709.2 ps
+     - +4.2 func FF (flow)
+     - -
+     - 0
+     - 117,001 instances, 3,394 changed, 1,370 moved
+     - -
+   * - x11
+     - 975e7fb with each scan_out buffer at its pin
+     - final
+     - -73.1 after the routed repair and swaps (not kept)
+     - -
+     - +5.0
+     - -
+     - 0
+     - 116,264
+     - -
 
 Records
 -------
@@ -450,5 +490,6 @@ Records
    ir_drop
    scan_shift
    pilot_path
+   signoff_pilot
    b0_rounds
    signoff_refrozen

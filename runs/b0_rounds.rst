@@ -70,3 +70,47 @@ recover them. The shift-mode hold miss lies on a path that the flow never
 times, since it repairs hold in the functional mode only. Both are in
 signoff/pending. No whole sign-off of B0 has been run, so its frozen,
 changed and moved goals have not been judged by the command.
+
+Rounds on the netlist of the pilot path change
+----------------------------------------------
+
+``make b0`` on the A0 database of signoff-975e7fb (run b0-975e7fb) started
+from -57.2 ps at 709.2 ps, since A0 itself misses by 25.7 ps in the flow.
+
+.. list-table:: Rounds of run b0-975e7fb, at 709.2 ps (flow timer, extracted)
+   :header-rows: 1
+
+   * - Round
+     - WNS / TNS / failing ends before
+     - After
+     - Hold at FF
+     - Changed: round / total
+     - Moved: round / total
+   * - b0_1
+     - -57.2 ps / -30.75 ns / 1,864
+     - -57.5 ps / -11.21 ns / 925
+     - +4.0 ps
+     - 2,647 / 2,647 (2.26%)
+     - 952 / 952 (0.81%)
+   * - b0_2
+     - -57.5 ps / -11.15 ns / 923
+     - -57.6 ps / -9.48 ns / 824
+     - +4.0 ps
+     - 662 / 3,140 (2.68%)
+     - 327 / 1,232 (1.05%)
+   * - b0_3
+     - -57.6 ps / -9.55 ns / 826
+     - -57.4 ps / -9.01 ns / 796
+     - +4.2 ps
+     - 324 / 3,394 (2.90%)
+     - 163 / 1,370 (1.17%)
+
+Shares are of A0's 117,001 instances, taps and fill aside; no cell was
+added or removed, and SLVT stayed at 31.0%, the cap, through every round,
+so most Vt swaps were to LVT only. Every round's netlist and the final one
+were proved equivalent to the RTL (``bash tools/eqcheck.sh`` as
+``make b0-equivalence`` runs it: "Verdict: EQUIVALENT (exit 0)" for b0_1,
+b0_2, b0_3 and b0_final). Sign-off's frozen check passed on b0_final
+(5 of 5: logic, pins, pin order, outline, clock tree). The worst ends are
+the lane's ``x_level`` registers and the estimator's reads of quarter 0's
+interferer macro, which already miss at A0's period.

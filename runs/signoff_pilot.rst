@@ -1,0 +1,68 @@
+Sign-off of the netlist of the pilot path change
+================================================
+
+``make signoff`` rebuilt A0 from a clean build folder on commit 975e7fb:
+synthesis of the RTL frozen at be70595 (84,215 cells), the flow to GDS, the
+project's own checks, then the whole sign-off run signoff-975e7fb at
+``-j 8``. The project's checks passed: reset known on the RTL and the
+synthesized netlist (7 of 7 each), the scan flush of all 16 chains, the
+floorplan check (15 items, utilization 62.1%, SLVT 31.0%) and the bump
+sources.
+
+The whole run stopped after 50 minutes, when the disk filled with the build
+folders of earlier trials::
+
+    ERROR gatesim  error final/build: make exited with 2 ... Vbench_vm_classes_Slow_3.o
+    ERROR mutants  error run: signoff itself failed (OSError(28, 'No space left on device'))
+    ERROR drc      error run: deck.drc stopped early
+
+By then it had passed lock, size, structure, design, equiv (1,321 s), bench
+(all 12 runs), coverage and crossings. Once the disk was cleared, the
+checks that had not reported ran on the same database with ``--only``, each
+into its own folder: so-timing (slack, electrical, clocks, sdc,
+constrained, exceptions, parasitics, corners), so-layout (lvs, placement,
+macros, grid, routing, rtl), so-drc, so-power (power, ir) and so-function
+(gatesim, mutants). A flow stage that a later trial started in the same
+build folder rewrote the placed database (3_place) before it was stopped;
+the final database (6_final), which every check reads, was not touched.
+
+Results
+-------
+
+.. list-table:: A0, database of commit 975e7fb
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup func SS -20.7 ps (26 of 42,110 ends, TNS -0.224 ns),
+       ``u_product_x.partial[1][1][0]`` to ``x_level[1][7]`` in the lane;
+       TT +76.4 ps, FF +94.6 ps; shift setup +5.32 ns; hold +4.6, +5.2 and
+       +2.4 ps at SS, TT and FF in both modes (listed)
+   * - electrical
+     - fail: 6 pins over the slew limit, worst ``scan_out_buffer_14/Y``
+       0.416 ns against 0.32; every port has its buffer
+   * - drc
+     - pass on 208 of the die's 1,040 windows, no V6 spacing marker
+   * - ir
+     - pass: VDD 2.12% (14.8 mV), VSS 1.82% (12.7 mV) at 86.1 mW
+   * - rtl
+     - pass (the restructured registers are listed as retimed)
+   * - lvs, placement, macros, grid, routing, parasitics, corners,
+       clocks, sdc, constrained, exceptions
+     - pass
+   * - gatesim, mutants
+     - so-function: GATESIM, MUTANTS
+   * - goals
+     - judged in no part run (its figures come from the bench and layout
+       checks together); the bench's figures and the die area meet them
+
+The scan-out slew comes from the port buffers kept out of repair (record
+"Port buffers"): each chain's ``scan_out`` buffer stands at the chain's
+last flip-flop, so the kept net from the buffer to the pin at the centre of
+the south edge carries the long wire, which repair may not buffer. Placing
+the buffer at its pin, as ``scan_in``'s is, moves the wire onto the net that
+repair works on. Run x11 took that change through the flow: its own setup
+figure fell to -73.1 ps, on the estimator's reads of quarter 0's
+interferer macro, a different draw of the same flow; X11_ELEC. The change
+was not kept for this database, and the slew stays listed.
