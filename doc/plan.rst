@@ -784,7 +784,8 @@ whether or not the cycle accesses it. With free-running macro clocks this
 gave 3.63 mW for each macro, and 168 mW of the block's 201 mW at TT (run
 signoff-81e7541). With the gated clocks the macros' clock power follows their
 accesses. During the reset and the clearing sweep every macro is clocked in
-every cycle. No power run has been made on the gated clocks yet.
+every cycle. On the workload the block then takes 86.1 mW at TT (run
+so-power), and the static drop is 2.12% on VDD and 1.82% on VSS.
 
 RTL freeze
 ----------

@@ -51,8 +51,13 @@ Results
    * - lvs, placement, macros, grid, routing, parasitics, corners,
        clocks, sdc, constrained, exceptions
      - pass
-   * - gatesim, mutants
-     - so-function: GATESIM, MUTANTS
+   * - gatesim
+     - pass: 24 of 24 runs on the synthesized and the final netlist
+   * - mutants
+     - pass: 28 of 30 caught, 19 of 20 in control (1 proved equivalent);
+       survivors in the lane's set-up state compare (thought equivalent,
+       the state is never 5), a rank-two residual's low bit and the
+       ingress's close-queue space term
    * - goals
      - judged in no part run (its figures come from the bench and layout
        checks together); the bench's figures and the die area meet them
@@ -66,3 +71,25 @@ repair works on. Run x11 took that change through the flow: its own setup
 figure fell to -73.1 ps, on the estimator's reads of quarter 0's
 interferer macro, a different draw of the same flow; X11_ELEC. The change
 was not kept for this database, and the slew stays listed.
+
+Views
+-----
+
+``make views views-check`` wrote and read back both levels' views from
+this build: A0 from the final database and B0 from b0_final. Every item
+passed at each corner. A0: GDS with 400 cells and the die's bounding box,
+503 pins in the LEF and in each model, 116,969 cells linked, the models
+within 0.5, 0.3 and 0.2 ps of the router's flat timing at SS, TT and FF
+and pessimistic against OpenSTA's flat timing by up to 32.8, 23.6 and
+17.6 ps. B0: GDS with 405 cells, 116,969 cells linked, the models within
+0.5 ps of the router's timing at SS.
+
+B0's part run
+-------------
+
+Run so-b0 took sign-off's slack, frozen and electrical checks on the B0
+database of the same build: setup -52.0 ps at SS on 459 ends (+50.0 ps TT,
++69.2 ps FF), shift setup +5.34 ns, hold +3.5, +4.4 and +3.0 ps at SS, TT
+and FF in both modes, the frozen check passed (logic, pins, pin order,
+outline, clock tree), and 8 scan-out pins broke the slew limit. The other
+checks of B0 were not run.

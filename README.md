@@ -9,90 +9,110 @@ timing ECO rounds (B0).
 
 ![Placed layout: macros in north and south bands, the lane, estimator and decision cells in the middle band](doc/placed.png)
 
-The picture is the placed layout of run layout-0ad52b5, made by `make
-picture`; [doc/routed.png](doc/routed.png) shows the same layout routed.
+The picture is the placed layout of run signoff-975e7fb's database, made by
+`make picture`; [doc/routed.png](doc/routed.png) shows the same layout
+routed.
 
-Neither level is signed off. The whole sign-off run signoff-0ad52b5, on the
-database that `make signoff` rebuilt from a clean build folder at commit
-`0ad52b5`, gave no verdict within this session: after 3 h 30 min its DRC had
-done 94 of 208 windows, and the VSS drop and the clocks, sdc, constrained,
-exceptions, macros, routing and goals checks had not reported. It had
-already failed electrical, slack (one shift-mode hold end), rtl (registers
-that synthesis at 715 ps restructured, since listed as retimed) and gatesim,
-coverage and mutants (the failing pilot_end run, since listed). The RTL is
-frozen again at commit `1f36c88` (a clock gate for each SRAM, and the
-sweep's zero data forced in each quarter). The figures below come from that
-run and its layout unless a row names another run; the runs are in
-[runs/README.rst](runs/README.rst), this run's results in its record "Sign-off
-of the refrozen netlist".
+Neither level is signed off. The A0 database was rebuilt by `make signoff`
+from a clean build folder on commit `975e7fb` (the RTL frozen again at
+`be70595` after the pilot path change). Its whole sign-off run,
+signoff-975e7fb, stopped after 50 minutes when the disk filled; by then it
+had passed lock, size, structure, design, equiv, bench, coverage and
+crossings. The other checks then ran on the same database with `--only`,
+each in its own output folder (runs so-timing, so-layout, so-drc, so-power,
+so-function): functional setup at SS missed by 20.7 ps (listed) and six
+scan-out buffers broke the slew limit; every other check that reported
+passed, among them DRC, IR drop, hold in both modes, LVS and the rtl check.
+The figures below come from those runs unless a row names another; the runs
+are in [runs/README.rst](runs/README.rst).
 
 ## Targets and results
 
 | Target | Specification | A0 (1.35 GHz) | B0 (1.41 GHz) |
 |---|---|---|---|
-| main clock | 740.7 ps (A0), 709.2 ps (B0) | setup met: +0.9 ps SS, +84.4 ps TT, +118.7 ps FF (functional); shift +5,361 ps at SS. The flow's own extracted figure: -2.3 ps | -25.4 ps setup at SS after three ECO rounds (b0-e5, sign-off's slack check) |
-| hold | at least 0 at SS and FF | +18.0 ps SS, +15.2 ps TT, +7.3 ps FF (functional); shift +18.0, +9.4 and -4.9 ps (one end missing at FF) | +0.8 ps func FF; -5.2 ps shift FF (b0-e5) |
-| ECO changes | at most 4% changed, 2% moved | - | 1,684 changed (1.49%), 294 moved (0.26%) of 113,135 (b0-e5) |
-| cells | about 88,000 | 83,488 synthesized (sign-off counts 83,199), 113,103 routed | 113,103 (no cell added) |
+| main clock | 740.7 ps (A0), 709.2 ps (B0) | setup -20.7 ps at SS (26 ends, listed), +76.4 ps TT, +94.6 ps FF (functional); shift +5.32 ns at SS. The flow's own figure: -25.7 ps | -52.0 ps at SS after three ECO rounds (459 ends, listed), +50.0 ps TT, +69.2 ps FF; shift +5.34 ns (run so-b0). The flow's figure: -57.4 ps |
+| hold | at least 0 at SS and FF | +4.6 ps SS, +5.2 ps TT, +2.4 ps FF, in both modes | +3.5 ps SS, +4.4 ps TT, +3.0 ps FF, in both modes (run so-b0) |
+| ECO changes | at most 4% changed, 2% moved | - | 3,394 changed (2.90%), 1,370 moved (1.17%) of 117,001 instances |
+| cells | about 88,000 | 84,215 synthesized (sign-off counts 83,991), 116,969 routed | 116,969 (no cell added) |
 | lanes | 1 to 5 | 1 | 1 |
 | throughput per lane | at least 122 REs per 1,000 cycles | 125; 104 in windows of one symbol with one PRB | as A0 |
-| latency | at most 36 + k cycles | 35 + k; 49 + k for groups that end on a pilot RE (a miss) | as A0 |
+| latency | at most 36 + k cycles | 35 + k; 36 + k for groups that end on a pilot RE (no margin) | as A0 |
 | full-rate queueing bound | 124 + k cycles | 124 + k | as A0 |
 | SRAMs | 32 | 32 | 32 |
-| SLVT share | at most 32% | 31.0% placed, 29.0% routed | 30.1% (b0-e5) |
+| SLVT share | at most 32% | 31.0% placed and routed | 31.0% |
 | outline | 1.6:1, die at most 100,124 um2 | die 399.600 x 250.560 um (1.595:1, 100,124 um2), starting utilization 62.1% | as A0 |
 | signal layers | M1 to M7 | M1 to M7 | M1 to M7 |
 | router DRC | none | 0 markers | 0 markers |
-| DRC deck | no rule beyond a stock block's | not finished: no V6 spacing marker in the 94 of 208 windows done (5,948 in signoff-81e7541) | not run |
-| power | no target (the workload's activity) | 86.9 mW in the IR analysis (201 mW before the SRAM clock gates); the SRAM figures rest on typical-only models | not run |
-| static IR drop | 3% per rail | VDD 3.75% (6.62% before); VSS not finished | not run |
-| scan | 16 chains | 15 of 1,184 to 1,185 on clk, chain 15 of 884 on the serving domain; all 16 flushed | as A0 |
-| coverage | 90% of lines and branches | not measured while the pilot_end run fails; 99.78% and 99.06% without it (bench-1f36c88) | - |
-| mutants | 26 of 30, 14 of 20 in control | not drawn while the pilot_end run fails; 29 of 30 and 19 of 20 without it (mutants-1f36c88) | - |
+| DRC deck | no rule beyond a stock block's | passed on 208 of 1,040 windows (no V6 spacing marker) | not run |
+| power | no target (the workload's activity) | 86.1 mW at TT; the SRAM figures rest on typical-only models | not run |
+| static IR drop | 3% per rail | VDD 2.12% (14.8 mV), VSS 1.82% (12.7 mV) | not run |
+| electrical | slew, capacitance, port buffers | 6 scan-out buffers over the slew limit (worst 0.416 ns against 0.32); every port buffered | 8 scan-out pins over the slew limit (run so-b0) |
+| scan | 16 chains | 15 of 1,187 to 1,188 on clk, chain 15 of 884 on the serving domain; all 16 flushed | as A0; the scan flush was not run on B0 |
+| coverage | 90% of lines and branches | 99.26% and 98.63% | - |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 in control (so-function) | - |
 
 ## Closed and open
 
-Closed in this round: the scan hop between the clocks (chain 15 holds the
-serving domain alone, and the flow times the committed SDC with no
-exceptions of its own); buffers on every switching port, placed before
-global placement, with the port registers held by their edges; the fixed
-outline; the bump model (both rails on one 50 um grid); the SRAM clock gates
-and per-quarter zero data, with their design review; the V6 cut spacing in
-the grid's stacks (no marker in the 94 DRC windows done); the estimator's write-back time in the
-specification and runs for the latency review's L-2 and L-3; the hand-off
-views with their read-back check (`make views`, `make views-check`); the B0
-rounds as a make target with equivalence of every round.
+Closed in this round, each on the database of commit `975e7fb` unless
+named otherwise:
+
+- latency: groups that end on a pilot RE now leave at 36 + k cycles (49 + k
+  before), by an RTL change after freeze with its design review (P-1 to
+  P-6); bench, coverage and gatesim pass on the RTL and on both netlists;
+- shift-mode hold at FF (+2.4 ps) and the scan-enable tree's slews, by a
+  flow stage that repairs them on the shift constraints;
+- the port buffer of `srv_tvalid`: the nets from ports to their buffers are
+  kept from repair, and every port has its buffer;
+- the static drop: VDD 2.12% and VSS 1.82%, with the bumps as 16 um pads
+  and the M9 straps of each net every 5 um;
+- the DRC deck: no V6 spacing marker and no class beyond a stock block's in
+  the 208 windows that the deck runs;
+- the rtl check, with the registers that synthesis restructures listed as
+  retimed;
+- B0's rounds, counts and equivalence: three rounds, every netlist proved
+  equivalent to the RTL; the frozen check passed; views of both levels
+  built and read back.
 
 Open, each with its figure in `signoff/pending`:
 
-- shift-mode hold at FF: -4.9 ps on one crossing that shift mode times on
-  one clock; the flow repairs hold in the functional mode only;
-- 82 scan-enable pins over the slew limit (the flow no longer buffers the
-  `scan_en` tree since it reads the committed SDC), and one port
-  (`srv_tvalid`) without a buffer;
-- the static drop: VDD 3.75% against 3%, VSS not yet measured; the grid at
-  the macros is the fix not yet made;
-- latency: groups that end on a pilot RE leave at 49 + k cycles against
-  36 + k (`+test=pilot_end`); while that run fails, sign-off's coverage,
-  mutant and netlist-simulation checks cannot judge the bench;
-- the flow's own setup figure, -2.3 ps, against sign-off's +0.9 ps;
-- B0 at 709.2 ps: -25.4 ps after three ECO rounds, and -5.2 ps of
-  shift-mode hold; no whole sign-off of B0, no release;
-- the DRC, the VSS drop and the remaining checks of signoff-0ad52b5, which
-  did not finish in this session.
+- A0 functional setup at SS: -20.7 ps on 26 ends, the lane's `x_level`
+  registers behind `u_product_x`'s partial sums (about 30 stages, SLVT at
+  its cap); the routed repair, cell swaps after it, useful skew (run x10)
+  and earlier synthesis and flow trials have not closed it. The flow's own
+  figure is -25.7 ps. The cause lies in the lane's arithmetic, which needs
+  one more pipeline stage in the RTL;
+- six scan-out buffers over the slew limit (worst 0.416 ns against 0.32):
+  the kept port net carries the wire from the chain's end to the pin. The
+  fix (the buffer at its pin) is identified, and its trial run x11 came
+  out at -73.1 ps of setup in another draw of the flow, so it was not kept;
+- B0 at 709.2 ps: -52.0 ps at SS on 459 ends after three ECO rounds, with SLVT at its cap;
+  sizing and Vt swaps under the frozen tree cannot recover a path that
+  already misses at 740.7 ps;
+- no whole sign-off run finished: signoff-975e7fb stopped on a full disk
+  after 50 minutes, and its other checks ran in parts (record "Sign-off of
+  the netlist of the pilot path change"); no whole sign-off of B0, no
+  release, no v1.0 tag.
 
-Weaknesses found and not yet closed: the mutant that ignores the close
-queue's space (re_ingress, `~last_symbol` term) survives, since with 9
-credits at one lane the 8-entry close queue can hold at most 7 entries; the
-mutant that inverts one low bit of a rank-two residual survives, since it
-moves a metric by under a hundredth of its last bit; one branch of the
-estimator's row selection is not reached and is thought unreachable at one
-lane, which is not proved. L-4 (the reading of "without contention") is not
-confirmed by the requirements' owner. The flow repairs hold in the
-functional mode only. The placement region for the serving port registers
-is wider than the centre gap it is meant to hold (it also covers a macro,
-where no cell can go). No simulation watches the SRAM clocks while
-`scan_en` is high (design review F-4).
+Weaknesses found and not yet closed: the design review of the pilot path
+change found two cases where by the plan's figures the latency bound is
+missed by 6 and 7 cycles with nothing queued (back-to-back 14-symbol
+windows of one PRB at exactly one RE per eight cycles, and a burst that
+empties the token count), neither of which has a bench run (P-1); the
+latency text and the table of RE 0 waits disagree (P-2); the bound is met
+with no margin in the pilot-at-RE-11 case; the estimator's `land` branches
+are not reached and not shown unreachable. The flow's setup figure swings
+by tens of ps between draws of the same flow (runs x8, x9, x11), mostly on
+long macro reads. L-4 (the reading of "without contention") is not
+confirmed by the requirements' owner. The placement region for the serving
+port registers is wider than the centre gap it is meant to hold. No
+simulation watches the SRAM clocks while `scan_en` is high (design review
+F-4). Three mutants survive (so-function): `setup_state[0]` stuck at 0 in
+the lane's `setup_state == SETUP_BUILD`, which matches only the unused
+state 5 besides BUILD, since the set-up states run from 0 to 4 (thought
+equivalent, not proved); one low bit of a rank-two residual inverted, which
+moves a metric by under a hundredth of its last bit; and the close queue's
+space term in the ingress, since with 9 credits at one lane the 8-entry
+queue holds at most 7 entries.
 
 ## The project's own checks
 
@@ -117,9 +137,13 @@ project's reset checks, synthesis, the flow at full size to GDS, the flow's
 setup, hold and router figures against `signoff/pending`, the early sign-off
 on the placed design, sign-off's placement checks, the equivalence of the
 routed netlist with the RTL, the floorplan, scan and bump-source checks and
-their fault runs. It ends with a count line; the CI run of commit `61c904b` (ci-61c904b) took 47 minutes on a machine that also ran the whole sign-off, and ended "18 passed, 0 failed", with the flow's setup figure as the listed miss. `make signoff` rebuilds
-A0 and runs the project's checks and the whole sign-off; `make b0` and `make
-signoff-b0` do the same for B0, whose whole sign-off has not been run.
+their fault runs. It ends with a count line; the CI run of commit `9d05020` (ci-9d05020) took
+CI_TIME minutes on a machine that also ran sign-off checks, and ended
+"CI_COUNT", with the flow's setup figure as the listed miss. `make signoff`
+rebuilds A0 from the committed files, runs the project's checks and the
+whole sign-off, then runs the B0 rounds, their equivalence and the scan
+flush on B0, and the whole sign-off of B0; in this round only A0's part
+was started, and B0's sign-off checks were run in part (run so-b0).
 `make views` writes the hand-off views. `build/` must be a link to a folder
 under `/var/cache`, made by hand.
 
