@@ -69,8 +69,11 @@ the south edge carries the long wire, which repair may not buffer. Placing
 the buffer at its pin, as ``scan_in``'s is, moves the wire onto the net that
 repair works on. Run x11 took that change through the flow: its own setup
 figure fell to -73.1 ps, on the estimator's reads of quarter 0's
-interferer macro, a different draw of the same flow; X11_ELEC. The change
-was not kept for this database, and the slew stays listed.
+interferer macro, a different draw of the same flow, while sign-off's
+electrical check alone on x11's database passed all 13 items (run
+so-x11-electrical). The change was not kept, since its database had not
+been through the other checks and missed setup by far more; the slew stays
+listed, with the fix known.
 
 Views
 -----

@@ -83,8 +83,8 @@ Open, each with its figure in `signoff/pending`:
   one more pipeline stage in the RTL;
 - six scan-out buffers over the slew limit (worst 0.416 ns against 0.32):
   the kept port net carries the wire from the chain's end to the pin. The
-  fix (the buffer at its pin) is identified, and its trial run x11 came
-  out at -73.1 ps of setup in another draw of the flow, so it was not kept;
+  fix, the buffer at its pin, passed sign-off's electrical check in trial
+  run x11, whose flow drew -73.1 ps of setup, so it was not kept;
 - B0 at 709.2 ps: -52.0 ps at SS on 459 ends after three ECO rounds, with SLVT at its cap;
   sizing and Vt swaps under the frozen tree cannot recover a path that
   already misses at 740.7 ps;
