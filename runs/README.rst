@@ -463,7 +463,7 @@ figures of run signoff-81e7541, written by the sign-off command's
      - -
    * - x11
      - 975e7fb with each scan_out buffer at its pin
-     - final
+     - final; sign-off's electrical check alone passed 13 of 13 (so-x11-electrical)
      - -73.1 after the routed repair and swaps (not kept)
      - -
      - +5.0
