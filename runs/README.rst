@@ -438,7 +438,7 @@ figures of run signoff-81e7541, written by the sign-off command's
      - -
      - +5.0 func and shift (the flow's figure)
      - -
-     - 0
+     - 157 router markers (M9 supply spacing)
      - 116,969
      - -
    * - so-timing, so-layout, so-drc, so-power, so-function
@@ -448,7 +448,7 @@ figures of run signoff-81e7541, written by the sign-off command's
      - -0.224 func SS
      - +4.6 SS, +5.2 TT, +2.4 FF in both modes
      - -
-     - deck passed on 208 windows; router 0
+     - deck passed on 208 windows
      - 116,969
      - 16,592
    * - b0-975e7fb

@@ -135,3 +135,11 @@ The stacks under the added straps cost routing room on M3 to M7: x6 read
 so the loss at global route was made up on the routed database. The pitch
 is now 5 um in flow/floorplan.tcl, and scripts/power_sources.py looks for
 a strap within half that pitch.
+
+The 5 um pitch left 0.9 um between the VDD and VSS straps on M9. The LEF
+asks 1.0 um beside wires over 1.0 um wide with a long parallel run, and the
+router's check after detailed routing reports 157 markers of that rule on
+the database of commit 975e7fb (CI run ci-9d05020). Sign-off's routing
+check leaves spacing between supply wires to the deck, and the deck passed.
+Straps of 1.5 um with 1.0 um between them keep the pitch; that change has
+not been run through the flow.

@@ -43,7 +43,10 @@ Results
      - fail: 6 pins over the slew limit, worst ``scan_out_buffer_14/Y``
        0.416 ns against 0.32; every port has its buffer
    * - drc
-     - pass on 208 of the die's 1,040 windows, no V6 spacing marker
+     - pass on 208 of the die's 1,040 windows, no V6 spacing marker; the
+       router's own check after detailed routing has 157 markers of M9
+       spacing between the VDD and VSS straps (record "Static IR drop"),
+       which sign-off's routing check leaves to the deck
    * - ir
      - pass: VDD 2.12% (14.8 mV), VSS 1.82% (12.7 mV) at 86.1 mW
    * - rtl

@@ -42,7 +42,7 @@ are in [runs/README.rst](runs/README.rst).
 | SLVT share | at most 32% | 31.0% placed and routed | 31.0% |
 | outline | 1.6:1, die at most 100,124 um2 | die 399.600 x 250.560 um (1.595:1, 100,124 um2), starting utilization 62.1% | as A0 |
 | signal layers | M1 to M7 | M1 to M7 | M1 to M7 |
-| router DRC | none | 0 markers | 0 markers |
+| router DRC | none | 157 markers, all M9 spacing between the VDD and VSS straps (0.9 um against 1.0 um; listed) | the same straps |
 | DRC deck | no rule beyond a stock block's | passed on 208 of 1,040 windows (no V6 spacing marker) | not run |
 | power | no target (the workload's activity) | 86.1 mW at TT; the SRAM figures rest on typical-only models | not run |
 | static IR drop | 3% per rail | VDD 2.12% (14.8 mV), VSS 1.82% (12.7 mV) | not run |
@@ -88,6 +88,11 @@ Open, each with its figure in `signoff/pending`:
 - B0 at 709.2 ps: -52.0 ps at SS on 459 ends after three ECO rounds, with SLVT at its cap;
   sizing and Vt swaps under the frozen tree cannot recover a path that
   already misses at 740.7 ps;
+- the router's check finds 157 spacing markers between the VDD and VSS
+  straps on M9: at the 5 um pitch the straps are 1.6 um wide with 0.9 um
+  between them, and the LEF asks 1.0 um beside straps over 1.0 um wide.
+  Sign-off's routing check leaves supply spacing to the deck, which passed;
+  1.5 um straps with 1.0 um between them is the fix, not yet run;
 - no whole sign-off run finished: signoff-975e7fb stopped on a full disk
   after 50 minutes, and its other checks ran in parts (record "Sign-off of
   the netlist of the pilot path change"); no whole sign-off of B0, no
