@@ -471,6 +471,16 @@ figures of run signoff-81e7541, written by the sign-off command's
      - 0
      - 116,264
      - -
+   * - ci-9d05020
+     - 9d05020
+     - CI: 17 passed, 1 failed (the router's M9 spacing markers, listed since), 40 minutes beside sign-off checks
+     - -25.7 routed (the flow's figure, listed)
+     - -
+     - +5.0
+     - -
+     - 157 router markers
+     - -
+     - -
 
 Records
 -------

@@ -143,8 +143,10 @@ setup, hold and router figures against `signoff/pending`, the early sign-off
 on the placed design, sign-off's placement checks, the equivalence of the
 routed netlist with the RTL, the floorplan, scan and bump-source checks and
 their fault runs. It ends with a count line; the CI run of commit `9d05020` (ci-9d05020) took
-CI_TIME minutes on a machine that also ran sign-off checks, and ended
-"CI_COUNT", with the flow's setup figure as the listed miss. `make signoff`
+40 minutes on a machine that also ran sign-off checks, and ended "17 passed,
+1 failed", with the flow's setup figure as a listed miss: the one failure
+was the router's 157 M9 spacing markers, which signoff/pending has listed
+since. `make signoff`
 rebuilds A0 from the committed files, runs the project's checks and the
 whole sign-off, then runs the B0 rounds, their equivalence and the scan
 flush on B0, and the whole sign-off of B0; in this round only A0's part
