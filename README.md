@@ -23,7 +23,9 @@ each in its own output folder (runs so-timing, so-layout, so-drc, so-power,
 so-function): functional setup at SS missed by 20.7 ps (listed) and six
 scan-out buffers broke the slew limit; every other check that reported
 passed, among them DRC, IR drop, hold in both modes, LVS and the rtl check.
-The figures below come from those runs unless a row names another; the runs
+The router's own check after detailed routing, which sign-off does not
+apply to supply wires, found 157 spacing markers between the M9 straps
+(listed). The figures below come from those runs unless a row names another; the runs
 are in [runs/README.rst](runs/README.rst).
 
 ## Targets and results
