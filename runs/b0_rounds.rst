@@ -108,7 +108,7 @@ from -57.2 ps at 709.2 ps, since A0 itself misses by 25.7 ps in the flow.
 Shares are of A0's 117,001 instances, taps and fill aside; no cell was
 added or removed, and SLVT stayed at 31.0%, the cap, through every round,
 so most Vt swaps were to LVT only. Every round's netlist and the final one
-were proved equivalent to the RTL (``bash tools/eqcheck.sh`` as
+were proved equivalent to the RTL (the equivalence job as
 ``make b0-equivalence`` runs it: "Verdict: EQUIVALENT (exit 0)" for b0_1,
 b0_2, b0_3 and b0_final). Sign-off's frozen check passed on b0_final
 (5 of 5: logic, pins, pin order, outline, clock tree). The worst ends are
