@@ -307,7 +307,8 @@ Power
 The block has one supply, ``VDD`` (0.7 V nominal), with ``VSS``. Its grid
 has rails on M1 and M2 along the rows, straps on M8 (0.36 um every 1.62 um
 for each net over the rows, 1.6 um every 10 um over the macros) and straps
-on M9 (1.6 um wide, each net every 5 um, ``VDD`` and ``VSS`` 2.5 um apart).
+on M9 (1.5 um wide, each net every 5 um, ``VDD`` and ``VSS`` 2.5 um apart
+between centres, 1.0 um between edges).
 The M9 straps are the block's supply pins.
 
 The block is fed from the chip's bumps directly above it. The drop analysis
@@ -315,7 +316,7 @@ takes 40 bumps for each net, 16 um square pads on a 50 um pitch over the
 die: ``VDD`` at x = 12.5 + 50 i um and ``VSS`` at x = 37.5 + 50 i um (i from
 0 to 7), both at y = 25 + 50 j um (j from 0 to 4). Each pad feeds the M9
 strap of its net beneath it (the nearest one, about 2 um away in x) along
-16 um, given as ten source points 1.6 um apart.
+16 um, given as eleven source points 1.5 um apart.
 A bump map that feeds the block from other points changes the drop.
 
 .. list-table:: Power and static drop, A0, run so-power (database of commit 975e7fb)

@@ -728,7 +728,8 @@ rows below the serving pins.
     west: re_*        south: clk, rst_n, scan_* (centre)       east: dec_*
 
 Signals use M1 to M7. The grid has M1 and M2 rails, straps on M8
-(horizontal) and M9 (vertical, each net every 5 um), and via stacks to the
+(horizontal) and M9 (vertical, 1.5 um wide, each net every 5 um, 1.0 um
+between the nets as the LEF asks beside wide wires), and via stacks to the
 rails and to the macros' M4 supply pins. The rails are 0.018 um wide, so
 the M9 pitch, which sets the distance from a cell to the nearest stack of
 its net, decides most of the drop in the dense logic. The stacks place single V6 cuts 78 nm apart, since
@@ -776,7 +777,7 @@ from the chip's bumps above it, modelled as sources on M9. Each rail has
 south edge, with the VSS columns 25 um east of the VDD columns (VDD from
 12.5 um, VSS from 37.5 um). A bump is a 16 um square pad, so it feeds the
 M9 strap of its net beneath it along 16 um, and the analysis takes that
-length of strap as ten source points. The block is one level, so its sign-off timing is already flat and
+length of strap as eleven source points. The block is one level, so its sign-off timing is already flat and
 the drop limit is not shared with another level.
 
 The SRAM Liberty charges about 1.345 pJ on every clock edge at a macro,

@@ -193,7 +193,10 @@ puts [format "utilization: cells %.1f um2, %d taps %.1f um2, macros %.1f um2, co
 # supply grid
 # M1 and M2 rails; M9 straps over the core, M8 straps over the macros and
 # the rows
-# VDD and VSS straps 2.5 um apart, each rail every 5 um. The rails are
+# VDD and VSS straps 2.5 um apart, each rail every 5 um. The straps are
+# 1.5 um wide with 1.0 um between the nets, the LEF's spacing beside wires
+# over 1.0 um wide; at 1.6 um with 0.9 um between them the router marked
+# every pair of M9 straps. The rails are
 # 0.018 um wide and reach M9 only through the stacks under its straps, so
 # the strap pitch sets how far a rail carries its cells' current: at 10 um
 # the drop in the lane's dense logic was 3.19% on VDD, at 5 um 2.16%.
@@ -207,7 +210,7 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.9 -pitch 5.0 -offset 2.5 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.5 -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -split_cuts {M6 0.078 M7 0.078}
 define_pdn_grid -name macros -macro -cells $macro_masters -grid_over_boundary \
@@ -229,7 +232,7 @@ pdngen -reset
 set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name rows -pins {M9}
 add_pdn_stripe -grid rows -layer M8 -width 0.36 -spacing 0.45 -pitch 1.62 -offset 0.09 -starts_with POWER
-add_pdn_stripe -grid rows -layer M9 -width 1.6 -spacing 0.9 -pitch 5.0 -offset 2.5 -starts_with POWER
+add_pdn_stripe -grid rows -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.5 -starts_with POWER
 add_pdn_connect -grid rows -layers {M8 M9} -cut_pitch 0.114
 pdngen
 foreach net {VDD VSS} {

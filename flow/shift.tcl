@@ -2,7 +2,20 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join $flow_dir eco.tcl]
 
 load_stage 5_3_repair
-keep_port_buffers
+
+# scan-out port nets
+# Each chain's scan_out buffer stands at the chain's last flip-flop, so the
+# port net carries the wire to the pin on the south edge, and kept out of
+# repair it broke the slew limit on six chains. Here, and only here, those
+# nets are left to the electrical repair below, which buffers the long ones
+# on their way to the pin; the earlier stages keep them, so that placement
+# and the functional repairs are those of the kept nets.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[string match scan_out* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    [$bterm getNet] setDoNotTouch 0
+  }
+}
+keep_port_buffers scan_out*
 set_routing_layers -signal M2-M7 -clock M4-M7
 set ::clock_tree_built 1
 
