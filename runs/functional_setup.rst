@@ -236,3 +236,42 @@ delay cells; the stage ended at -17.3 ps against -14.1 ps without it. The
 step was taken out again. Choosing the flip-flops by their own missing
 slack, and timing each one again after its move, would be the next form
 of it.
+
+Where the lane's remaining miss sits
+------------------------------------
+
+Run stage-slack read the routed database of commit 975e7fb in OpenSTA with
+the slow corner's parasitics from run so-timing and the committed
+functional SDC at 740.7 ps, and reported the worst slack at each register
+stage around ``u_product_x``, the lane's worst end in so-timing.
+
+.. list-table:: Stage slacks around ``u_product_x`` at SS, 740.7 ps (run stage-slack)
+   :header-rows: 1
+
+   * - From
+     - To
+     - Worst slack
+   * - the multiplier's operand registers
+     - ``partial`` (the multiply stage)
+     - +9.5 ps
+   * - ``partial``
+     - ``x_held`` (the quotient stage)
+     - -9.5 ps
+   * - ``partial``
+     - ``x_level`` (the quotient stage and the slicer)
+     - -20.7 ps
+   * - ``x_level``
+     - ``u_product_z`` and the layer link
+     - +21.9 ps
+   * - ``x_held``
+     - its loads
+     - +36.9 ps
+
+The slicer adds about 11 ps behind the quotient, but the quotient stage
+misses without it, and the multiply stage ahead of it has under 10 ps to
+give. Moving the slicer behind ``x_held`` would leave -9.5 ps, and
+retiming across ``partial`` would take from a stage that is nearly spent;
+only the stages behind ``x_level`` have slack, and they are not on the
+failing side. Closing the miss needs one more register stage in the
+lane's arithmetic, which changes the lane's schedule and the latency
+figures in the plan; that change has not been made.

@@ -49,3 +49,49 @@ inserted, before global placement, and again when each later stage that
 repairs loads its database (the scan ports once their chains are stitched);
 the buffer itself can still be resized. In run x8 the mark held 496 port
 nets, and ``srv_tvalid`` kept its buffer through every stage.
+
+Scan-out slew
+-------------
+
+Run so-timing on the database of commit 975e7fb failed sign-off's
+electrical check on six pins::
+
+    slew: scan_out_buffer_14/Y 0.416 ns (at most 0.32), and five more scan_out buffers
+
+Each chain's ``scan_out`` buffer stands at the chain's last flip-flop, so
+the port net, which every stage kept out of repair, carries the long wire
+from there to the pin on the south edge. Placing the buffer at its pin
+(run x11) moved the wire onto a net that repair works on and passed the
+electrical check alone, but that flow's setup figure fell to -73.1 ps, a
+different draw of the placement.
+
+Fix (commit fc607cd, flow/shift.tcl): the functional stages still keep the
+scan-out port nets, so placement and the functional repairs are those of
+the kept nets; the shift stage alone releases them before its electrical
+repair, which buffers the long ones on their way to the pin, and then
+marks the new port nets kept again. No stage before it changes.
+
+.. list-table:: Scan-out slews
+   :header-rows: 1
+
+   * - Run
+     - Before the shift stage
+     - After the shift stage
+     - Flow's setup, routed
+   * - so-timing (database of commit 975e7fb)
+     - -
+     - 6 pins over 0.32 ns in sign-off's check, worst 0.416 ns
+     - -25.7 ps
+   * - x11 (buffer at the pin)
+     - -
+     - none in sign-off's check (so-x11-electrical)
+     - -73.1 ps
+   * - layout-fc607cd
+     - 5 pins over 0.32 ns in the flow's report, worst
+       ``scan_out_buffer_0/Y`` 0.396 ns
+     - none in the flow's report; the stage found 12 slew misses, added 7
+       buffers and resized 9 cells, and padded 5 hold ends
+     - -23.5 ps
+
+Sign-off's electrical figures for layout-fc607cd's database are in the runs
+table under its whole sign-off.
