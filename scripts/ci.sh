@@ -55,23 +55,37 @@ function_checks() {
 function_checks &
 function_job=$!
 
+# layout: the checks that need only the placed design run beside the rest
+# of the flow, and those of the routed design beside each other; each
+# group keeps its own order, since a fault run shares its check's files
 step own reset-known make --no-print-directory reset-known
 step own reset-known-fault make --no-print-directory reset-known-fault
 step own synth make --no-print-directory synth
-step own reset-known-netlist make --no-print-directory reset-known-netlist
+step own reset-known-netlist make --no-print-directory reset-known-netlist &
+netlist_job=$!
+step own place make --no-print-directory flow-place
+placed_checks() {
+  step signoff early make --no-print-directory early
+  step signoff placed make --no-print-directory placed-checks
+  step own power-sources make --no-print-directory power-sources
+  step own power-sources-fault make --no-print-directory power-sources-fault
+}
+placed_checks &
+placed_job=$!
 step own flow make --no-print-directory ci-flow
 step own setup make --no-print-directory layout-setup
 step own hold make --no-print-directory layout-hold
 step own drc make --no-print-directory layout-drc
-step signoff early make --no-print-directory early
-step signoff placed make --no-print-directory placed-checks
-step own equivalence make --no-print-directory equivalence
+step own equivalence make --no-print-directory equivalence &
+equivalence_job=$!
+{
+  step own scan-flush make --no-print-directory scan-flush
+  step own scan-flush-fault make --no-print-directory scan-flush-fault
+} &
+scan_job=$!
 step own floorplan make --no-print-directory floorplan-check
 step own floorplan-fault make --no-print-directory floorplan-fault
-step own scan-flush make --no-print-directory scan-flush
-step own scan-flush-fault make --no-print-directory scan-flush-fault
-step own power-sources make --no-print-directory power-sources
-step own power-sources-fault make --no-print-directory power-sources-fault
+wait $netlist_job $placed_job $equivalence_job $scan_job
 
 wait $function_job
 
