@@ -481,6 +481,26 @@ figures of run signoff-81e7541, written by the sign-off command's
      - 157 router markers
      - -
      - -
+   * - layout-fc607cd
+     - fc607cd (make signoff's flow, clean build folder; netlist of be70595)
+     - final; M9 straps 1.5 um with 1.0 um between the nets, scan-out port nets repaired in the shift stage
+     - -23.5 routed (-42.0 after the tree, -89.8 at global route)
+     - -1.049
+     - +5.0 func and shift (the flow's figure)
+     - -
+     - 0 router markers after routing and after the shift stage
+     - 118,129
+     - -
+   * - ci-fc607cd
+     - fc607cd
+     - CI: 18 passed, 0 failed, 60 minutes beside the A0 sign-off of the same commit
+     - -23.5 routed (the flow's figure, listed)
+     - -
+     - +5.0
+     - -
+     - 0
+     - -
+     - -
 
 Records
 -------
