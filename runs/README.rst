@@ -501,6 +501,26 @@ figures of run signoff-81e7541, written by the sign-off command's
      - 0
      - -
      - -
+   * - b0-fc607cd
+     - make b0 on the database of layout-fc607cd
+     - three ECO rounds at 709.2 ps (the third gained nothing and stands unchanged), every netlist equivalent
+     - -52.9 at 709.2 ps (flow)
+     - -14.13 at 709.2 ps
+     - +4.3 func FF (flow)
+     - -
+     - 0
+     - 118,161 instances, 2,590 changed (2.19%), 1,057 moved (0.89%)
+     - -
+   * - ci-df4eadc
+     - df4eadc (the placed- and routed-design checks run beside each other)
+     - CI: 19 passed, 0 failed, 40 minutes beside the A0 sign-off and run b0-fc607cd; the layout chain took about 36 minutes against 60 in ci-fc607cd, the bench 39.5
+     - -23.5 routed (the flow's figure, listed)
+     - -
+     - +5.0
+     - -
+     - 0
+     - -
+     - -
 
 Records
 -------

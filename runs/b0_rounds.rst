@@ -114,3 +114,51 @@ b0_2, b0_3 and b0_final). Sign-off's frozen check passed on b0_final
 (5 of 5: logic, pins, pin order, outline, clock tree). The worst ends are
 the lane's ``x_level`` registers and the estimator's reads of quarter 0's
 interferer macro, which already miss at A0's period.
+
+Rounds on the database of the M9 strap and scan-out change
+----------------------------------------------------------
+
+``make b0`` on the A0 database of layout-fc607cd (run b0-fc607cd) started
+from -55.0 ps at 709.2 ps; A0 misses by 23.5 ps in the flow at its own
+period.
+
+.. list-table:: Rounds of run b0-fc607cd, at 709.2 ps (flow timer, extracted)
+   :header-rows: 1
+
+   * - Round
+     - WNS / TNS / failing ends before
+     - After
+     - Hold at FF
+     - Changed: round / total
+     - Moved: round / total
+   * - b0_1
+     - -55.0 ps / -31.38 ns / 1,667
+     - -57.0 ps / -15.36 ns / 926
+     - +4.7 ps
+     - 2,221 / 2,221 (1.88%)
+     - 848 / 848 (0.72%)
+   * - b0_2
+     - -57.0 ps / -15.36 ns / 926
+     - -52.9 ps / -14.13 ns / 874
+     - +4.3 ps
+     - 505 / 2,590 (2.19%)
+     - 256 / 1,057 (0.89%)
+   * - b0_3
+     - -52.9 ps / -14.13 ns / 874
+     - -52.8 ps / -13.78 ns / 849, a gain under the round's bar, so its
+       start database stands
+     - +4.3 ps
+     - 0 / 2,590 (2.19%)
+     - 0 / 1,057 (0.89%)
+
+Shares are of A0's 118,161 instances, taps and fill aside; no cell was
+added or removed (a cell resized in two rounds counts once in the total),
+and SLVT stayed at 31.0% through every round. Every round's netlist and the
+final one were proved equivalent to the RTL by ``make b0-equivalence``
+("Verdict: EQUIVALENT (exit 0)" for b0_1, b0_2, b0_3 and b0_final). The
+final database reads -52.9 ps, TNS -14.13 ns, and +4.3 ps of hold at FF in
+the flow. Its worst ends are the lane's ``y_held`` (-52.9 ps) and
+``rotated_q`` registers, the estimator's ``row_channel`` registers behind
+quarter 0's interferer macro (-51.0 ps) and the decision unit's
+``complement`` registers (-49.5 ps): the same ends that already miss at
+A0's period.
