@@ -103,8 +103,11 @@ puts $line
 # A gain under 0.1 ps of worst slack and 5% of total negative slack counts
 # as nothing, so that late rounds do not change cells for noise.
 if {$new_wns < $wns + 0.1 && $new_tns < 0.95 * $tns} {
+  # the copies get the time of this round, or make would take them as
+  # older than the round's stamp and run the round again
   foreach extension {odb def spef} {
     file copy -force $start_stem.$extension $results_dir/$name.$extension
+    file mtime $results_dir/$name.$extension [clock seconds]
   }
   file rename -force $results_dir/$name.start.v $results_dir/$name.v
   puts $report "$name: no gain, so the start database stands"
