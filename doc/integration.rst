@@ -181,7 +181,7 @@ the output pin, earliest to latest. All include the clock insertion above,
 and each range covers every pin of the group. The figures come from the
 Liberty models, which agree with flat timing as the read-back checks show.
 
-.. list-table:: Timing at the ports, A0 (ps)
+.. list-table:: Timing at the ports, A0, views of the database of commit fc607cd (ps)
    :header-rows: 1
 
    * - Ports
@@ -191,49 +191,49 @@ Liberty models, which agree with flat timing as the read-back checks show.
      - FF
    * - ``re_*`` inputs
      - setup
-     - -103.5 to -13.6
-     - -92.1 to -18.7
-     - -81.9 to -14.5
+     - -65.2 to 41.8
+     - -66.2 to 12.7
+     - -64.1 to 4.1
    * -
      - hold
-     - 203.0 to 233.1
-     - 162.7 to 181.9
-     - 138.0 to 153.7
+     - 121.9 to 188.2
+     - 109.3 to 149.4
+     - 105.5 to 132.6
    * - ``re_tready``
      - clock to output
-     - 406.2 to 479.9
-     - 296.0 to 345.4
-     - 232.8 to 269.2
+     - 404.0 to 487.9
+     - 298.7 to 353.6
+     - 237.7 to 277.7
    * - ``srv_*`` inputs
      - setup
-     - -101.5 to 17.3
-     - -84.6 to -2.6
-     - -71.4 to -10.4
+     - -130.2 to 29.2
+     - -107.1 to 6.0
+     - -91.0 to 2.8
    * -
      - hold
-     - 152.5 to 189.2
-     - 122.4 to 145.9
-     - 104.0 to 123.1
+     - 188.9 to 222.0
+     - 150.7 to 172.0
+     - 127.5 to 145.4
    * - ``srv_tready``
      - clock to output
-     - 411.1 to 485.1
-     - 297.3 to 345.3
-     - 232.3 to 266.6
+     - 476.8 to 565.4
+     - 344.8 to 402.8
+     - 269.3 to 310.8
    * - ``dec_tready``
      - setup
-     - -120.2
-     - -93.4
-     - -79.5
+     - -75.9
+     - -64.8
+     - -55.6
    * -
      - hold
-     - 253.0
-     - 189.8
-     - 153.3
+     - 195.5
+     - 152.1
+     - 126.7
    * - ``dec_*`` outputs
      - clock to output
-     - 383.0 to 529.3
-     - 284.6 to 389.1
-     - 227.4 to 311.1
+     - 342.9 to 493.4
+     - 257.5 to 368.6
+     - 208.8 to 301.0
 
 The registers behind the stream pins are placed in a band along the pins'
 edge, so most of each figure is clock insertion. ``dec_tready`` reaches the
@@ -319,21 +319,21 @@ strap of its net beneath it (the nearest one, about 2 um away in x) along
 16 um, given as eleven source points 1.5 um apart.
 A bump map that feeds the block from other points changes the drop.
 
-.. list-table:: Power and static drop, A0, run so-power (database of commit 975e7fb)
+.. list-table:: Power and static drop, A0, run signoff-fc607cd (database of commit fc607cd)
    :header-rows: 1
 
    * - Figure
      - Value
    * - power at TT on the workload, at 740.7 ps
-     - 86.1 mW
+     - 86.4 mW, of which 53.3 mW in the SRAMs (estimate), 6.8 mW in the clock network and 4.5 mW leakage
    * - worst static drop on ``VDD`` (limit 3%)
-     - 2.12% (14.8 mV)
+     - 2.04% (14.3 mV)
    * - worst static drop on ``VSS`` (limit 3%)
-     - 1.82% (12.7 mV)
+     - 1.84% (12.9 mV)
 
 The SRAMs' share of the power is an estimate, since their models are
-typical-only; the power report's split by instance was not read for this
-run.
+typical-only; the split comes from the power check's figures of the run,
+and its report by instance was not read.
 
 The drop analysis charges each macro with 0.9, 1.4 and 2.6 mW (256x64,
 256x128 and 256x256), which are estimates. The block is one level, so its
@@ -474,7 +474,7 @@ of the die.
    * - one top cell ``naics``, bounding box equal to the die
      - KLayout
      - top cell ``naics``, (0, 0) to (399.600, 250.560) um, 43 layers,
-       400 cells
+       386 cells (B0: 387)
    * - LEF and the three models read, every pin of the netlist present in
        each with its direction, every signal pin on the die edge, a test top
        around ``naics`` linked
@@ -482,11 +482,10 @@ of the die.
      - 503 pins in the LEF and in each model, all 503 linked at the test top
    * - netlist linked against the kit's cells and SRAM views
      - OpenROAD
-     - 116,969 cells, 32 macros, 503 ports
+     - 118,129 cells, 32 macros, 503 ports
    * - every net with a load annotated from the SPEF
      - OpenSTA
-     - none missing at any corner (253 drivers without a load have no
-       parasitics)
+     - none missing at any corner
    * - the model's port timing against flat timing at every stream pin
      - OpenSTA and the router
      - 415 pins at each corner, in the table below
@@ -498,7 +497,7 @@ the model under the test top in OpenSTA. The model must stay within 2 ps of
 the router's flat timing, and must never be more than 2 ps optimistic
 against OpenSTA's. A positive difference below is pessimism of the model.
 
-.. list-table:: Models against flat timing at 415 pins, A0 views of the database of commit 975e7fb (ps)
+.. list-table:: Models against flat timing at 415 pins, A0 views of the database of commit fc607cd (ps)
    :header-rows: 1
 
    * - Corner
@@ -507,21 +506,24 @@ against OpenSTA's. A positive difference below is pessimism of the model.
      - Model against OpenSTA, optimistic by up to
    * - SS
      - 0.5 at most
-     - 32.8
-     - 0.8
+     - 21.9
+     - 0.3
    * - TT
-     - 0.3 at most
-     - 23.6
-     - 0.1
+     - 0.4 at most
+     - 12.0
+     - 0.2
    * - FF
-     - 0.2 at most
-     - 17.6
-     - 0.1
+     - 0.4 at most
+     - 8.9
+     - 0.2
 
 The models reproduce the router's flat timing. OpenSTA, on the same netlist
-and parasitics, finds port timing up to 32.8 ps easier than the router
+and parasitics, finds port timing up to 21.9 ps easier than the router
 does, so the models are that much pessimistic for a chip timed in OpenSTA
-(11.5 ps on the database of the first refrozen netlist). Since the models
+(32.8 ps on the database of commit 975e7fb, 11.5 ps on the database of the
+first refrozen netlist). B0's views of the same build read 0.6, 0.4 and
+0.4 ps from the router and up to 22.1, 12.0 and 8.9 ps pessimistic against
+OpenSTA at SS, TT and FF. Since the models
 agree with the router that wrote them, the difference lies between the two
 timers' delay calculation, and it was not traced further. Without the global derates
 at the test top, the models' clock-to-output figures came out about 5%
@@ -543,6 +545,5 @@ Not checked
   at the chip needs the flat netlist with the shift constraints.
 * The SRAM timing and power rest on the kit's typical-only views at every
   corner.
-* B0's views come from the B0 database of the same build (``make b0`` on
-  the database of commit 975e7fb); their read-back figures are in the run
-  record "Sign-off of the netlist of the pilot path change".
+* B0's views come from the B0 database of the same build (run b0-fc607cd,
+  stage b0_final); every read-back item passed for them as for A0.

@@ -521,6 +521,26 @@ figures of run signoff-81e7541, written by the sign-off command's
      - 0
      - -
      - -
+   * - signoff-fc607cd
+     - fc607cd (make signoff, clean build folder; the database of layout-fc607cd)
+     - whole sign-off, 9,653 s: SIGNOFF FAIL, 27 passed, record failed (runs/signoff.csv held signoff-81e7541's figures), slack open
+     - -14.1 func SS (47 ends), +76.9 TT, +110.4 FF; shift +5,339
+     - -0.251 func SS
+     - +8.8 SS, +8.3 TT, +4.2 FF in both modes
+     - -
+     - deck passed on 208 windows; router 0
+     - 118,129
+     - 16,750
+   * - views-fc607cd
+     - make views views-check on the databases of layout-fc607cd (A0) and b0-fc607cd (B0, b0_final), and views-check-fault on A0
+     - every read-back item passed for both levels; the fault run on A0 failed as it must (GDS beyond the die, a LEF pin missing)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 118,129 linked
+     - -
 
 Records
 -------
@@ -543,3 +563,4 @@ Records
    signoff_pilot
    b0_rounds
    signoff_refrozen
+   signoff_straps
