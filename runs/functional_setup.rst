@@ -275,3 +275,20 @@ only the stages behind ``x_level`` have slack, and they are not on the
 failing side. Closing the miss needs one more register stage in the
 lane's arithmetic, which changes the lane's schedule and the latency
 figures in the plan; that change has not been made.
+
+The miss in the whole sign-off of commit fc607cd
+------------------------------------------------
+
+Run signoff-fc607cd read -14.1 ps at SS on 47 ends (TNS -0.251 ns), where
+the flow read -23.5 ps on its own extraction. Its five worst ends are not
+the lane's: they are the estimator's ``row_channel`` registers behind
+quarter 0's interferer macro (-14.1, -13.1 and -12.7 ps) and the decision
+unit's ``complement[202]`` registers (-13.2 and -12.6 ps); the report
+lists only those five. On the worst path the macro's clock comes through
+its clock gate at 314 ps, 43 ps after the capturing flip-flop's clock
+(271 ps), so the read starts late before its 240 ps clock-to-output and the
+149 ps of wire and repeaters from the west edge. A macro clock branch
+brought level with the estimator's flip-flops would give those ends back
+up to 43 ps; the tree stage is where that would be judged. It has not been
+tried, and the lane's ends, which the flow reads as the worst, would still
+need the register stage above.
