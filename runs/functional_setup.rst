@@ -288,7 +288,8 @@ lists only those five. On the worst path the macro's clock comes through
 its clock gate at 314 ps, 43 ps after the capturing flip-flop's clock
 (271 ps), so the read starts late before its 240 ps clock-to-output and the
 149 ps of wire and repeaters from the west edge. A macro clock branch
-brought level with the estimator's flip-flops would give those ends back
-up to 43 ps; the tree stage is where that would be judged. It has not been
+brought level with the estimator's flip-flops would give those ends up to
+43 ps, as far as the paths into the macro (address, write data, enables)
+can give that time up; the tree stage is where that would be judged. It has not been
 tried, and the lane's ends, which the flow reads as the worst, would still
 need the register stage above.
