@@ -541,6 +541,26 @@ figures of run signoff-81e7541, written by the sign-off command's
      - -
      - 118,129 linked
      - -
+   * - so-record-a0
+     - the database of signoff-fc607cd, --only size,placement,constrained,exceptions,slack,power,bench --record
+     - renewed runs/signoff.csv (21 figures); the same figures as signoff-fc607cd
+     - -14.1 func SS
+     - -0.251 func SS
+     - +4.2 FF
+     - -
+     - -
+     - 118,129
+     - 16,750
+   * - signoff-b0-fc607cd
+     - the database of b0-fc607cd (b0_final), whole sign-off with --record
+     - not finished: stopped with the session about 2 h 10 min in; 18 checks had passed, slack open; power, ir, drc, macros, routing, clocks, sdc, constrained, exceptions, goals and record not reported
+     - -45.9 func SS at 709.2 ps (637 ends), +48.7 TT, +94.9 FF; shift +5,339
+     - -8.38 func SS
+     - +8.9 SS, +7.5 TT, +3.4 FF in both modes
+     - -
+     - not reported
+     - 118,129
+     - -
 
 Records
 -------

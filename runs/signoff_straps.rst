@@ -108,3 +108,42 @@ stamp. The run was stopped there; the round now gives its copies its own
 time. The rest of the B0 chain (the rounds' equivalence, the scan flush on
 B0 and the whole sign-off of B0 with ``--record``) was then run by hand on
 the same build, as below.
+
+B0
+--
+
+Run b0-fc607cd's database then went through the rest of the B0 chain: the
+rounds' equivalence again (``Verdict: EQUIVALENT`` for b0_1, b0_2, b0_3
+and b0_final), the scan flush of all 16 chains on b0_final (18,696 scan
+flip-flops, 16 passed), and the whole sign-off run signoff-b0-fc607cd,
+``signoff run signoff/naics_b0.toml -j 8 --record``, started at 09:50 UTC.
+It had not ended when the session had to stop, about 2 h 10 min in (the A0
+run took 2 h 41 min); the stop ends it, so it gave no verdict and did not
+write its figures to runs/signoff.csv. The checks that had reported by then:
+
+.. list-table:: B0, run signoff-b0-fc607cd (not finished)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - open (listed): setup func SS -45.9 ps on 637 of 42,110 ends, TNS
+       -8.38 ns; TT +48.7 ps, FF +94.9 ps; shift setup +5.34 ns at SS;
+       hold +8.9, +7.5 and +3.4 ps at SS, TT and FF in both modes
+   * - frozen
+     - pass, 5 of 5: logic, pins, pin order, outline, clock tree
+   * - electrical
+     - pass, 13 of 13 (8 scan-out pins over the slew limit in run so-b0
+       before)
+   * - bench, coverage, gatesim, mutants
+     - pass: 16 of 16, lines and branches as A0, 24 of 24, 2 of 2
+   * - lock, size, design, structure, equiv, crossings, lvs, grid,
+       placement, rtl, parasitics, corners
+     - pass
+   * - power, ir, drc, macros, routing, clocks, sdc, constrained,
+       exceptions, goals, record
+     - not reported when the session stopped
+
+The worst B0 ends in sign-off are the estimator's ``row_channel``
+registers behind quarter 0's interferer macro (-45.9 ps) and the lane's
+``rotated_q`` registers (-43.8 ps), ends that already miss at A0's period.

@@ -9,33 +9,35 @@ timing ECO rounds (B0).
 
 ![Placed layout: macros in north and south bands, the lane, estimator and decision cells in the middle band](doc/placed.png)
 
-The picture is the placed layout of run signoff-975e7fb's database, made by
+The picture is the placed layout of run signoff-fc607cd's database, made by
 `make picture`; [doc/routed.png](doc/routed.png) shows the same layout
 routed.
 
-Neither level is signed off. The A0 database was rebuilt by `make signoff`
-from a clean build folder on commit `975e7fb` (the RTL frozen again at
-`be70595` after the pilot path change). Its whole sign-off run,
-signoff-975e7fb, stopped after 50 minutes when the disk filled; by then it
-had passed lock, size, structure, design, equiv, bench, coverage and
-crossings. The other checks then ran on the same database with `--only`,
-each in its own output folder (runs so-timing, so-layout, so-drc, so-power,
-so-function): functional setup at SS missed by 20.7 ps (listed) and six
-scan-out buffers broke the slew limit; every other check that reported
-passed, among them DRC, IR drop, hold in both modes, LVS and the rtl check.
-The router's own check after detailed routing, which sign-off does not
-apply to supply wires, found 157 spacing markers between the M9 straps
-(listed). The figures below come from those runs unless a row names another; the runs
-are in [runs/README.rst](runs/README.rst).
+Neither level is signed off. `make signoff` rebuilt A0 from a clean build
+folder on commit `fc607cd` (the RTL frozen again at `be70595` after the
+pilot path change), and its whole sign-off run, signoff-fc607cd, ended
+SIGNOFF FAIL: 27 checks passed, functional setup at SS stayed open at
+-14.1 ps (listed), and the record check failed because runs/signoff.csv
+still held the figures of an early run; run so-record-a0 renewed them on
+the same database. Every other check passed, among them DRC, IR drop,
+electrical, hold in both modes, LVS, the gate-level runs and the mutants.
+B0 was built by three ECO rounds on that database (run b0-fc607cd) and
+its whole sign-off run, signoff-b0-fc607cd, had not ended when this
+session stopped: 18 checks had passed, among them frozen, electrical,
+hold, the gate-level runs and the mutants, and setup at 709.2 ps was open
+at -45.9 ps (listed); power, IR, DRC, routing and seven more had not
+reported. The figures below come from those runs; the runs are in
+[runs/README.rst](runs/README.rst). No release has been made and no tag
+set.
 
 ## Targets and results
 
 | Target | Specification | A0 (1.35 GHz) | B0 (1.41 GHz) |
 |---|---|---|---|
-| main clock | 740.7 ps (A0), 709.2 ps (B0) | setup -20.7 ps at SS (26 ends, listed), +76.4 ps TT, +94.6 ps FF (functional); shift +5.32 ns at SS. The flow's own figure: -25.7 ps | -52.0 ps at SS after three ECO rounds (459 ends, listed), +50.0 ps TT, +69.2 ps FF; shift +5.34 ns (run so-b0). The flow's figure: -57.4 ps |
-| hold | at least 0 at SS and FF | +4.6 ps SS, +5.2 ps TT, +2.4 ps FF, in both modes | +3.5 ps SS, +4.4 ps TT, +3.0 ps FF, in both modes (run so-b0) |
-| ECO changes | at most 4% changed, 2% moved | - | 3,394 changed (2.90%), 1,370 moved (1.17%) of 117,001 instances |
-| cells | about 88,000 | 84,215 synthesized (sign-off counts 83,991), 116,969 routed | 116,969 (no cell added) |
+| main clock | 740.7 ps (A0), 709.2 ps (B0) | setup -14.1 ps at SS (47 ends, listed), +76.9 ps TT, +110.4 ps FF (functional); shift +5.34 ns at SS. The flow's own figure: -23.5 ps | -45.9 ps at SS after three ECO rounds (637 ends, listed), +48.7 ps TT, +94.9 ps FF; shift +5.34 ns (run signoff-b0-fc607cd, not finished). The flow's figure: -52.9 ps |
+| hold | at least 0 at SS and FF | +8.8 ps SS, +8.3 ps TT, +4.2 ps FF, in both modes | +8.9 ps SS, +7.5 ps TT, +3.4 ps FF, in both modes |
+| ECO changes | at most 4% changed, 2% moved | - | 2,590 changed (2.19%), 1,057 moved (0.89%) of 118,161 instances |
+| cells | about 88,000 | 84,215 synthesized (sign-off counts 83,991), 118,129 routed | 118,129 (no cell added) |
 | lanes | 1 to 5 | 1 | 1 |
 | throughput per lane | at least 122 REs per 1,000 cycles | 125; 104 in windows of one symbol with one PRB | as A0 |
 | latency | at most 36 + k cycles | 35 + k; 36 + k for groups that end on a pilot RE (no margin) | as A0 |
@@ -44,61 +46,59 @@ are in [runs/README.rst](runs/README.rst).
 | SLVT share | at most 32% | 31.0% placed and routed | 31.0% |
 | outline | 1.6:1, die at most 100,124 um2 | die 399.600 x 250.560 um (1.595:1, 100,124 um2), starting utilization 62.1% | as A0 |
 | signal layers | M1 to M7 | M1 to M7 | M1 to M7 |
-| router DRC | none | 157 markers, all M9 spacing between the VDD and VSS straps (0.9 um against 1.0 um; listed) | the same straps |
-| DRC deck | no rule beyond a stock block's | passed on 208 of 1,040 windows (no V6 spacing marker) | not run |
-| power | no target (the workload's activity) | 86.1 mW at TT; the SRAM figures rest on typical-only models | not run |
-| static IR drop | 3% per rail | VDD 2.12% (14.8 mV), VSS 1.82% (12.7 mV) | not run |
-| electrical | slew, capacitance, port buffers | 6 scan-out buffers over the slew limit (worst 0.416 ns against 0.32); every port buffered | 8 scan-out pins over the slew limit (run so-b0) |
-| scan | 16 chains | 15 of 1,187 to 1,188 on clk, chain 15 of 884 on the serving domain; all 16 flushed | as A0; the scan flush was not run on B0 |
-| coverage | 90% of lines and branches | 99.26% and 98.63% | - |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 in control (so-function) | - |
+| router DRC | none | 0 markers | 0 markers |
+| DRC deck | no rule beyond a stock block's | passed on 208 of 1,040 windows | not reported (run not finished) |
+| power | no target (the workload's activity) | 86.4 mW at TT, 53.3 mW of it in the SRAMs (typical-only models) | not reported (run not finished) |
+| static IR drop | 3% per rail | VDD 2.04% (14.3 mV), VSS 1.84% (12.9 mV) | not reported (run not finished) |
+| electrical | slew, capacitance, port buffers | passed, 13 of 13; every port buffered | passed, 13 of 13 |
+| scan | 16 chains | 15 of 1,187 to 1,188 on clk, chain 15 of 884 on the serving domain; all 16 flushed | all 16 flushed on the B0 database |
+| coverage | 90% of lines and branches | 99.26% and 98.63% | passed (run signoff-b0-fc607cd) |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 in control | passed (run signoff-b0-fc607cd) |
 
 ## Closed and open
 
-Closed in this round, each on the database of commit `975e7fb` unless
-named otherwise:
+Closed in this round, on the database of commit `fc607cd`:
 
-- latency: groups that end on a pilot RE now leave at 36 + k cycles (49 + k
-  before), by an RTL change after freeze with its design review (P-1 to
-  P-6); bench, coverage and gatesim pass on the RTL and on both netlists;
-- shift-mode hold at FF (+2.4 ps) and the scan-enable tree's slews, by a
-  flow stage that repairs them on the shift constraints;
-- the port buffer of `srv_tvalid`: the nets from ports to their buffers are
-  kept from repair, and every port has its buffer;
-- the static drop: VDD 2.12% and VSS 1.82%, with the bumps as 16 um pads
-  and the M9 straps of each net every 5 um;
-- the DRC deck: no V6 spacing marker and no class beyond a stock block's in
-  the 208 windows that the deck runs;
-- the rtl check, with the registers that synthesis restructures listed as
-  retimed;
-- B0's rounds, counts and equivalence: three rounds, every netlist proved
-  equivalent to the RTL; the frozen check passed; views of both levels
-  built and read back.
+- the router's M9 spacing markers: the straps are now 1.5 um wide with
+  1.0 um between the nets at the same 5 um pitch, and the router's check
+  finds no marker after routing (157 before); the drop moved from 2.12% to
+  2.04% on VDD and from 1.82% to 1.84% on VSS;
+- the scan-out slews: the shift stage releases the scan-out port nets to
+  its electrical repair, which buffers them towards their pins; sign-off's
+  electrical check passes (six pins over the limit before), and the flow's
+  setup did not suffer (-23.5 ps against -25.7 ps);
+- a whole sign-off run of A0 finished (signoff-fc607cd, 2 h 41 min at
+  `-j 8`);
+- CI: the checks of the placed design run beside the rest of the flow and
+  those of the routed design beside each other; the layout chain took
+  about 36 minutes against 60 beside the same sign-off load;
+- the B0 rounds no longer run their last round again when it gained
+  nothing and kept its start database;
+- the views of both levels were written again from this build and read
+  back, every item passing (run views-fc607cd).
 
 Open, each with its figure in `signoff/pending`:
 
-- A0 functional setup at SS: -20.7 ps on 26 ends, the lane's `x_level`
-  registers behind `u_product_x`'s partial sums (about 30 stages, SLVT at
-  its cap); the routed repair, cell swaps after it, useful skew (run x10)
-  and earlier synthesis and flow trials have not closed it. The flow's own
-  figure is -25.7 ps. The cause lies in the lane's arithmetic, which needs
-  one more pipeline stage in the RTL;
-- six scan-out buffers over the slew limit (worst 0.416 ns against 0.32):
-  the kept port net carries the wire from the chain's end to the pin. The
-  fix, the buffer at its pin, passed sign-off's electrical check in trial
-  run x11, whose flow drew -73.1 ps of setup, so it was not kept;
-- B0 at 709.2 ps: -52.0 ps at SS on 459 ends after three ECO rounds, with SLVT at its cap;
-  sizing and Vt swaps under the frozen tree cannot recover a path that
-  already misses at 740.7 ps;
-- the router's check finds 157 spacing markers between the VDD and VSS
-  straps on M9: at the 5 um pitch the straps are 1.6 um wide with 0.9 um
-  between them, and the LEF asks 1.0 um beside straps over 1.0 um wide.
-  Sign-off's routing check leaves supply spacing to the deck, which passed;
-  1.5 um straps with 1.0 um between them is the fix, not yet run;
-- no whole sign-off run finished: signoff-975e7fb stopped on a full disk
-  after 50 minutes, and its other checks ran in parts (record "Sign-off of
-  the netlist of the pilot path change"); no whole sign-off of B0, no
-  release, no v1.0 tag.
+- A0 functional setup at SS: -14.1 ps on 47 ends: quarter 0's interferer
+  macro's reads into the estimator's `row_channel` registers (the macro's
+  clock arrives 43 ps after the capturing flip-flop's, and the wire across
+  the die takes four repeaters), the decision unit's `complement`
+  registers and the lane's product units. The flow's own figure is
+  -23.5 ps, on the lane's `y_held` and `x_level` registers. Routed repair,
+  cell swaps after it, useful skew (run x10) and synthesis at 709.2 and
+  715 ps have not closed it; the stage slacks around the lane's product
+  unit (run stage-slack) show that one more register stage in the lane's
+  arithmetic is needed, an RTL change not yet made;
+- B0 at 709.2 ps: -45.9 ps at SS on 637 ends in sign-off's slack check, -52.9 ps in
+  the flow, after three rounds that changed 2.19% of the instances and
+  moved 0.89%; SLVT is at its cap, and sizing under the frozen tree does
+  not recover ends that already miss at 740.7 ps;
+- B0's whole sign-off run did not end in the session (power, IR, DRC,
+  routing, clocks, sdc, constrained, exceptions, macros, goals and record
+  not reported);
+- the record check of A0's whole run failed; its figures were renewed by
+  run so-record-a0, and no whole A0 run has read them since;
+- no release, no v1.0 tag: both levels miss setup.
 
 Weaknesses found and not yet closed: the design review of the pilot path
 change found two cases where by the plan's figures the latency bound is
@@ -113,13 +113,15 @@ long macro reads. L-4 (the reading of "without contention") is not
 confirmed by the requirements' owner. The placement region for the serving
 port registers is wider than the centre gap it is meant to hold. No
 simulation watches the SRAM clocks while `scan_en` is high (design review
-F-4). Three mutants survive (so-function): `setup_state[0]` stuck at 0 in
+F-4). Three mutants survive (signoff-fc607cd, as in so-function): `setup_state[0]` stuck at 0 in
 the lane's `setup_state == SETUP_BUILD`, which matches only the unused
 state 5 besides BUILD, since the set-up states run from 0 to 4 (thought
 equivalent, not proved); one low bit of a rank-two residual inverted, which
 moves a metric by under a hundredth of its last bit; and the close queue's
 space term in the ingress, since with 9 credits at one lane the 8-entry
-queue holds at most 7 entries.
+queue holds at most 7 entries. The bench's build is CI's longest step
+(39.5 minutes in ci-df4eadc): the simulator compiles the testbench's
+tests, inlined into one procedure, as one large C++ unit.
 
 ## The project's own checks
 
@@ -142,19 +144,22 @@ The test command is `bash .ci/run`. It runs, beside each other, the sign-off
 command's bench with coverage, its mutants, and the layout chain: the
 project's reset checks, synthesis, the flow at full size to GDS, the flow's
 setup, hold and router figures against `signoff/pending`, the early sign-off
-on the placed design, sign-off's placement checks, the equivalence of the
-routed netlist with the RTL, the floorplan, scan and bump-source checks and
-their fault runs. It ends with a count line; the CI run of commit `9d05020` (ci-9d05020) took
-40 minutes on a machine that also ran sign-off checks, and ended "17 passed,
-1 failed", with the flow's setup figure as a listed miss: the one failure
-was the router's 157 M9 spacing markers, which signoff/pending has listed
-since. `make signoff`
-rebuilds A0 from the committed files, runs the project's checks and the
-whole sign-off, then runs the B0 rounds, their equivalence and the scan
-flush on B0, and the whole sign-off of B0; in this round only A0's part
-was started, and B0's sign-off checks were run in part (run so-b0).
-`make views` writes the hand-off views. `build/` must be a link to a folder
-under `/var/cache`, made by hand.
+and sign-off's placement checks on the placed design (beside the rest of the
+flow), then, beside each other, the equivalence of the routed netlist with
+the RTL, the floorplan, scan and bump-source checks and their fault runs. It
+ends with a count line; the CI run of commit `df4eadc` (ci-df4eadc) took 40
+minutes on a machine that also ran the A0 sign-off and the B0 rounds, and
+ended "19 passed, 0 failed", with the flow's setup figure as the one listed
+miss. CI takes B0 nowhere: the B0 rounds, their sign-off and the views are
+left to `make signoff` and `make views`.
+
+`make signoff` rebuilds A0 from the committed files, runs the project's
+checks and the whole sign-off, then runs the B0 rounds, their equivalence
+and the scan flush on B0, and the whole sign-off of B0. The record check
+holds each run's figures to runs/signoff.csv, which only a run with
+`--record` writes (`make signoff SIGNOFF_ARGS="-j 8 --record"` after a change
+that moves them). `make views` writes the hand-off views. `build/` must be
+a link to a folder under `/var/cache`, made by hand.
 
 The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD and OpenSTA, KLayout, Verilator 5, Python 3 and the ASAP7 platform
