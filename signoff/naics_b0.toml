@@ -21,6 +21,11 @@ vars = { CLK_PERIOD = "709.2" }
 name = "shift"
 sdc = ["constraints/naics_shift.sdc"]
 
+# The power check's workload runs the bench at the B0 period, since the
+# functional mode signs off at 709.2 ps (the bench's default is 741 ps).
+[power]
+workload = "test=workload +period_ns=0.7092"
+
 [frozen]
 start = "build/naics/flow/6_final.def"
 keep = ["logic", "pins", "pin_order", "outline", "clock_tree"]
