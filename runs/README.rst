@@ -553,12 +553,12 @@ figures of run signoff-81e7541, written by the sign-off command's
      - 16,750
    * - signoff-b0-fc607cd
      - the database of b0-fc607cd (b0_final), whole sign-off with --record
-     - not finished: stopped with the session about 2 h 10 min in; 18 checks had passed, slack open; power, ir, drc, macros, routing, clocks, sdc, constrained, exceptions, goals and record not reported
+     - not finished: stopped with the session about 2 h 10 min in; 24 checks had passed, slack open, power failed (workload at 741 ps), ir could not run; routing, goals and record not reported
      - -45.9 func SS at 709.2 ps (637 ends), +48.7 TT, +94.9 FF; shift +5,339
      - -8.38 func SS
      - +8.9 SS, +7.5 TT, +3.4 FF in both modes
      - -
-     - not reported
+     - deck passed on 208 windows
      - 118,129
      - -
 

@@ -140,8 +140,17 @@ write its figures to runs/signoff.csv. The checks that had reported by then:
    * - lock, size, design, structure, equiv, crossings, lvs, grid,
        placement, rtl, parasitics, corners
      - pass
-   * - power, ir, drc, macros, routing, clocks, sdc, constrained,
-       exceptions, goals, record
+   * - drc
+     - pass on 208 of 1,040 windows
+   * - power
+     - fail: ``the workload test=workload runs clk at 0.741 ns, and the mode
+       func signs it off at 0.7092 ns``; the B0 configuration now gives the
+       workload ``+period_ns=0.7092`` (not yet run)
+   * - ir
+     - error: no workload power, for the reason above
+   * - macros, clocks, sdc, constrained, exceptions
+     - pass
+   * - routing, goals, record
      - not reported when the session stopped
 
 The worst B0 ends in sign-off are the estimator's ``row_channel``

@@ -25,7 +25,9 @@ B0 was built by three ECO rounds on that database (run b0-fc607cd) and
 its whole sign-off run, signoff-b0-fc607cd, had not ended when this
 session stopped: 18 checks had passed, among them frozen, electrical,
 hold, the gate-level runs and the mutants, and setup at 709.2 ps was open
-at -45.9 ps (listed); power, IR, DRC, routing and seven more had not
+at -45.9 ps (listed); DRC passed, the power check failed because its
+workload ran the bench at A0's period (the configuration is fixed, not yet
+run), so IR could not run, and routing, goals and record had not
 reported. The figures below come from those runs; the runs are in
 [runs/README.rst](runs/README.rst). No release has been made and no tag
 set.
@@ -47,9 +49,9 @@ set.
 | outline | 1.6:1, die at most 100,124 um2 | die 399.600 x 250.560 um (1.595:1, 100,124 um2), starting utilization 62.1% | as A0 |
 | signal layers | M1 to M7 | M1 to M7 | M1 to M7 |
 | router DRC | none | 0 markers | 0 markers |
-| DRC deck | no rule beyond a stock block's | passed on 208 of 1,040 windows | not reported (run not finished) |
-| power | no target (the workload's activity) | 86.4 mW at TT, 53.3 mW of it in the SRAMs (typical-only models) | not reported (run not finished) |
-| static IR drop | 3% per rail | VDD 2.04% (14.3 mV), VSS 1.84% (12.9 mV) | not reported (run not finished) |
+| DRC deck | no rule beyond a stock block's | passed on 208 of 1,040 windows | passed on 208 of 1,040 windows |
+| power | no target (the workload's activity) | 86.4 mW at TT, 53.3 mW of it in the SRAMs (typical-only models) | failed: the workload ran at 740.7 ps against 709.2; fixed in the configuration, not yet run |
+| static IR drop | 3% per rail | VDD 2.04% (14.3 mV), VSS 1.84% (12.9 mV) | not run (no workload power) |
 | electrical | slew, capacitance, port buffers | passed, 13 of 13; every port buffered | passed, 13 of 13 |
 | scan | 16 chains | 15 of 1,187 to 1,188 on clk, chain 15 of 884 on the serving domain; all 16 flushed | all 16 flushed on the B0 database |
 | coverage | 90% of lines and branches | 99.26% and 98.63% | passed (run signoff-b0-fc607cd) |
@@ -93,9 +95,10 @@ Open, each with its figure in `signoff/pending`:
   the flow, after three rounds that changed 2.19% of the instances and
   moved 0.89%; SLVT is at its cap, and sizing under the frozen tree does
   not recover ends that already miss at 740.7 ps;
-- B0's whole sign-off run did not end in the session (power, IR, DRC,
-  routing, clocks, sdc, constrained, exceptions, macros, goals and record
-  not reported);
+- B0's whole sign-off run did not end in the session; its power check
+  failed on a workload run at A0's period, which the B0 configuration now
+  corrects without a run, and IR, routing, goals and record were not
+  reported;
 - the record check of A0's whole run failed; its figures were renewed by
   run so-record-a0, and no whole A0 run has read them since;
 - no release, no v1.0 tag: both levels miss setup.
