@@ -23,7 +23,7 @@ the same database. Every other check passed, among them DRC, IR drop,
 electrical, hold in both modes, LVS, the gate-level runs and the mutants.
 B0 was built by three ECO rounds on that database (run b0-fc607cd) and
 its whole sign-off run, signoff-b0-fc607cd, had not ended when this
-session stopped: 18 checks had passed, among them frozen, electrical,
+session stopped: 24 checks had passed, among them frozen, electrical,
 hold, the gate-level runs and the mutants, and setup at 709.2 ps was open
 at -45.9 ps (listed); DRC passed, the power check failed because its
 workload ran the bench at A0's period (the configuration is fixed, not yet
