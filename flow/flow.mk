@@ -42,7 +42,7 @@ FLOW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(FLOW_DIR) REPORTS_DIR=$(FL
   SLVT_CAP=$(SLVT_CAP) ROUTER_HOOKS=$(ROUTER_HOOKS)
 FLOW_TOOL_VERSION := $(shell $(PNR_VERSION) 2>/dev/null | tail -1)
 
-.PHONY: flow flow-floorplan flow-scan flow-place flow-cts flow-grt flow-route flow-repair flow-shift flow-final flow-clean FORCE
+.PHONY: flow flow-floorplan flow-scan flow-place flow-cts flow-grt flow-route flow-repair flow-shift flow-final flow-clean report-macro-clock FORCE
 
 flow: $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/6_final.png
 flow-floorplan: $(FLOW_DIR)/1_floorplan.odb
@@ -57,6 +57,19 @@ flow-final: $(FLOW_DIR)/6_final.odb
 
 flow-clean:
 	rm -rf $(FLOW_DIR)
+
+# each SRAM's clock arrival against the setup slack of its reads and of its
+# inputs, at the slow corner on a saved stage's extraction
+# B0: REPORT_FROM=build/naics/b0 REPORT_STAGE=b0_final REPORT_PERIOD=709.2
+REPORT_FROM ?= $(FLOW_DIR)
+REPORT_STAGE ?= 6_final
+REPORT_PERIOD ?= 740.7
+report-macro-clock: | build-link
+	@mkdir -p $(REPORT_FROM)/reports
+	$(FLOW_ENV) RESULTS_DIR=$(REPORT_FROM) REPORTS_DIR=$(REPORT_FROM)/reports CLK_PERIOD=$(REPORT_PERIOD) STAGE=$(REPORT_STAGE) \
+	  $(PNR_RUN) flow/report_macro_clock.tcl > $(REPORT_FROM)/reports/$(REPORT_STAGE)_macro_clock.log 2>&1 \
+	  || { tail -20 $(REPORT_FROM)/reports/$(REPORT_STAGE)_macro_clock.log; exit 1; }
+	@cat $(REPORT_FROM)/reports/$(REPORT_STAGE)_macro_clock.txt
 
 # stamps
 # A stage depends on a hash of its inputs (scripts, netlist, constraints, the
