@@ -293,3 +293,83 @@ brought level with the estimator's flip-flops would give those ends up to
 can give that time up; the tree stage is where that would be judged. It has not been
 tried, and the lane's ends, which the flow reads as the worst, would still
 need the register stage above.
+
+Macro clock arrivals (run macro-clock)
+--------------------------------------
+
+Run macro-clock is ``make report-macro-clock`` (flow/report_macro_clock.tcl)
+on the routed A0 database of commit fc607cd (stage 6_final, 740.7 ps) and
+on the B0 database of run b0-fc607cd (``REPORT_FROM=build/naics/b0
+REPORT_STAGE=b0_final REPORT_PERIOD=709.2``). It loads the slow corner alone
+with the flow's extraction and gives, for each SRAM, the clock arrival at
+its clock pin, the clock arrival at the flip-flop that captures its worst
+read, the worst setup slack of its reads and of its inputs, and half the
+difference of the two slacks: the shift of that macro's clock that would
+leave both sides with the same slack.
+
+Every one of the 32 SRAMs is clocked after the flip-flops that capture its
+reads: the macro clocks arrive at 294 to 362 ps, the capturing flip-flops at
+266 to 277 ps. Each macro's clock passes its own clock gate in the SRAM
+wrapper; why the tree leaves the macro pins this late was not traced. The
+four interferer macros have the worst reads at both levels:
+
+.. list-table:: SRAM clock arrival and slack at SS (run macro-clock)
+   :header-rows: 1
+
+   * - Macro
+     - Macro clock
+     - Capture clock
+     - Reads, A0
+     - Inputs, A0
+     - Balanced, A0
+     - Reads, B0
+     - Inputs, B0
+     - Balanced, B0
+   * - quarter 0 interferer
+     - 307.3 ps
+     - 267.3 ps
+     - -19.0 ps
+     - +39.1 ps
+     - +10.1 ps (29.0 ps earlier)
+     - -51.0 ps
+     - +13.8 ps
+     - -18.6 ps
+   * - quarter 1 interferer
+     - 315.0 ps
+     - 267.3 ps
+     - -4.6 ps
+     - +63.4 ps
+     - +29.4 ps
+     - -36.9 ps
+     - +31.9 ps
+     - -2.5 ps
+   * - quarter 2 interferer
+     - 342.0 ps
+     - 267.5 ps
+     - +4.3 ps
+     - +36.1 ps
+     - +20.2 ps
+     - -27.2 ps
+     - +27.0 ps
+     - -0.1 ps
+   * - quarter 3 interferer
+     - 338.2 ps
+     - 267.3 ps
+     - +25.8 ps
+     - +87.8 ps
+     - +56.8 ps
+     - -7.0 ps
+     - +61.6 ps
+     - +27.3 ps
+
+The other 28 macros' reads have +9.6 ps or more at A0 and +6.9 ps or more
+at B0. Brought earlier by the balanced shift, the interferer branches would
+close the estimator's ``row_channel`` reads at A0 in the flow's timing, and
+leave quarter 0's reads at -18.6 ps at B0; the lane's ends (-23.5 ps in the
+flow at A0) would not move, since they are register to register. The B0
+rounds keep the clock tree frozen, so the branches can only change at A0's
+tree stage. The figures are the flow's own extraction, which read the worst
+end 9.4 ps worse than sign-off at A0; the shifts have not been tried in a
+layout, and hold into the macros was not read. The full tables are the
+run's ``6_final_macro_clock.txt`` and ``b0_final_macro_clock.txt`` in the
+flow's and B0's reports folders.
