@@ -24,9 +24,11 @@ proc worst_end {args} {
 }
 
 set rows {}
+set macro_names {}
 foreach master $macro_masters {
   foreach inst [get_cells -filter "ref_name == $master"] {
     set name [get_full_name $inst]
+    lappend macro_names $name
     set clock_pin [get_pins $name/clk]
     set arrival [get_property $clock_pin arrival_max_rise]
     set read [worst_end -from $inst]
@@ -52,4 +54,29 @@ foreach row [lsort -real -index 4 $rows] {
   puts $channel $line
   puts $line
 }
+
+# the failing ends, split by whether their worst path starts at a macro
+set macro_ends 0
+set other_ends 0
+set worst_other 1e30
+set worst_other_end ""
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+  set start [get_full_name [[$path_end startpoint] instance]]
+  if {[lsearch -exact $macro_names $start] >= 0} {
+    incr macro_ends
+  } else {
+    incr other_ends
+    set slack [expr {[$path_end slack] * 1e12}]
+    if {$slack < $worst_other} {
+      set worst_other $slack
+      set worst_other_end [get_full_name [$path_end pin]]
+    }
+  }
+}
+set line [format "failing ends: %d from macro reads, %d others" $macro_ends $other_ends]
+if {$other_ends > 0} {
+  append line [format ", the worst other %.1f ps at %s" $worst_other $worst_other_end]
+}
+puts $channel $line
+puts $line
 close $channel

@@ -309,9 +309,17 @@ leave both sides with the same slack.
 
 Every one of the 32 SRAMs is clocked after the flip-flops that capture its
 reads: the macro clocks arrive at 294 to 362 ps, the capturing flip-flops at
-266 to 277 ps. Each macro's clock passes its own clock gate in the SRAM
-wrapper; why the tree leaves the macro pins this late was not traced. The
-four interferer macros have the worst reads at both levels:
+266 to 277 ps. The tree stage's log gives the cause. There the flow hangs
+each macro's clock gate on the register tree at the point whose arrival,
+with the gate and its wire, comes nearest the mean arrival at the flops,
+which the placement estimate put at 311.0 ps; it then clocks 26 macros one
+buffer later where their reads had over 45 ps more than their writes (the
+interferer macros of quarters 0, 1 and 3 were not among them). The log
+gives the macro clocks 293.9 to 362.6 ps, the same as the extracted 294 to
+362 ps, but the extracted flops' mean is 271.5 ps (the views' report at
+SS), so the estimate of the register tree is about 40 ps slow and every
+macro lands that much after its flops. The four interferer macros have
+the worst reads at both levels:
 
 .. list-table:: SRAM clock arrival and slack at SS (run macro-clock)
    :header-rows: 1
@@ -363,12 +371,15 @@ four interferer macros have the worst reads at both levels:
      - +27.3 ps
 
 The other 28 macros' reads have +9.6 ps or more at A0 and +6.9 ps or more
-at B0. Brought earlier by the balanced shift, the interferer branches would
+at B0. Of the flow's 154 failing ends at A0, 26 have a macro read as their
+worst path and 128 do not, the worst of those at the lane's ``y_held``
+(-23.5 ps); at B0 it is 47 and 828, with ``y_held`` at -52.9 ps. Brought earlier by the balanced shift, the interferer branches would
 close the estimator's ``row_channel`` reads at A0 in the flow's timing, and
 leave quarter 0's reads at -18.6 ps at B0; the lane's ends (-23.5 ps in the
 flow at A0) would not move, since they are register to register. The B0
 rounds keep the clock tree frozen, so the branches can only change at A0's
-tree stage. The figures are the flow's own extraction, which read the worst
+tree stage, where aiming the macro gates at the extracted flop arrival
+rather than the placement estimate is the candidate. The figures are the flow's own extraction, which read the worst
 end 9.4 ps worse than sign-off at A0; the shifts have not been tried in a
 layout, and hold into the macros was not read. The full tables are the
 run's ``6_final_macro_clock.txt`` and ``b0_final_macro_clock.txt`` in the
