@@ -1919,21 +1919,60 @@ module naics_tb;
     clear_generator();
   endfunction
 
+  // Each test runs in a process of its own, started by run_test through the
+  // event test_start. One process that called every test would be compiled
+  // by the simulator into a single routine of some 170,000 lines of C++,
+  // the longest part of the bench's build; a process per test keeps each
+  // routine to the size of one test.
+  event test_start;
+  string active_test;
+  bit test_done;
+
+  `define NAICS_TEST_PROCESS(NAME) \
+    initial forever begin \
+      @(test_start); \
+      if (active_test == `"NAME`") begin \
+        test_``NAME(); \
+        test_done = 1'b1; \
+      end \
+    end
+
+  `NAICS_TEST_PROCESS(workload)
+  `NAICS_TEST_PROCESS(latency)
+  `NAICS_TEST_PROCESS(full_rate)
+  `NAICS_TEST_PROCESS(reset_main)
+  `NAICS_TEST_PROCESS(reset_srv)
+  `NAICS_TEST_PROCESS(backpressure)
+  `NAICS_TEST_PROCESS(config_in_window)
+  `NAICS_TEST_PROCESS(partial)
+  `NAICS_TEST_PROCESS(saturation)
+  `NAICS_TEST_PROCESS(detection)
+  `NAICS_TEST_PROCESS(ordering)
+  `NAICS_TEST_PROCESS(pilot_end)
+  `NAICS_TEST_PROCESS(single_prb)
+
+  `undef NAICS_TEST_PROCESS
+
   task automatic run_test(string name);
     case (name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "full_rate": test_full_rate();
-      "reset_main": test_reset_main();
-      "reset_srv": test_reset_srv();
-      "backpressure": test_backpressure();
-      "config_in_window": test_config_in_window();
-      "partial": test_partial();
-      "saturation": test_saturation();
-      "detection": test_detection();
-      "ordering": test_ordering();
-      "pilot_end": test_pilot_end();
-      "single_prb": test_single_prb();
+      "workload",
+      "latency",
+      "full_rate",
+      "reset_main",
+      "reset_srv",
+      "backpressure",
+      "config_in_window",
+      "partial",
+      "saturation",
+      "detection",
+      "ordering",
+      "pilot_end",
+      "single_prb": begin
+        active_test = name;
+        test_done = 1'b0;
+        -> test_start;
+        wait (test_done);
+      end
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
