@@ -36,8 +36,8 @@ figure = "period_ns"
 max = 0.7092
 
 # 4% changed and 2% moved of the 118,161 instances of the A0 database of
-# commit fc607cd, taps and fill aside (as the rounds'
-# own count reports them). A resized cell that also moved counts twice here.
+# commit fc607cd, taps and fill aside (as the rounds' own count reports
+# them). A resized cell that also moved counts twice here.
 [[goal]]
 figure = "cells_changed"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
