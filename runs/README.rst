@@ -5,9 +5,11 @@ Each row is one run that decided something. Synthesis rows give the
 synthesized netlist's figures, layout rows the figures of the stage reached.
 WNS and TNS are setup slack at the slow corner against the A0 period of
 740.7 ps unless the row says otherwise. A dash means that the stage did not
-give the figure. The records below the table give cause and fix. runs/signoff.csv holds the
-figures of run signoff-81e7541, written by the sign-off command's
-``--record``.
+give the figure. The records below the table give cause and fix.
+runs/signoff.csv holds the figures that the sign-off command's
+``--record`` wrote: A0's (rows ``naics``) from run so-record-a0. No run
+has written B0's rows yet (run signoff-b0-cf9bcdb, which records, had not
+ended at this commit).
 
 .. list-table::
    :header-rows: 1
@@ -561,6 +563,86 @@ figures of run signoff-81e7541, written by the sign-off command's
      - deck passed on 208 windows
      - 118,129
      - -
+   * - bench-split
+     - 32e1008 (each bench test in a process of its own)
+     - sign-off's lock, design, bench and coverage checks: bench 307 s and coverage 314 s with the build (about 36 minutes of build before); figures as bench-pilot, lines 99.26%, branches 98.63%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - mutants-split
+     - 32e1008
+     - sign-off's mutant check: 28 of 30, 19 of 20, the same three survivors, 584 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - layout-cf9bcdb
+     - cf9bcdb (clean build folder after the machine's shutdown; netlist of be70595)
+     - final; every stage's figure as layout-fc607cd
+     - -23.5 routed (-42.0 after the tree, -89.8 at global route)
+     - -1.049
+     - +5.0 (the flow's figure)
+     - -
+     - 0 router markers
+     - 118,129
+     - -
+   * - ci-cf9bcdb
+     - cf9bcdb
+     - CI: 19 passed, 0 failed, 2,305 s beside signoff-cf9bcdb and b0-cf9bcdb; the bench step 423 s
+     - -23.5 routed (the flow's figure, listed)
+     - -
+     - +5.0
+     - -
+     - 0
+     - -
+     - -
+   * - b0-cf9bcdb
+     - make b0 on the database of layout-cf9bcdb
+     - three ECO rounds, every figure as b0-fc607cd; every netlist equivalent; scan flush 16 of 16 on b0_final
+     - -52.9 at 709.2 ps (flow)
+     - -14.13 at 709.2 ps
+     - +4.3 func FF (flow)
+     - -
+     - 0
+     - 118,161 instances, 2,590 changed (2.19%), 1,057 moved (0.89%)
+     - -
+   * - views-cf9bcdb
+     - make views views-check on the databases of layout-cf9bcdb (A0) and b0-cf9bcdb (B0, b0_final), views-check-fault on each
+     - every read-back item passed for both levels, with views-fc607cd's figures; both fault runs failed as they must
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 118,129 linked
+     - -
+   * - mc1
+     - cf9bcdb's flow from layout-cf9bcdb's placement, the macro clock gates aimed 39.5 ps earlier (scratch copy, not kept)
+     - final; all 32 macros got a skew buffer, the macros landed about 10 ps earlier
+     - -130.0 final (-48.1 after the tree, -57.8 at global route, -37.1 after routed repair)
+     - -
+     - +4.0
+     - -
+     - -
+     - 116,602
+     - -
+   * - signoff-cf9bcdb
+     - cf9bcdb (clean build folder; the database of layout-cf9bcdb)
+     - whole sign-off, 6,924 s: SIGNOFF OPEN, 28 passed, slack open (listed), record passed
+     - -14.1 func SS (47 ends), +76.9 TT, +110.4 FF; shift +5,339
+     - -0.251 func SS
+     - +8.8 SS, +8.3 TT, +4.2 FF in both modes
+     - -
+     - deck passed on 208 windows; router 0
+     - 118,129
+     - 16,750
 
 Records
 -------
@@ -584,3 +666,4 @@ Records
    b0_rounds
    signoff_refrozen
    signoff_straps
+   signoff_release

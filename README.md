@@ -9,37 +9,29 @@ timing ECO rounds (B0).
 
 ![Placed layout: macros in north and south bands, the lane, estimator and decision cells in the middle band](doc/placed.png)
 
-The picture is the placed layout of run signoff-fc607cd's database, made by
-`make picture`; [doc/routed.png](doc/routed.png) shows the same layout
-routed.
+The picture is the placed layout of the A0 database of commit `cf9bcdb`
+(the same layout as that of commit `fc607cd`, made by `make picture`);
+[doc/routed.png](doc/routed.png) shows it routed.
 
-Neither level is signed off. `make signoff` rebuilt A0 from a clean build
-folder on commit `fc607cd` (the RTL frozen again at `be70595` after the
-pilot path change), and its whole sign-off run, signoff-fc607cd, ended
-SIGNOFF FAIL: 27 checks passed, functional setup at SS stayed open at
--14.1 ps (listed), and the record check failed because runs/signoff.csv
-still held the figures of an early run; run so-record-a0 renewed them on
-the same database. Every other check passed, among them DRC, IR drop,
-electrical, hold in both modes, LVS, the gate-level runs and the mutants.
-B0 was built by three ECO rounds on that database (run b0-fc607cd) and
-its whole sign-off run, signoff-b0-fc607cd, had not ended when this
-session stopped: 24 checks had passed, among them frozen, electrical,
-hold, the gate-level runs and the mutants, and setup at 709.2 ps was open
-at -45.9 ps (listed); DRC passed, the power check failed because its
-workload ran the bench at A0's period (the configuration is fixed, not yet
-run), so IR could not run, and routing, goals and record had not
-reported. The figures below come from those runs; the runs are in
-[runs/README.rst](runs/README.rst). No release has been made and no tag
-set.
+Neither level is signed off. The figures below come from commit `cf9bcdb`
+(the RTL frozen at `be70595`), built from an empty build folder with the
+steps of `make signoff` (runs/signoff_release.rst). A0's whole sign-off run,
+signoff-cf9bcdb, ended SIGNOFF OPEN: 28 checks passed, and functional
+setup at SS stays open at -14.1 ps on 47 ends, listed in `signoff/pending`
+after the attempts named below. Every other check passed, among them DRC,
+IR drop, electrical, hold in both modes, LVS, the gate-level runs, the
+mutants and the record. B0 was built by three ECO rounds on that database
+(run b0-cf9bcdb); its whole sign-off run, signoff-b0-cf9bcdb, started at 16:21 UTC and had not ended at this commit; run signoff-b0-fc607cd, stopped with an earlier session, had passed 24 checks on a database with the same figures.
+The runs are in [runs/README.rst](runs/README.rst). No release has been made and no tag set.
 
 ## Targets and results
 
-| Target | Specification | A0 (1.35 GHz) | B0 (1.41 GHz) |
+| Target | Specification | A0 (1.35 GHz), run signoff-cf9bcdb | B0 (1.41 GHz), run signoff-b0-cf9bcdb |
 |---|---|---|---|
-| main clock | 740.7 ps (A0), 709.2 ps (B0) | setup -14.1 ps at SS (47 ends, listed), +76.9 ps TT, +110.4 ps FF (functional); shift +5.34 ns at SS. The flow's own figure: -23.5 ps | -45.9 ps at SS after three ECO rounds (637 ends, listed), +48.7 ps TT, +94.9 ps FF; shift +5.34 ns (run signoff-b0-fc607cd, not finished). The flow's figure: -52.9 ps |
-| hold | at least 0 at SS and FF | +8.8 ps SS, +8.3 ps TT, +4.2 ps FF, in both modes | +8.9 ps SS, +7.5 ps TT, +3.4 ps FF, in both modes |
-| ECO changes | at most 4% changed, 2% moved | - | 2,590 changed (2.19%), 1,057 moved (0.89%) of 118,161 instances |
-| cells | about 88,000 | 84,215 synthesized (sign-off counts 83,991), 118,129 routed | 118,129 (no cell added) |
+| main clock | 740.7 ps (A0), 709.2 ps (B0) | setup -14.1 ps at SS (47 ends, TNS -0.251 ns, listed), +76.9 ps TT, +110.4 ps FF (functional); shift +5.34 ns at SS. The flow's own figure: -23.5 ps | running; in run b0-cf9bcdb the flow reads -52.9 ps at 709.2 ps (874 ends); signoff-b0-fc607cd read -45.9 ps at SS (637 ends), +48.7 ps TT, +94.9 ps FF |
+| hold | at least 0 at SS and FF | +8.8 ps SS, +8.3 ps TT, +4.2 ps FF, in both modes | running; +4.3 ps at FF in the flow |
+| ECO changes | at most 4% changed, 2% moved | - | 2,590 changed (2.19%), 1,057 moved (0.89%) of 118,161 instances (run b0-cf9bcdb; goals not yet judged by sign-off) |
+| cells | about 88,000 | 84,215 synthesized (sign-off's size check counts 83,991), 118,129 routed | 118,129 (no cell added) |
 | lanes | 1 to 5 | 1 | 1 |
 | throughput per lane | at least 122 REs per 1,000 cycles | 125; 104 in windows of one symbol with one PRB | as A0 |
 | latency | at most 36 + k cycles | 35 + k; 36 + k for groups that end on a pilot RE (no margin) | as A0 |
@@ -48,59 +40,59 @@ set.
 | SLVT share | at most 32% | 31.0% placed and routed | 31.0% |
 | outline | 1.6:1, die at most 100,124 um2 | die 399.600 x 250.560 um (1.595:1, 100,124 um2), starting utilization 62.1% | as A0 |
 | signal layers | M1 to M7 | M1 to M7 | M1 to M7 |
-| router DRC | none | 0 markers | 0 markers |
-| DRC deck | no rule beyond a stock block's | passed on 208 of 1,040 windows | passed on 208 of 1,040 windows |
-| power | no target (the workload's activity) | 86.4 mW at TT, 53.3 mW of it in the SRAMs (typical-only models) | failed: the workload ran at 740.7 ps against 709.2; fixed in the configuration, not yet run |
-| static IR drop | 3% per rail | VDD 2.04% (14.3 mV), VSS 1.84% (12.9 mV) | not run (no workload power) |
-| electrical | slew, capacitance, port buffers | passed, 13 of 13; every port buffered | passed, 13 of 13 |
+| router DRC | none | 0 markers | 0 markers in the rounds |
+| DRC deck | no rule beyond a stock block's | passed on 208 of 1,040 windows | running |
+| power | no target (the workload's activity) | 86.4 mW at TT, 53.3 mW of it in the SRAMs (typical-only models) | running |
+| static IR drop | 3% per rail | VDD 2.04% (14.3 mV), VSS 1.84% (12.9 mV) | running |
+| electrical | slew, capacitance, port buffers | passed, 13 of 13; every port buffered | running |
 | scan | 16 chains | 15 of 1,187 to 1,188 on clk, chain 15 of 884 on the serving domain; all 16 flushed | all 16 flushed on the B0 database |
-| coverage | 90% of lines and branches | 99.26% and 98.63% | passed (run signoff-b0-fc607cd) |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 in control | passed (run signoff-b0-fc607cd) |
+| coverage | 90% of lines and branches | 99.26% and 98.63% | running |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 in control | running |
 
 ## Closed and open
 
-Closed in this round, on the database of commit `fc607cd`:
+Closed in this round, on commit `cf9bcdb`:
 
-- the router's M9 spacing markers: the straps are now 1.5 um wide with
-  1.0 um between the nets at the same 5 um pitch, and the router's check
-  finds no marker after routing (157 before); the drop moved from 2.12% to
-  2.04% on VDD and from 1.82% to 1.84% on VSS;
-- the scan-out slews: the shift stage releases the scan-out port nets to
-  its electrical repair, which buffers them towards their pins; sign-off's
-  electrical check passes (six pins over the limit before), and the flow's
-  setup did not suffer (-23.5 ps against -25.7 ps);
-- a whole sign-off run of A0 finished (signoff-fc607cd, 2 h 41 min at
-  `-j 8`);
-- CI: the checks of the placed design run beside the rest of the flow and
-  those of the routed design beside each other; the layout chain took
-  about 36 minutes against 60 beside the same sign-off load;
-- the B0 rounds no longer run their last round again when it gained
-  nothing and kept its start database;
-- the views of both levels were written again from this build and read
-  back, every item passing (run views-fc607cd).
+- the whole sign-off of A0 on a database rebuilt from an empty build
+  folder (signoff-cf9bcdb), with the record check passing on the figures
+  that run so-record-a0 had written;
+- the B0 rounds, their equivalence and the scan flush on B0 rebuilt from
+  that database with every figure as before (run b0-cf9bcdb);
+- the views of both levels written again from this build and read back,
+  every item passing, and both fault runs failing as they must (run
+  views-cf9bcdb);
+- the bench's build: each test now runs in a process of its own, so the
+  simulator no longer compiles all tests into one C++ routine of about
+  171,000 lines; the bench with its build took 307 s against about
+  36 minutes, with every figure unchanged (run bench-split), and sign-off's
+  mutant check 584 s (run mutants-split). CI passed in 2,305 s (run
+  ci-cf9bcdb, 38 minutes beside the A0 sign-off and the B0 rounds) against
+  40 minutes in run ci-df4eadc; it is now bound by the layout chain;
+- the cause of the macro reads' lateness is found: the tree stage aims
+  each SRAM's clock gate at a placement estimate of the flops' clock
+  arrival, 311.0 ps, against 271.5 ps extracted, so every SRAM is clocked
+  20 to 95 ps after the flip-flops that capture its reads (run
+  macro-clock).
 
 Open, each with its figure in `signoff/pending`:
 
 - A0 functional setup at SS: -14.1 ps on 47 ends: quarter 0's interferer
   macro's reads into the estimator's `row_channel` registers (the macro's
-  clock arrives 43 ps after the capturing flip-flop's, and the wire across
-  the die takes four repeaters), the decision unit's `complement`
-  registers and the lane's product units. The flow's own figure is
-  -23.5 ps, on the lane's `y_held` and `x_level` registers. Routed repair,
-  cell swaps after it, useful skew (run x10) and synthesis at 709.2 and
-  715 ps have not closed it; the stage slacks around the lane's product
-  unit (run stage-slack) show that one more register stage in the lane's
-  arithmetic is needed, an RTL change not yet made;
-- B0 at 709.2 ps: -45.9 ps at SS on 637 ends in sign-off's slack check, -52.9 ps in
-  the flow, after three rounds that changed 2.19% of the instances and
-  moved 0.89%; SLVT is at its cap, and sizing under the frozen tree does
-  not recover ends that already miss at 740.7 ps;
-- B0's whole sign-off run did not end in the session; its power check
-  failed on a workload run at A0's period, which the B0 configuration now
-  corrects without a run, and IR, routing, goals and record were not
-  reported;
-- the record check of A0's whole run failed; its figures were renewed by
-  run so-record-a0, and no whole A0 run has read them since;
+  clock arrives 43 ps after the capturing flip-flop's, for the cause
+  above, and the wire across the die takes four repeaters), the decision
+  unit's `complement` registers and the lane's product units. The flow's
+  own figure is -23.5 ps, on the lane's `y_held` and `x_level` registers.
+  Routed repair, cell swaps after it, useful skew (run x10), synthesis at
+  709.2 and 715 ps, and aiming the macro gates at the extracted arrival
+  (run mc1: the skew step then delayed all 32 macros again, and the flow
+  ended at -130.0 ps) have not closed it; the stage slacks around the
+  lane's product unit (run stage-slack) show that one more register stage
+  in the lane's arithmetic is needed, an RTL change not made;
+- B0 at 709.2 ps: -45.9 ps at SS on 637 ends in run signoff-b0-fc607cd in sign-off's slack check, -52.9 ps in the
+  flow, after three rounds that changed 2.19% of the instances and moved
+  0.89%; SLVT is at its cap, and sizing under the frozen tree does not
+  recover ends that already miss at 740.7 ps;
+- the whole sign-off of B0 has not ended at this commit;
 - no release, no v1.0 tag: both levels miss setup.
 
 Weaknesses found and not yet closed: the design review of the pilot path
@@ -111,20 +103,21 @@ empties the token count), neither of which has a bench run (P-1); the
 latency text and the table of RE 0 waits disagree (P-2); the bound is met
 with no margin in the pilot-at-RE-11 case; the estimator's `land` branches
 are not reached and not shown unreachable. The flow's setup figure swings
-by tens of ps between draws of the same flow (runs x8, x9, x11), mostly on
-long macro reads. L-4 (the reading of "without contention") is not
+by tens of ps between draws of the same flow (runs x8, x9, x11, mc1), mostly
+on long macro reads. L-4 (the reading of "without contention") is not
 confirmed by the requirements' owner. The placement region for the serving
 port registers is wider than the centre gap it is meant to hold. No
 simulation watches the SRAM clocks while `scan_en` is high (design review
-F-4). Three mutants survive (signoff-fc607cd, as in so-function): `setup_state[0]` stuck at 0 in
+F-4). Three mutants survive (signoff-cf9bcdb and mutants-split, as in
+signoff-fc607cd): `setup_state[0]` stuck at 0 in
 the lane's `setup_state == SETUP_BUILD`, which matches only the unused
 state 5 besides BUILD, since the set-up states run from 0 to 4 (thought
 equivalent, not proved); one low bit of a rank-two residual inverted, which
 moves a metric by under a hundredth of its last bit; and the close queue's
 space term in the ingress, since with 9 credits at one lane the 8-entry
-queue holds at most 7 entries. The bench's build is CI's longest step
-(39.5 minutes in ci-df4eadc): the simulator compiles the testbench's
-tests, inlined into one procedure, as one large C++ unit.
+queue holds at most 7 entries. `make signoff` itself runs its steps one
+after another, over five hours on this machine; the release figures came
+from the same steps run beside each other.
 
 ## The project's own checks
 
@@ -150,10 +143,11 @@ setup, hold and router figures against `signoff/pending`, the early sign-off
 and sign-off's placement checks on the placed design (beside the rest of the
 flow), then, beside each other, the equivalence of the routed netlist with
 the RTL, the floorplan, scan and bump-source checks and their fault runs. It
-ends with a count line; the CI run of commit `df4eadc` (ci-df4eadc) took 40
-minutes on a machine that also ran the A0 sign-off and the B0 rounds, and
-ended "19 passed, 0 failed", with the flow's setup figure as the one listed
-miss. CI takes B0 nowhere: the B0 rounds, their sign-off and the views are
+ends with a count line; the CI run of commit `cf9bcdb` (ci-cf9bcdb) took
+2,305 s (38 minutes) on a machine that also ran the A0 sign-off and the B0
+rounds, and ended "19 passed, 0 failed", with the flow's setup figure as
+the one listed miss. The layout chain is its longest part; the bench with
+its build took 423 s of it. CI takes B0 nowhere: the B0 rounds, their sign-off and the views are
 left to `make signoff` and `make views`.
 
 `make signoff` rebuilds A0 from the committed files, runs the project's
