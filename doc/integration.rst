@@ -319,17 +319,21 @@ strap of its net beneath it (the nearest one, about 2 um away in x) along
 16 um, given as eleven source points 1.5 um apart.
 A bump map that feeds the block from other points changes the drop.
 
-.. list-table:: Power and static drop, A0, run signoff-fc607cd (database of commit fc607cd)
+.. list-table:: Power and static drop, runs signoff-cf9bcdb (A0) and signoff-b0-cf9bcdb (B0), databases rebuilt on commit cf9bcdb
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - power at TT on the workload, at 740.7 ps
+     - A0, at 740.7 ps
+     - B0, at 709.2 ps
+   * - power at TT on the workload
      - 86.4 mW, of which 53.3 mW in the SRAMs (estimate), 6.8 mW in the clock network and 4.5 mW leakage
+     - 88.4 mW, of which 53.4 mW in the SRAMs (estimate), 7.1 mW in the clock network and 4.6 mW leakage
    * - worst static drop on ``VDD`` (limit 3%)
      - 2.04% (14.3 mV)
+     - 2.17% (15.2 mV)
    * - worst static drop on ``VSS`` (limit 3%)
      - 1.84% (12.9 mV)
+     - 1.94% (13.6 mV)
 
 The SRAMs' share of the power is an estimate, since their models are
 typical-only; the split comes from the power check's figures of the run,
@@ -547,3 +551,8 @@ Not checked
   corner.
 * B0's views come from the B0 database of the same build (run b0-fc607cd,
   stage b0_final); every read-back item passed for them as for A0.
+* Run views-cf9bcdb wrote and read back both levels' views again from the
+  databases rebuilt on commit cf9bcdb: every item passed with the figures
+  above (models within 0.5, 0.4 and 0.4 ps of the router's flat timing for
+  A0 and 0.6, 0.4 and 0.4 ps for B0), and both fault runs failed as they
+  must. The port timing table above was not taken again from those views.

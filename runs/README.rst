@@ -7,9 +7,8 @@ WNS and TNS are setup slack at the slow corner against the A0 period of
 740.7 ps unless the row says otherwise. A dash means that the stage did not
 give the figure. The records below the table give cause and fix.
 runs/signoff.csv holds the figures that the sign-off command's
-``--record`` wrote: A0's (rows ``naics``) from run so-record-a0. No run
-has written B0's rows yet (run signoff-b0-cf9bcdb, which records, had not
-ended at this commit).
+``--record`` wrote: A0's (rows ``naics``) from run so-record-a0, B0's
+(rows ``naics_b0``) from run signoff-b0-cf9bcdb.
 
 .. list-table::
    :header-rows: 1
@@ -643,6 +642,16 @@ ended at this commit).
      - deck passed on 208 windows; router 0
      - 118,129
      - 16,750
+   * - signoff-b0-cf9bcdb
+     - the database of b0-cf9bcdb (b0_final), whole sign-off with --record
+     - whole sign-off, 6,409 s: SIGNOFF OPEN, 28 passed, slack open (listed); frozen and the change goals passed (3,647 changed as counted by the goal, 1,057 moved); record wrote the naics_b0 rows
+     - -45.9 func SS at 709.2 ps (637 ends), +48.7 TT, +94.9 FF; shift +5,338
+     - -8.38 func SS
+     - +8.9 SS, +7.5 TT, +3.4 FF in both modes
+     - -
+     - deck passed on 208 windows; router 0
+     - 118,129
+     - 16,818
 
 Records
 -------

@@ -22,3 +22,27 @@ naics,setup_slack_ns,-0.014083
 naics,synth_cells,84183
 naics,timed_endpoints,80070
 naics,wire_length_um,2.04979e+06
+naics_b0,bench_dmrs_end_latency_cycles,36
+naics_b0,bench_full_rate_latency_cycles,124
+naics_b0,bench_lanes,1
+naics_b0,bench_latency_cycles,35
+naics_b0,bench_pilot_end_latency_cycles,36
+naics_b0,bench_re_per_kcycle,125
+naics_b0,bench_single_prb_nr_re_per_kcycle,125
+naics_b0,bench_single_prb_re_per_kcycle,125
+naics_b0,bench_single_symbol_re_per_kcycle,104
+naics_b0,cell_area_um2,16817.7
+naics_b0,cells_changed,3647
+naics_b0,core_area_um2,97333.7
+naics_b0,die_area_um2,100124
+naics_b0,excepted_endpoints,422
+naics_b0,exceptions,16
+naics_b0,hold_slack_ns,0.00335
+naics_b0,lane_re_per_kcycle,125
+naics_b0,max_delays_ns,2.1276
+naics_b0,period_ns,0.7092
+naics_b0,power_mw,88.3757
+naics_b0,setup_slack_ns,-0.045877
+naics_b0,synth_cells,84183
+naics_b0,timed_endpoints,80070
+naics_b0,wire_length_um,2.09197e+06

@@ -129,8 +129,80 @@ runs/signoff.csv; this run did not write it.
 B0: run signoff-b0-cf9bcdb
 --------------------------
 
-``signoff run signoff/naics_b0.toml -j 8 --record`` started at 16:21 UTC
-and had not ended at this commit.
+``signoff run signoff/naics_b0.toml -j 8 --record`` ran from 16:21 to
+18:08 UTC (6,409 s) after the A0 run, with nothing else running but the
+end of the B0 views.
+
+Verdict::
+
+    SIGNOFF OPEN naics_b0 (not signed off): 28 passed; open: slack;
+    not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table:: B0, run signoff-b0-cf9bcdb
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - open (listed): setup func SS -45.9 ps on 637 of 42,110 ends, TNS
+       -8.38 ns; func TT +48.7 ps, FF +94.9 ps; shift setup +5.34, +5.43
+       and +5.49 ns at SS, TT and FF; hold +8.9, +7.5 and +3.4 ps at SS, TT
+       and FF in both modes
+   * - frozen
+     - pass, 5 of 5: no change to logic, pins, pin order, outline or clock
+       tree; 0 cells added, 0 removed, 2,590 resized, 1,057 moved, 6,210
+       nets routed again
+   * - goals
+     - pass, 8 of 8: ``cells_changed`` 3,647 (at most 4,726; a resized cell
+       that also moved counts twice), ``cells_moved`` 1,057 (at most
+       2,363), ``period_ns`` 0.7092, and the five goals of A0
+   * - power
+     - pass: 88.4 mW at TT on the workload at 709.2 ps (the configuration's
+       ``+period_ns=0.7092``; run signoff-b0-fc607cd had failed here on a
+       workload at 741 ps), 53.4 mW of it in the SRAMs (estimates), 7.1 mW
+       clock, 4.6 mW leakage
+   * - ir
+     - pass: VDD 2.17% (15.2 mV), VSS 1.94% (13.6 mV), at the nodes of A0's
+       worst drop
+   * - drc
+     - pass on 208 of 1,040 windows, no marker beyond the stock-block rules
+       (164,645 markers there, not judged)
+   * - routing
+     - pass, 6 of 6: no router marker; 2,091,970 um of wire, 1,515,933 vias
+   * - record
+     - not applicable: the run wrote its 24 figures to runs/signoff.csv as
+       the rows ``naics_b0``; the rows ``naics`` were left as they were
+   * - electrical, coverage, mutants, bench, gatesim
+     - pass: 13 of 13; 99.26% and 98.63%; 28 of 30 and 19 of 20; 16 of 16;
+       24 of 24
+   * - lock, size, design, structure, equiv, crossings, grid, placement,
+       lvs, rtl, macros, parasitics, corners, exceptions, constrained,
+       clocks, sdc
+     - pass
+
+The worst path at SS is A0's, with 31.5 ps less period, from
+``timing/func/SS/setup.rpt``::
+
+    0.3144 ^ g_quarter[0].u_bank_quarter.u_interferer.u_macro/clk (fakeram7_256x256)
+    0.5542 v g_quarter[0].u_bank_quarter.u_interferer.u_macro/rd_out[26] (fakeram7_256x256)
+    0.7035 v rebuffer97557/Y (BUFx6f_ASAP7_75t_SL)
+    0.9987 v u_ich_estimator.g_engine[0].row_channel[29]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_SL)
+    0.9803 ^ u_ich_estimator.g_engine[0].row_channel[29]$_DFFE_PP_/CLK (capture clock, 271.1 ps)
+    0.9528   data required time
+    -0.0459  slack (VIOLATED)
+
+The path has the same cells and cell types as in A0, so the rounds
+changed none of them; its repeaters and logic are already SLVT, and the
+macro's clock arrival is fixed by the frozen tree. In the flow the worst B0 ends are the lane's ``y_held``
+registers (-52.9 ps), which sign-off reads as better.
+
+No release run
+--------------
+
+Neither level gives SIGNOFF PASS, so ``signoff run --release`` was not run:
+setup at SS stays open at both levels after the attempts listed in
+``signoff/pending``. Release 1.0 is the commit that holds these records,
+tagged ``v1.0``, with the databases that these steps rebuild from it.
 
 A trial of the macro clock aim (run mc1, not kept)
 --------------------------------------------------
