@@ -652,6 +652,16 @@ runs/signoff.csv holds the figures that the sign-off command's
      - deck passed on 208 windows; router 0
      - 118,129
      - 16,818
+   * - ci-d69fd41
+     - d69fd41 (the records of release 1.0)
+     - CI: 19 passed, 0 failed, 1,829 s with nothing else running; bench 267 s, mutants 506 s, flow 1,229 s after placement
+     - -23.5 routed (the flow's figure, listed)
+     - -
+     - +5.0
+     - -
+     - 0
+     - -
+     - -
 
 Records
 -------

@@ -279,6 +279,11 @@ model's class).
        2,305 s beside run signoff-cf9bcdb and run b0-cf9bcdb; the bench
        step took 423 s against 39.5 minutes in run ci-df4eadc
 
+Run ci-d69fd41, the same command on a clone of d69fd41 (these records)
+with nothing else running, passed 19 with 0 failed in 1,829 s: bench 267 s,
+mutants 506 s beside it, and the layout chain the longest branch
+(synthesis 111 s, placement 306 s, the rest of the flow 1,229 s).
+
 An unknown test name still fails the bench: ``+test=bogus`` and
 ``+test=workload,bogus`` end ``BENCH FAIL`` with "unknown test bogus". CI
 is now bound by the layout chain (synthesis 201 s, placement 514 s, the

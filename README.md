@@ -73,9 +73,10 @@ Closed in this round, on commit `cf9bcdb`:
   simulator no longer compiles all tests into one C++ routine of about
   171,000 lines; the bench with its build took 307 s against about
   36 minutes, with every figure unchanged (run bench-split), and sign-off's
-  mutant check 584 s (run mutants-split). CI passed in 2,305 s (run
-  ci-cf9bcdb, 38 minutes beside the A0 sign-off and the B0 rounds) against
-  40 minutes in run ci-df4eadc; it is now bound by the layout chain;
+  mutant check 584 s (run mutants-split). CI passed in 1,829 s with
+  nothing else running (run ci-d69fd41) and in 2,305 s beside the A0
+  sign-off and the B0 rounds (run ci-cf9bcdb), against 40 minutes in run
+  ci-df4eadc under such a load; it is now bound by the layout chain;
 - the cause of the macro reads' lateness is found: the tree stage aims
   each SRAM's clock gate at a placement estimate of the flops' clock
   arrival, 311.0 ps, against 271.5 ps extracted, so every SRAM is clocked
@@ -152,11 +153,11 @@ setup, hold and router figures against `signoff/pending`, the early sign-off
 and sign-off's placement checks on the placed design (beside the rest of the
 flow), then, beside each other, the equivalence of the routed netlist with
 the RTL, the floorplan, scan and bump-source checks and their fault runs. It
-ends with a count line; the CI run of commit `cf9bcdb` (ci-cf9bcdb) took
-2,305 s (38 minutes) on a machine that also ran the A0 sign-off and the B0
-rounds, and ended "19 passed, 0 failed", with the flow's setup figure as
-the one listed miss. The layout chain is its longest part; the bench with
-its build took 423 s of it. CI takes B0 nowhere: the B0 rounds, their sign-off and the views are
+ends with a count line; the CI run of commit `d69fd41` (ci-d69fd41) took
+1,829 s (30.5 minutes) with nothing else running, and ended "19 passed, 0
+failed", with the flow's setup figure as the one listed miss (ci-cf9bcdb:
+2,305 s beside the A0 sign-off and the B0 rounds). The layout chain is its
+longest part; the bench with its build took 267 s of it. CI takes B0 nowhere: the B0 rounds, their sign-off and the views are
 left to `make signoff` and `make views`.
 
 `make signoff` rebuilds A0 from the committed files, runs the project's
