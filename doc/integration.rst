@@ -106,12 +106,15 @@ follows.
 Resets
 ------
 
-``rst_n`` resets the ``clk`` domain and ``srv_rst_n`` the ``srv_clk``
-domain. Both are active low and asynchronous at the port. Each is sampled by
-a two-flip-flop synchronizer in every domain that it resets, so the logic is
-reset synchronously and its clock must run while the reset is asserted. The
-ready and valid outputs of a domain fall at the edge before its logic is
-reset. Hold each reset low for at least eight cycles of the slower clock.
+``rst_n`` resets the ``clk`` domain and ``srv_rst_n`` the ``srv_clk`` domain.
+Both are active low and asynchronous at the port. Each is sampled by a
+two-flip-flop synchronizer in every domain that it resets, so the logic is
+reset synchronously and its clock must run while the reset is asserted.
+Counting the first rising edge of a domain's clock after the reset is asserted
+as edge 1, the domain's ready and valid outputs fall at edge 3, and the logic
+that the reset clears is reset at edge 4. A beat taken at edges 1 to 3 may be
+lost to the reset. Hold each reset low for at least eight cycles of the slower
+clock.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -127,10 +130,12 @@ reset. Hold each reset low for at least eight cycles of the slower clock.
        low. The configuration of every carrier and every serving row that is
        to be used must then be sent again.
    * - ``srv_rst_n``
-     - The serving writer and the FIFO are reset, and a packet in progress
-       is dropped up to its ``srv_tlast``. ``srv_tready`` is low. The FIFO's
-       read side on ``clk`` is emptied too, and a serving row waiting for its
-       bank is dropped. Nothing else on ``clk`` is affected.
+     - The serving writer and the FIFO are reset. After ``srv_rst_n`` the
+       writer takes the next beat as a header, so the rest of a packet that
+       the reset cut is dropped as too short, and a new packet is taken.
+       ``srv_tready`` is low. The FIFO's read side on ``clk`` is emptied too,
+       and a serving row waiting for its bank is dropped. Nothing else on
+       ``clk`` is affected.
 
 Port budgets
 ------------
@@ -248,15 +253,20 @@ Send each carrier's configuration packet before its first window, and again
 whenever a value changes. A packet applies from the carrier's next window.
 Lay out the carriers' PRB ranges in the 1,024-PRB space with each carrier's
 base PRB in its configuration, so that groups are counted from that base.
-Send a PRB's serving row at least 100 ``clk`` cycles before the RE 0 of the
-symbol in which it is to be used.
+No group may span PRB 1023 and PRB 0.
+
+A serving row whose last beat is taken at least 100 ``clk`` cycles before
+the PRB's RE 0 is accepted applies from that symbol on. A row taken later,
+but before that RE 0 is accepted, applies from that symbol or from the PRB's
+next one, and which of the two is free.
 
 A group's k-th decision beat leaves within 36 + k ``clk`` cycles of the
-acceptance of the last RE of the group's last PRB, when the REs of a PRB
-arrive no faster than one per eight cycles and ``dec_tready`` is high. When a
-PRB's REs arrive back to back they queue at the lane, and the bound becomes
-124 + k cycles. A group that ends on a neighbour pilot meets the same
-36 + k bound at one RE per eight cycles.
+acceptance of the last RE of the group's last PRB, when ``dec_tready`` is high
+and the REs of a PRB arrive at one per eight cycles or slower, that is, each
+RE of the PRB is accepted at least eight cycles after the one before it. When
+a PRB's REs arrive back to back they queue at the lane, and the bound becomes
+124 + k cycles. A group that ends on a neighbour pilot meets the same 36 + k
+bound at one RE per eight cycles.
 The block has one lane and takes 125 REs per 1,000 cycles.
 
 Scan

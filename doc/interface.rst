@@ -173,6 +173,11 @@ that is present sends its 12 REs in RE index order, one beat each.
    * - 7
      - reserved, 0
 
+A symbol without the first-symbol flag that follows a window's last symbol on
+the same carrier belongs to that window, and its pilots update the channel.
+Its other REs add to rows that no decision reads, unless it or a later symbol
+of the carrier before the next first-symbol flag has the last-symbol flag.
+
 .. list-table:: RE beat (``re_tuser[0]`` = 0)
    :header-rows: 1
 
@@ -213,7 +218,7 @@ that is present sends its 12 REs in RE index order, one beat each.
    * - 55 : 48
      - slot number of the first window that uses the packet
    * - 63 : 56
-     - slots per frame (1 to 255)
+     - slots per frame (1 to 255, and 0 for 256)
    * - 64
      - carrier enabled
    * - 127 : 65
@@ -251,7 +256,8 @@ In the serving row, :math:`H_s[a][l]` for antenna a and layer l has I at bits
 A packet with ``srv_tlast`` before its fourth beat, or without it on the
 fourth, is dropped up to and including the beat with ``srv_tlast``. The row is
 written into the bank of the PRB about ten ``clk`` cycles after the packet's
-last beat. A lane reads it at the next RE 0 of that PRB.
+last beat. It is written only once ``srv_clk`` has given one more rising edge
+after the one that takes the packet's last beat.
 
 Decisions
 ---------
@@ -295,10 +301,12 @@ of each meeting is fixed as follows.
        (lower lane first), the decision unit's reads, the estimator, the
        serving writer. A lower request waits and is never lost. Requests
        that reach one group in different cycles are served in that order.
-   * - A serving row written while a lane holds that PRB's rows
-     - The lane keeps the rows that it read at the PRB's RE 0 for the rest of
-       the symbol. The new row applies from the PRB's next RE 0 read after
-       the write.
+   * - A serving row against a PRB's RE 0
+     - A row whose last beat is taken at least 100 ``clk`` cycles before the
+       PRB's RE 0 is accepted applies from that symbol on. A row taken later,
+       but before that RE 0 is accepted, applies from that symbol or from the
+       PRB's next one, and which of the two is free. All twelve REs of the
+       PRB in one symbol use the same row.
    * - A pilot update of the estimator against a lane's read of the same row
      - A lane holds a PRB's RE 0 until every pilot of that PRB that it has
        passed to the estimator has been written, so a symbol always uses the

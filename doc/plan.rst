@@ -339,13 +339,13 @@ that the previous ``re_tlast`` ended. At the first beat of a symbol whose
 first-symbol flag is set, the carrier starts a window: its pending
 configuration becomes active, its slot number is set from the configuration
 (the first window after a configuration beat) or advanced by one modulo the
-slots per frame (0 stands for 256), and it takes the next value of the window
-counter. The window counter is 40 bits, shared by all carriers, advances at
-every first-symbol start of any carrier, and gives 1 to the first window
-after reset. A symbol's carrier and its first and last flags are those of its
-first data beat, while the pilot flag and port are taken from each beat. A
-carrier's beats are accepted and dropped until it has an active configuration
-with the enable bit set.
+slots per frame, and it takes the next value of the window counter. The window
+counter is 40 bits, shared by all carriers, advances at every first-symbol
+start of any carrier, and gives 1 to the first window after reset. A symbol's
+carrier and its first and last flags are those of its first data beat, while
+the pilot flag and port are taken from each beat. A carrier's beats are
+accepted and dropped until it has an active configuration with the enable bit
+set.
 
 Each RE is steered to lane ``prb mod LANES`` with the values that apply to it
 (noise term, window number, pilot flag and port, the pilot symbol, and
@@ -412,9 +412,10 @@ Serving channels
 The serving writer on ``srv_clk`` assembles a packet of one header beat and
 three channel beats, with ``srv_tlast`` on the fourth, into one 202-bit entry
 of a four-entry asynchronous FIFO. Only a complete packet is pushed. A packet
-that is too short or too long, or that a reset of either domain cuts, is
-dropped up to its ``srv_tlast``. On ``clk`` the row is written to quarter
-``prb mod 4`` at address ``prb / 4``.
+that is too short or too long, or that ``rst_n`` cuts, is dropped up to its
+``srv_tlast``. A packet that ``srv_rst_n`` cuts is handled as section Reset
+gives. On ``clk`` the row is written to quarter ``prb mod 4`` at address
+``prb / 4``.
 
 Memories and arbitration
 ------------------------
@@ -476,8 +477,10 @@ Reset
 Each domain has an active-low reset, ``rst_n`` for ``clk`` and ``srv_rst_n``
 for ``srv_clk``. Both assertion and release are synchronized into each domain
 that they reset, through two flip-flops, so that every port signal changes
-only at an edge of its own clock. The ready and valid outputs of a domain are
-lowered at the edge before its logic is reset.
+only at an edge of its own clock. Counting the first rising edge of a
+domain's clock after the reset is asserted as edge 1, the domain's ready and
+valid outputs fall at edge 3, and the logic that the reset clears is reset at
+edge 4. A beat taken at edges 1 to 3 may be lost to the reset.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -491,11 +494,12 @@ lowered at the edge before its logic is reset.
        release, all 32 macros are written with zeros in a 256-cycle sweep,
        with both ready outputs low. Configuration must then be sent again.
    * - ``srv_rst_n``
-     - The serving writer and the FIFO are reset, and a packet in progress is
-       dropped up to its ``srv_tlast``. ``srv_tready`` is low. The FIFO's read
-       side on ``clk`` is emptied too, by ``srv_rst_n`` synchronized into
-       ``clk``, and a serving row waiting for its grant is dropped. Nothing
-       else on ``clk`` is affected.
+     - The serving writer and the FIFO are reset. After ``srv_rst_n`` the
+       writer takes the next beat as a header, so the rest of a packet that
+       the reset cut is dropped as too short, and a new packet is taken.
+       ``srv_tready`` is low. The FIFO's read side on ``clk`` is emptied too,
+       by ``srv_rst_n`` synchronized into ``clk``, and a serving row waiting
+       for its grant is dropped. Nothing else on ``clk`` is affected.
 
 Latency and throughput
 ----------------------
@@ -504,14 +508,15 @@ The latency of a group is measured from the acceptance of the last RE of the
 group's last PRB, in the window's last symbol, to the group's k-th beat (k
 from 0), which leaves within 36 + k cycles of ``clk``. The bound holds without
 contention: nothing is queued ahead of that RE in its lane, and ``dec_tready``
-is high. It holds when a PRB's REs arrive at one per eight cycles or slower.
-At the full rate a PRB's twelve REs queue at their one lane. The last RE then
-has at most 11 REs ahead of it, of its own PRB or of an earlier one: 9 in the
-lane FIFO, which its credits fill, and 2 in the ingress. It waits up to 88
-cycles more at 8 cycles each, so the latency at the full rate is at most
-124 + k cycles. A lane's hold of a PRB's RE 0 for an outstanding pilot or an
-unread row ends before the last RE can be accepted, so it moves the wait to
-the stream and does not add to this bound.
+is high. It holds when the REs of a PRB arrive at one per eight cycles or
+slower, that is, when each RE of the PRB is accepted at least eight cycles
+after the one before it. At the full rate a PRB's twelve REs queue at their
+one lane. The last RE then has at most 11 REs ahead of it, of its own PRB or
+of an earlier one: 9 in the lane FIFO, which its credits fill, and 2 in the
+ingress. It waits up to 88 cycles more at 8 cycles each, so the latency at the
+full rate is at most 124 + k cycles. A lane's hold of a PRB's RE 0 for an
+outstanding pilot or an unread row ends before the last RE can be accepted, so
+it moves the wait to the stream and does not add to this bound.
 
 A pilot of a PRB whose previous pilot has not yet been written takes the
 interferer row from the estimator's row stage or write register instead of
