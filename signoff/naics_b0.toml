@@ -62,20 +62,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped for scan flip-flops and stitched into 16 chains in the layout, chain 15 holding the serving domain alone; scan_out is tied low in the RTL"
 
-# Synthesis at 715 ps restructured registers of the lane's arithmetic units
-# and of the decision unit's sums (446 registers unmatched by next state in
-# run signoff-0ad52b5's rtl check); the equivalence job proves the routed netlist equal
-# to the RTL with registers free, and sign-off's equiv check proves the
-# final netlist equal to the synthesized one.
-[[retimed]]
-registers = [
-  "g_lane[0].u_lane.u_engine.u_rank_two.*", "g_lane[0].u_lane.u_prb_terms.*", "u_decision.*",
-  "g_lane[0].u_lane.u_engine.u_qpsk.*", "g_lane[0].u_lane.u_engine.u_rank_one_high.*",
-  "g_lane[0].u_lane.u_engine.u_rank_one_low.*", "g_lane[0].u_lane.u_engine.u_product_x.*",
-  "g_lane[0].u_lane.u_engine.u_product_y.*",
-]
-reason = "synthesis at 715 ps moves registers of the lane's arithmetic units and the decision sums; the project's equivalence job proves the routed netlist equal to the RTL with registers free"
-
 # reserved fields of the interface
 [[allow]]
 what = "constant_output"
