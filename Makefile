@@ -43,7 +43,7 @@ LATEST_DEF = def=; \
 	  if [[ $$candidate == $(1) ]]; then break; fi; \
 	done
 
-.PHONY: picture picture-routed tool-check lint bench mutants synth ci-flow layout-setup layout-hold layout-drc equivalence early placed-checks floorplan-check floorplan-fault power-sources power-sources-fault b0 b0-equivalence b0-changes-fault signoff-b0 ci signoff build-link FORCE
+.PHONY: picture picture-routed tool-check lint bench mutants synth ci-flow layout-setup layout-hold layout-drc layout-figures-fault slvt-check slvt-fault equivalence early placed-checks floorplan-check floorplan-fault power-sources power-sources-fault b0 b0-equivalence b0-changes-fault signoff-b0 ci signoff build-link FORCE
 
 # the machine's tools, which CI takes as installed
 tool-check:
@@ -91,10 +91,38 @@ synth: $(SYNTH_NETLIST)
 # the flow at full size, as far as it goes
 ci-flow: $(FLOW_TARGET)
 
-# the flow's own figures at its latest stage: setup and hold slack, and
-# router DRC markers
+# the flow's own figures: setup and hold slack at its latest stage, and the
+# router's markers of every stage that routes, each against its pending row
+# The flow repeats its figures exactly with its thread count pinned (runs
+# layout-fc607cd and layout-cf9bcdb, stage by stage), so a listed figure is
+# compared as it stands, without a tolerance.
 layout-setup layout-hold layout-drc: | build-link
-	python3 scripts/flow_figures.py $(OUT)/flow $(@:layout-%=%)
+	python3 scripts/flow_figures.py $(OUT)/flow $(@:layout-%=%) --pending signoff/pending
+
+# the same script must fail on copies of the reports and rows damaged for it
+layout-figures-fault: | build-link
+	python3 scripts/figure_faults.py $(OUT)/flow --pending signoff/pending --out build/ci/figure_faults
+
+# SLVT share of the final database
+slvt-check: | build-link
+	python3 scripts/check_slvt.py $(OUT)/flow/6_final.def
+
+# the check must fail on a copy with SLVT one cell over the limit
+slvt-fault: | build-link
+	python3 -c 'import re, sys; sys.path.insert(0, "scripts"); from check_floorplan import SLVT_SHARE; \
+	  text = open(sys.argv[1]).read(); start = text.index("\nCOMPONENTS "); end = text.index("\nEND COMPONENTS"); \
+	  lines = text[start:end].split("\n"); \
+	  cells = [index for index, line in enumerate(lines) if re.match(r"\s*-\s+\S+\s+\S+_ASAP7_75t_(R|L|SL)\s", line) and not re.match(r"\s*-\s+\S+\s+(TAPCELL|FILLER|DECAP)", line)]; \
+	  slvt = [index for index in cells if re.match(r"\s*-\s+\S+\s+\S+_SL\s", lines[index])]; \
+	  needed = int(SLVT_SHARE / 100 * len(cells)) + 1 - len(slvt); \
+	  other = [index for index in cells if index not in set(slvt)][:needed]; \
+	  chosen = set(other); \
+	  lines = [re.sub(r"_ASAP7_75t_(R|L)(\s)", r"_ASAP7_75t_SL\2", line, count=1) if index in chosen else line for index, line in enumerate(lines)]; \
+	  open(sys.argv[2], "w").write(text[:start] + "\n".join(lines) + text[end:])' $(OUT)/flow/6_final.def $(OUT)/slvt_over.def
+	! python3 scripts/check_slvt.py $(OUT)/slvt_over.def > $(OUT)/slvt_over.txt
+	cat $(OUT)/slvt_over.txt
+	grep '^FAIL slvt share: slvt_over.def: ' $(OUT)/slvt_over.txt
+	rm $(OUT)/slvt_over.def
 
 # equivalence of the flow's latest netlist, else the synthesized one, with the RTL
 equivalence: $(SYNTH_NETLIST)
@@ -159,8 +187,9 @@ ci: | build-link
 	bash scripts/ci.sh
 
 # B0: timing ECO rounds on the routed A0 database, with the count of changed
-# and moved cells against A0
-b0: $(B0_DIR)/b0_final.gds $(B0_DIR)/b0_changes.txt | build-link
+# and moved cells against A0, the router's markers of each round and the
+# SLVT share of every B0 database
+b0: $(B0_DIR)/b0_final.gds $(B0_DIR)/b0_changes.txt $(B0_DIR)/b0_checks.txt | build-link
 
 # every round's netlist and the final one proved equal to the RTL, as for A0
 b0-equivalence: $(SYNTH_NETLIST) $(B0_DIR)/b0_final.v

@@ -73,6 +73,14 @@ $(B0_DIR)/b0_changes.txt: $(B0_START).def $(B0_DIR)/b0_final.def
 	mv $@.new $@
 	cat $@
 
+$(B0_DIR)/b0_checks.txt: $(B0_DIR)/b0_final.def $(foreach name,$(B0_NAMES),$(B0_DIR)/$(name).def $(B0_REPORTS)/$(name).rpt)
+	status=0; \
+	python3 scripts/flow_figures.py $(B0_DIR) rounds $(B0_START) $(B0_NAMES) > $@.new || status=1; \
+	python3 scripts/check_slvt.py $(addprefix $(B0_DIR)/,$(addsuffix .def,$(B0_NAMES) b0_final)) >> $@.new || status=1; \
+	cat $@.new; \
+	if [[ $$status != 0 ]]; then rm $@.new; exit 1; fi
+	mv $@.new $@
+
 $(B0_DIR)/b0_final.gds.hash: flow/gds.py $(B0_DIR)/b0_final.def FORCE
 	$(b0_hash)
 $(B0_DIR)/b0_final.gds: $(B0_DIR)/b0_final.gds.hash

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # A failed step of sign-off is excused by sign-off's own pending rules; any
-# other step only by a pending row under the step's name. The function checks
+# other step only by a pending row under the step's name, and a figure step
+# only at the row's figure or a better one. The function checks
 # run beside the layout chain, and each step leaves its verdict in a file.
 set -uo pipefail
 
@@ -12,6 +13,14 @@ pending=$(cat signoff/pending 2>/dev/null | awk '!/^#/ && NF { print $1 }')
 
 listed() {
   grep -qxF "$1" <<<"$pending"
+}
+
+# the rows of the figure steps give a figure, and excuse only a MISS line,
+# which the step prints when its figure is no worse than the row's
+figure_steps=" setup hold drc "
+excused() {
+  listed "$1" || return 1
+  [[ $figure_steps != *" $1 "* ]] || grep -q "^MISS $1: " "$logs/$1.log"
 }
 
 # step KIND NAME COMMAND..: KIND is own or signoff
@@ -32,7 +41,7 @@ step() {
     return 0
   fi
   tail -n 25 "$logs/$name.log" | sed "s/^/  $name: /"
-  if [[ $kind == own ]] && listed "$name"; then
+  if [[ $kind == own ]] && excused "$name"; then
     echo "MISS $name ($((SECONDS - start)) s), listed: $(grep -m1 "^$name[[:space:]]" signoff/pending | cut -c1-160)"
     echo "missed" >"$results/$name"
   else
@@ -76,6 +85,12 @@ step own flow make --no-print-directory ci-flow
 step own setup make --no-print-directory layout-setup
 step own hold make --no-print-directory layout-hold
 step own drc make --no-print-directory layout-drc
+step own figures-fault make --no-print-directory layout-figures-fault
+{
+  step own slvt make --no-print-directory slvt-check
+  step own slvt-fault make --no-print-directory slvt-fault
+} &
+slvt_job=$!
 step own equivalence make --no-print-directory equivalence &
 equivalence_job=$!
 {
@@ -85,7 +100,7 @@ equivalence_job=$!
 scan_job=$!
 step own floorplan make --no-print-directory floorplan-check
 step own floorplan-fault make --no-print-directory floorplan-fault
-wait $netlist_job $placed_job $equivalence_job $scan_job
+wait $netlist_job $placed_job $equivalence_job $scan_job $slvt_job
 
 wait $function_job
 

@@ -139,6 +139,8 @@ from the same steps run beside each other.
 | bump sources of the IR analysis against the floorplan | `make power-sources` | `make power-sources-fault`: a floorplan without the west VSS straps |
 | hand-off views read back, models' port timing against flat timing | `make views views-check` | `make views-check-fault`: a LEF without one pin and a GDS shape beyond the die |
 | B0 cells changed and moved against A0 | `make b0` (scripts/eco_changes.py) | `make b0-changes-fault`: A0 with every 30th cell moved |
+| the flow's setup, hold and router markers against their rows in `signoff/pending`, the markers of every reroute of A0 and of each B0 round | `make layout-setup layout-hold layout-drc`, `make b0` | `make layout-figures-fault`: reports with a worse setup or hold figure or one marker, a missing reroute report, a row without a figure |
+| SLVT share of the final A0 database and of every B0 database | `make slvt-check`, `make b0` (scripts/check_slvt.py) | `make slvt-fault`: the final DEF with SLVT one cell over the limit |
 
 Latency and throughput are judged by the sign-off command's goals from the
 bench's figures, so the project has no script of its own for them. The block
@@ -149,7 +151,7 @@ is one level, so sign-off timing is already flat.
 The test command is `bash .ci/run`. It runs, beside each other, the sign-off
 command's bench with coverage, its mutants, and the layout chain: the
 project's reset checks, synthesis, the flow at full size to GDS, the flow's
-setup, hold and router figures against `signoff/pending`, the early sign-off
+setup, hold and router figures, each failing when worse than its row in `signoff/pending`, the SLVT share of the final database, the early sign-off
 and sign-off's placement checks on the placed design (beside the rest of the
 flow), then, beside each other, the equivalence of the routed netlist with
 the RTL, the floorplan, scan and bump-source checks and their fault runs. It
