@@ -662,6 +662,46 @@ runs/signoff.csv holds the figures that the sign-off command's
      - 0
      - -
      - -
+   * - rtl-672b8c4
+     - 672b8c4 (the final A0 database of a CI build), no retimed list
+     - sign-off's rtl check alone: passed, 7 of 7 items, 749 s; 1,470 of 61,286 compare points rest on 20,000 random cycles, the rest proved
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 118,129
+     - -
+   * - b0-672b8c4
+     - 8d26331 (B0 rounds on the database of rtl-672b8c4)
+     - three rounds as in b0-cf9bcdb: changed 2,590 (2.19%), moved 1,057 (0.89%); router markers of each round 0, SLVT 31.00% in every round and in b0_final
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 118,129
+     - -
+   * - rtl-b0-672b8c4
+     - the database of b0-672b8c4, no retimed list
+     - sign-off's rtl check of naics_b0 alone: passed, 7 of 7 items; the same 1,470 points rest on random cycles
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 118,129
+     - -
+   * - ci-8d26331
+     - 8d26331 (CI with the figure, reroute marker and SLVT gates)
+     - CI: 22 passed, 0 failed, 1,051 s; setup at its listed figure, markers 0 in 5_2_route, 5_3_repair and 5_4_shift, SLVT 31.00% of 6_final; figures-fault and slvt-fault failed their damaged inputs as they must
+     - -23.5 routed (the flow's figure, listed)
+     - -
+     - +5.0
+     - -
+     - 0
+     - 118,129
+     - -
 
 Records
 -------

@@ -83,6 +83,18 @@ Closed in this round, on commit `cf9bcdb`:
   20 to 95 ps after the flip-flops that capture its reads (run
   macro-clock).
 
+Closed on commit `8d26331`:
+
+- sign-off lists no register as retimed: its rtl check passed without the
+  list on the final A0 database (run rtl-672b8c4, 1,470 of 61,286 compare
+  points resting on random cycles) and on the B0 database (run
+  rtl-b0-672b8c4);
+- CI fails on a flow figure worse than its row in `signoff/pending`, on a
+  router marker of any reroute that reaches the final database, and on an
+  SLVT share over 32% of the final database; `make b0` holds each B0 round's
+  markers and the SLVT share of every B0 database (run b0-672b8c4: 0
+  markers, 31.00%). Each check failed on its damaged inputs (ci-8d26331).
+
 Open, each with its figure in `signoff/pending`:
 
 - A0 functional setup at SS: -14.1 ps on 47 ends: quarter 0's interferer
@@ -104,6 +116,20 @@ Open, each with its figure in `signoff/pending`:
   recover ends that already miss at 740.7 ps;
 - no `--release` run: both levels miss setup; release 1.0 goes out from
   these databases with the misses listed.
+
+Latency misses found by probes, with no mend landed and no bench run yet:
+a lane does not keep up with one PRB per symbol at one RE per eight
+cycles, since a PRB's set-up waits for the decision unit's read of its
+previous row (one-symbol windows of one PRB: beat 0 at 35, 54, 73 ... cycles,
+19 more each window; 14-symbol windows with a pilot at RE 11: 47; at the
+full rate 142 against 124); a pilot waits for the sequence generator's
+restart (NR DMRS at relative PRB 272: up to 77 cycles; every RE a pilot
+at PRBs 1000 and 1001: 84 REs per 1,000 cycles against 125); and a group
+whose last PRB position is absent closes only at the next group's first
+PRB's RE 11 (105 + k). The specification's 36 + k and 124 + k bounds and
+the throughput figure are therefore not met in these cases; the mends
+are RTL changes after freeze, followed by a new layout and sign-off of
+both levels.
 
 Weaknesses found and not yet closed: the design review of the pilot path
 change found two cases where by the plan's figures the latency bound is
@@ -155,11 +181,9 @@ setup, hold and router figures, each failing when worse than its row in `signoff
 and sign-off's placement checks on the placed design (beside the rest of the
 flow), then, beside each other, the equivalence of the routed netlist with
 the RTL, the floorplan, scan and bump-source checks and their fault runs. It
-ends with a count line; the CI run of commit `d69fd41` (ci-d69fd41) took
-1,829 s (30.5 minutes) with nothing else running, and ended "19 passed, 0
-failed", with the flow's setup figure as the one listed miss (ci-cf9bcdb:
-2,305 s beside the A0 sign-off and the B0 rounds). The layout chain is its
-longest part; the bench with its build took 267 s of it. CI takes B0 nowhere: the B0 rounds, their sign-off and the views are
+ends with a count line; the CI run of commit `8d26331` (ci-8d26331) took
+1,051 s (17.5 minutes) and ended "22 passed, 0 failed", with the flow's
+setup figure as the one listed miss, at its listed -23.5 ps. CI takes B0 nowhere: the B0 rounds, their sign-off and the views are
 left to `make signoff` and `make views`.
 
 `make signoff` rebuilds A0 from the committed files, runs the project's
