@@ -38,7 +38,7 @@ needs SIGNOFF PASS; the runs are in [runs/README.rst](runs/README.rst).
 | ECO changes | at most 4% changed, 2% moved | - | 2,590 changed (2.19%), 1,057 moved (0.89%) of 118,161 instances (run b0-cf9bcdb; sign-off's goals passed: 3,647 changed as it counts them, a resized and moved cell twice) |
 | cells | about 88,000 | 84,215 synthesized (sign-off's size check counts 83,991), 118,129 routed | 118,129 (no cell added) |
 | lanes | 1 to 5 | 1 | 1 |
-| throughput per lane | at least 122 REs per 1,000 cycles | 125; 104 in windows of one symbol with one PRB | as A0 |
+| throughput per lane | at least 122 REs per 1,000 cycles | 125 with two or more PRBs in a symbol, and in windows of five or more symbols of one PRB. Below 122 by the specification's window formula (section Latency and throughput) with one PRB in each symbol: 104 in one-symbol windows (measured by `+test=single_prb`), 117 in two-symbol windows; where every symbol ends on a pilot at RE 11, 107 in one-symbol windows, 114 to 115 in two, 117 to 118 in three, 119 to 120 in four, and 120 to 122 in five to ten (the range from the 22 to 23 cycles of RE 0's wait after the pilot). Only the one-symbol figure without pilots is measured | as A0 |
 | latency | at most 36 + k cycles | 35 + k; 36 + k for groups that end on a pilot RE (no margin) | as A0 |
 | full-rate queueing bound | 124 + k cycles | 124 + k | as A0 |
 | SRAMs | 32 | 32 | 32 |
