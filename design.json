@@ -63,17 +63,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency,full_rate",
+      "+test=latency,full_rate,pilot_end,single_prb",
       "+test=reset_main,reset_srv",
       "+test=backpressure",
       "+test=config_in_window",
       "+test=partial",
-      "+test=saturation",
-      "+test=detection",
+      "+test=saturation,detection",
       "+test=ordering",
       "+test=backpressure +seed=2",
-      "+test=pilot_end",
-      "+test=single_prb"
+      "+test=pacing",
+      "+test=pilot_wait",
+      "+test=partial_close"
     ]
   },
   "spec": "doc/plan.rst",

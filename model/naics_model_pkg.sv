@@ -175,6 +175,9 @@ package naics_model_pkg;
       prb = data[121:112];
       index = data[125:122];
       if (index == 4'd0) begin
+        if (symbol_last) begin
+          leave_group(prb);
+        end
         serving_held[prb] = serving[prb];
         interferer_held[prb] = interferer[prb];
         for (int hypothesis = 0; hypothesis < 25; hypothesis++) begin
@@ -197,6 +200,17 @@ package naics_model_pkg;
         if (symbol_last) begin
           decide(prb);
         end
+      end
+    endfunction
+
+    // a prb of another group closes the open one at its first re
+    function void leave_group(logic [9:0] prb);
+      configuration_t settings;
+      logic [9:0] group;
+      settings = active[symbol_carrier];
+      group = (prb - settings.base) / 10'(settings.group_size);
+      if (group_open && (group != group_number || symbol_carrier != group_carrier)) begin
+        close_group();
       end
     endfunction
 

@@ -4,10 +4,8 @@ module ich_estimator
   input  logic clk,
   input  logic reset,
 
-  input  logic sequence_valid,
-  input  logic sequence_warm,
+  input  logic sequence_load,
   input  sequence_request_t sequence_request,
-  output logic sequence_ready,
   output logic [1:0] sequence_bits,
 
   input  logic [LANES-1:0] pilot_valid,
@@ -36,11 +34,8 @@ module ich_estimator
 
   gold_sequence u_gold_sequence (
     .clk(clk),
-    .reset(reset),
-    .sequence_valid(sequence_valid),
-    .sequence_warm(sequence_warm),
+    .sequence_load(sequence_load),
     .sequence_request(sequence_request),
-    .sequence_ready(sequence_ready),
     .sequence_bits(sequence_bits)
   );
 

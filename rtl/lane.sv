@@ -190,7 +190,6 @@ module lane
 
   setup_state_t setup_state;
   logic [1:0] pilot_hit;
-  logic done_hit;
   logic done_space;
   logic setup_start;
   logic capture;
@@ -201,7 +200,7 @@ module lane
   assign setup_start = (setup_state == SETUP_IDLE) & candidate_valid
                        & ~(|(live[12:0] & first[12:0]))
                        & ~(current_open & (candidate_prb == context_prb))
-                       & ~done_hit & (~candidate_last | done_space);
+                       & (~candidate_last | done_space);
 
   // The rows are read without waiting for the PRB's pilots. Where one is
   // still outstanding at the read, the interferer row and its terms come
@@ -280,6 +279,22 @@ module lane
       endcase
     end
   end
+
+  // Completed rows of the same PRB from earlier windows that the decision
+  // unit has not yet read. The PRB's metric-row write and its pilots' writes
+  // wait until these are read, so that the decision unit reads each row and
+  // channel as its window left them.
+  localparam int ROWS = 4;
+
+  logic [ROWS-1:0] older_found;
+  logic [ROWS-1:0] rows_read;
+  logic [ROWS-1:0] head_slot;
+  logic [ROWS-1:0] setup_older;
+  logic [ROWS-1:0] context_older;
+  logic [ROWS-1:0] row_older;
+  logic [ROWS-1:0] take_older;
+  logic [ROWS-1:0] staging_older;
+  logic [ROWS-1:0] output_older;
 
   // PRB being set up
   logic setup_clock;
@@ -441,7 +456,6 @@ module lane
       row_state <= ROW_FREE;
       read_pending <= 1'b0;
       met_rd_valid <= 1'b0;
-      met_wr_valid <= 1'b0;
     end else begin
       if ((take & (next_index == 4'd10))
           | (next_valid & (next_index == 4'd11) & (row_state == ROW_FREE) & ~read_pending)) begin
@@ -469,18 +483,19 @@ module lane
         ROW_HELD: begin
           if (live[STAGES-1] & last[STAGES-1]) begin
             row_state <= ROW_WRITE;
-            met_wr_valid <= 1'b1;
           end
         end
         default: begin
-          if (met_wr_ready) begin
+          if (write_done) begin
             row_state <= ROW_FREE;
-            met_wr_valid <= 1'b0;
           end
         end
       endcase
     end
   end
+
+  // the row's write is offered once the older rows of its PRB are read
+  assign met_wr_valid = (row_state == ROW_WRITE) & ~(|row_older);
 
   logic row_info_clock;
 
@@ -509,15 +524,19 @@ module lane
   logic [29:0] cancelled;
   logic move;
   logic tracker_full;
+  logic pilot_full;
+  logic pilot_held;
 
-  assign move = staging_full & (~pilot_valid | pilot_ready);
+  assign pilot_held = |output_older;
+  assign pilot_valid = pilot_full & ~pilot_held;
+  assign move = staging_full & (~pilot_full | (pilot_valid & pilot_ready));
 
   // a pilot taken while the output is free goes straight to it, one antenna
   // a cycle, and is offered from t = 1
   logic [3:0] direct;
   logic direct_take;
 
-  assign direct_take = take & next_pilot & ~pilot_valid & ~staging_full;
+  assign direct_take = take & next_pilot & ~pilot_full & ~staging_full;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -530,7 +549,7 @@ module lane
   always_ff @(posedge clk) begin
     if (reset) begin
       staging_full <= 1'b0;
-      pilot_valid <= 1'b0;
+      pilot_full <= 1'b0;
     end else begin
       if (live[3] & pilot[3] & ~direct[3]) begin
         staging_full <= 1'b1;
@@ -538,9 +557,9 @@ module lane
         staging_full <= 1'b0;
       end
       if (move | (live[0] & direct[0])) begin
-        pilot_valid <= 1'b1;
-      end else if (pilot_ready) begin
-        pilot_valid <= 1'b0;
+        pilot_full <= 1'b1;
+      end else if (pilot_valid & pilot_ready) begin
+        pilot_full <= 1'b0;
       end
     end
   end
@@ -695,6 +714,32 @@ module lane
     .row_out(met_wr_data)
   );
 
+  // older rows of the PRB being set up, the PRB in hand, its metric row and
+  // its pilots; each drops a row once it is read
+  assign take_older = ((next_index == 4'd0) ? setup_older : context_older) & ~rows_read;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      setup_older <= '0;
+      context_older <= '0;
+      row_older <= '0;
+      staging_older <= '0;
+      output_older <= '0;
+    end else begin
+      setup_older <= (setup_start ? older_found : setup_older) & ~rows_read;
+      context_older <= ((take & (next_index == 4'd0)) ? setup_older : context_older) & ~rows_read;
+      row_older <= (((row_state == ROW_FREE) & read_pending) ? context_older : row_older) & ~rows_read;
+      staging_older <= ((take & next_pilot) ? take_older : staging_older) & ~rows_read;
+      if (direct_take) begin
+        output_older <= take_older;
+      end else if (move) begin
+        output_older <= staging_older & ~rows_read;
+      end else begin
+        output_older <= output_older & ~rows_read;
+      end
+    end
+  end
+
   // pilots sent and not yet written, and completed rows
   logic [9:0] query_prb [2];
   logic [9:0] head_prb;
@@ -702,18 +747,30 @@ module lane
   assign query_prb[0] = chan_req_prb;
   assign query_prb[1] = head_prb;
 
-  lane_pilot_tracker u_pilot_tracker (
+  logic [ROWS-1:0] query_skip [2];
+
+  assign query_skip[0] = '0;
+  assign query_skip[1] = head_slot;
+
+  lane_pilot_tracker #(
+    .ROWS(ROWS)
+  ) u_pilot_tracker (
     .clk(clk),
     .reset(reset),
     .push(take & next_pilot),
     .push_prb((next_index == 4'd0) ? waiting_prb : context_prb),
     .pop(pilot_written),
     .full(tracker_full),
+    .push_rows(take_older),
+    .rows_read(rows_read),
     .query_prb(query_prb),
+    .query_skip(query_skip),
     .query_hit(pilot_hit)
   );
 
-  lane_done_queue u_done_queue (
+  lane_done_queue #(
+    .DEPTH(ROWS)
+  ) u_done_queue (
     .clk(clk),
     .reset(reset),
     .allocate(setup_start & candidate_last),
@@ -721,8 +778,10 @@ module lane
     .space(done_space),
     .mark(write_done & row_last),
     .query_prb(candidate_prb),
-    .query_hit(done_hit),
+    .query_slots(older_found),
+    .freed(rows_read),
     .head_prb(head_prb),
+    .head_slot(head_slot),
     .head_pilot_hit(pilot_hit[1]),
     .done_valid(done_valid),
     .done_prb(done_prb),

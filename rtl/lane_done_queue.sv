@@ -12,12 +12,14 @@ module lane_done_queue #(
   // the oldest unwritten entry is written
   input  logic mark,
 
-  // is this PRB queued
+  // entries of this PRB, and the entry freed in this cycle
   input  logic [9:0] query_prb,
-  output logic query_hit,
+  output logic [DEPTH-1:0] query_slots,
+  output logic [DEPTH-1:0] freed,
 
   // head, complete once written and without pilots outstanding
   output logic [9:0] head_prb,
+  output logic [DEPTH-1:0] head_slot,
   input  logic head_pilot_hit,
   output logic done_valid,
   output logic [9:0] done_prb,
@@ -66,11 +68,10 @@ module lane_done_queue #(
   assign space = ~entry_valid[write_pointer];
 
   always_comb begin
-    query_hit = 1'b0;
     for (int slot = 0; slot < DEPTH; slot++) begin
-      if (entry_valid[slot] && (entry_prb[slot] == query_prb)) begin
-        query_hit = 1'b1;
-      end
+      query_slots[slot] = entry_valid[slot] && (entry_prb[slot] == query_prb);
+      head_slot[slot] = read_pointer == POINTER_BITS'(slot);
+      freed[slot] = done_ready && (read_pointer == POINTER_BITS'(slot));
     end
   end
 

@@ -1,5 +1,6 @@
 module lane_pilot_tracker #(
-  parameter int DEPTH = 8
+  parameter int DEPTH = 8,
+  parameter int ROWS = 4
 ) (
   input  logic clk,
   input  logic reset,
@@ -8,14 +9,22 @@ module lane_pilot_tracker #(
   input  logic pop,
   output logic full,
 
-  // is a pilot of these PRBs still outstanding after this cycle's pop
+  // completed rows of the pilot's PRB that it must not overtake, dropped as
+  // they are read
+  input  logic [ROWS-1:0] push_rows,
+  input  logic [ROWS-1:0] rows_read,
+
+  // is a pilot of these PRBs still outstanding after this cycle's pop, not
+  // counting pilots that wait for one of the skipped rows
   input  logic [9:0] query_prb [2],
+  input  logic [ROWS-1:0] query_skip [2],
   output logic [1:0] query_hit
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
 
   logic [9:0] entry_prb [DEPTH];
+  logic [ROWS-1:0] entry_rows [DEPTH];
   logic [DEPTH-1:0] entry_valid;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
@@ -43,13 +52,30 @@ module lane_pilot_tracker #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        entry_rows[slot] <= '0;
+      end
+    end else begin
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        if (push && (write_pointer == POINTER_BITS'(slot))) begin
+          entry_rows[slot] <= push_rows & ~rows_read;
+        end else begin
+          entry_rows[slot] <= entry_rows[slot] & ~rows_read;
+        end
+      end
+    end
+  end
+
   assign full = &entry_valid;
 
   always_comb begin
     for (int query = 0; query < 2; query++) begin
       query_hit[query] = 1'b0;
       for (int slot = 0; slot < DEPTH; slot++) begin
-        if (entry_valid[slot] && !(pop && (read_pointer == POINTER_BITS'(slot))) && (entry_prb[slot] == query_prb[query])) begin
+        if (entry_valid[slot] && !(pop && (read_pointer == POINTER_BITS'(slot))) && (entry_prb[slot] == query_prb[query])
+            && !(|(entry_rows[slot] & query_skip[query]))) begin
           query_hit[query] = 1'b1;
         end
       end

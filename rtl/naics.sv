@@ -90,10 +90,8 @@ module naics
   logic [LANES-1:0] lane_credit;
 
   // pilot sequence
-  logic sequence_valid;
-  logic sequence_warm;
+  logic sequence_load;
   sequence_request_t sequence_request;
-  logic sequence_ready;
   logic [1:0] sequence_bits;
 
   // stream order of last symbols
@@ -168,10 +166,8 @@ module naics
     .lane_valid(lane_in_valid),
     .lane_item(lane_in_item),
     .lane_credit(lane_credit),
-    .sequence_valid(sequence_valid),
-    .sequence_warm(sequence_warm),
+    .sequence_load(sequence_load),
     .sequence_request(sequence_request),
-    .sequence_ready(sequence_ready),
     .sequence_bits(sequence_bits),
     .close_valid(close_valid),
     .close_item(close_item),
@@ -200,10 +196,8 @@ module naics
   ich_estimator u_ich_estimator (
     .clk(clk),
     .reset(main_reset),
-    .sequence_valid(sequence_valid),
-    .sequence_warm(sequence_warm),
+    .sequence_load(sequence_load),
     .sequence_request(sequence_request),
-    .sequence_ready(sequence_ready),
     .sequence_bits(sequence_bits),
     .pilot_valid(pilot_valid),
     .pilot_item(pilot_item),

@@ -16,10 +16,8 @@ module re_ingress
   output re_item_t lane_item [LANES],
   input  logic [LANES-1:0] lane_credit,
 
-  output logic sequence_valid,
-  output logic sequence_warm,
+  output logic sequence_load,
   output sequence_request_t sequence_request,
-  input  logic sequence_ready,
   input  logic [1:0] sequence_bits,
 
   output logic close_valid,
@@ -140,26 +138,24 @@ module re_ingress
   logic second_valid;
   re_item_t second_item;
   logic [LANES-1:0] second_lane;
-  sequence_request_t second_request;
   logic second_send;
   logic second_free;
   logic credit_available;
   logic close_space;
   logic [LANES-1:0] credit_nonzero;
-  logic bits_held;
-  logic [1:0] held_bits;
-  logic [1:0] pilot_bits;
+  logic second_waited;
   logic bits_ready;
 
-  // a pilot's bits are kept once answered, should its lane have no credit yet
-  assign sequence_valid = second_valid & second_item.pilot & ~bits_held;
-  // other REs warm the generator for their symbol, so that its first pilot
-  // does not wait for a restart
-  assign sequence_warm = second_valid & ~second_item.pilot;
-  assign sequence_request = second_request;
-  assign bits_ready = ~second_item.pilot | bits_held | (sequence_valid & sequence_ready);
-  assign pilot_bits = bits_held ? held_bits : sequence_bits;
+  // the sequence bits follow the beat into the second stage; a pilot's are
+  // there from its second cycle in it
+  assign sequence_load = second_free & head_valid;
+  assign sequence_request.pilot_type = pilot_type;
+  assign sequence_request.nid = nid;
+  assign sequence_request.slot = slot;
+  assign sequence_request.symbol = symbol;
+  assign sequence_request.index = index;
   assign credit_available = |(second_lane & credit_nonzero);
+  assign bits_ready = ~second_item.pilot | second_waited;
   assign second_send = second_valid & credit_available & bits_ready;
   assign second_free = ~second_valid | second_send;
   assign take = head_valid & second_free & (close_space | configuration | ~last_symbol);
@@ -167,18 +163,12 @@ module re_ingress
   always_ff @(posedge clk) begin
     if (reset) begin
       second_valid <= 1'b0;
-      bits_held <= 1'b0;
+      second_waited <= 1'b0;
     end else begin
       if (second_free) begin
         second_valid <= take & keep;
       end
-      bits_held <= second_valid & ~second_send & (bits_held | (sequence_valid & sequence_ready));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (sequence_valid & sequence_ready) begin
-      held_bits <= sequence_bits;
+      second_waited <= second_valid & ~second_send;
     end
   end
 
@@ -195,19 +185,16 @@ module re_ingress
       second_item.window <= window;
       second_item.noise <= noise;
       second_lane <= lane_select;
-      second_request.pilot_type <= pilot_type;
-      second_request.nid <= nid;
-      second_request.slot <= slot;
-      second_request.symbol <= symbol;
-      second_request.index <= index;
     end
   end
 
   // close order
+  // A PRB is queued at its RE 0, so that the decision unit sees the next
+  // group's first PRB and closes the open group without waiting for its RE 11.
   re_close_queue u_close_queue (
     .clk(clk),
     .reset(reset),
-    .push_prb(take & keep & last_symbol & (re_index == 4'd11)),
+    .push_prb(take & keep & last_symbol & (re_index == 4'd0)),
     .push_end(take & keep & last_symbol & last_beat),
     .carrier(carrier),
     .prb(prb),
@@ -259,7 +246,7 @@ module re_ingress
     if (second_send) begin
       item <= second_item;
       if (second_item.pilot) begin
-        item.pilot_bits <= pilot_bits;
+        item.pilot_bits <= sequence_bits;
       end
     end
   end

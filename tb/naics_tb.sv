@@ -340,6 +340,9 @@ module naics_tb;
   int carrier_slot[4];
   int carrier_window[4];
   int pilot_style[4];
+  // pilot RE and port of pilot style 3
+  int pilot_position = 11;
+  int pilot_port = 0;
   real noise_sigma[4];
   bit check_truth[4];
   int window_hypothesis[4][int];
@@ -970,7 +973,7 @@ module naics_tb;
   function automatic bit symbol_has_pilots(int carrier, int pilot_type, int symbol);
     case (pilot_style[carrier])
       0: return (pilot_type == 0) ? (symbol % 7 == 0 || symbol % 7 == 4) : (symbol == 2);
-      2: return 1'b1;
+      2, 3, 4: return 1'b1;
       default: return 1'b0;
     endcase
   endfunction
@@ -984,6 +987,12 @@ module naics_tb;
     if (pilot_style[carrier] == 2) begin
       pilot = k == 11;
       port = symbol % 2 == 1;
+    end else if (pilot_style[carrier] == 3) begin
+      pilot = k == pilot_position;
+      port = 1'(pilot_port);
+    end else if (pilot_style[carrier] == 4) begin
+      pilot = 1'b1;
+      port = k % 2 == 1;
     end else if (pilot_type == 0) begin
       pilot = k % 3 == 0;
       port = (k % 6 == 3) ^ (symbol % 7 == 4);
@@ -1422,7 +1431,169 @@ module naics_tb;
     wait_serving();
     single_prb_rate("single_prb_re_per_kcycle", 0, 14, 4, 1, 125);
     single_prb_rate("single_prb_nr_re_per_kcycle", 1, 14, 4, 3, 125);
-    single_prb_rate("single_symbol_re_per_kcycle", 1, 1, 40, 5, 104);
+    single_prb_rate("single_symbol_re_per_kcycle", 1, 1, 40, 5, 125);
+  endtask
+
+  // worst latency of the groups sent since the last report, against latency_bound
+  task automatic report_case(string label, string figure);
+    $display("%s: worst %0d + k cycles over %0d groups, bound %0d + k", label, latency_max, latency_groups, latency_bound);
+    $display("FIGURE %s %0d", figure, latency_max);
+    if (latency_groups == 0) begin
+      fail($sformatf("%s: no latency measured", label));
+    end else if (latency_misses != 0) begin
+      fail($sformatf("%s: %0d decision beats over %0d + k cycles, the worst at %0d + k", label, latency_misses, latency_bound, latency_max));
+    end
+    clear_latency();
+  endtask
+
+  // windows of one PRB, every symbol alike
+  task automatic one_prb_windows(int prb, int symbols, int windows, int gap);
+    carrier_symbols[0] = symbols;
+    for (int s = 0; s < symbols * windows; s++) begin
+      send_symbol(0, '{prb}, gap);
+    end
+    drain();
+  endtask
+
+  // one PRB in every symbol, each window right after the last
+  task automatic test_pacing();
+    string length;
+    allocation[0] = '{515};
+    random_channels(515, 1, 260.0);
+    noise_sigma[0] = 24.0;
+    send_rows(allocation[0]);
+    wait_serving();
+    measure_latency = 1'b1;
+    configure(0, settings(1, 512, 0, 41, noise_term(2.0 * 24.0 * 24.0), 0, 20, 1'b1));
+
+    // no pilots, one RE per eight cycles
+    pilot_style[0] = 1;
+    latency_bound = 36;
+    for (int symbols = 1; symbols <= 4; symbols++) begin
+      length = (symbols == 1) ? "one symbol" : $sformatf("%0d symbols", symbols);
+      one_prb_windows(515, symbols, 6, 7);
+      report_case($sformatf("windows of %s of one PRB at one RE per eight cycles", length), $sformatf("pacing_%0d_symbol_latency_cycles", symbols));
+    end
+
+    // port 0 pilot at RE 11 of every symbol
+    pilot_style[0] = 3;
+    pilot_position = 11;
+    pilot_port = 0;
+    one_prb_windows(515, 14, 4, 7);
+    report_case("windows of 14 symbols of one PRB, each ending on a pilot, at one RE per eight cycles", "pacing_pilot_latency_cycles");
+
+    // full rate
+    pilot_style[0] = 1;
+    latency_bound = 124;
+    one_prb_windows(515, 1, 6, 0);
+    report_case("one-symbol windows of one PRB at the full rate", "pacing_full_rate_latency_cycles");
+  endtask
+
+  // one pilot in a symbol of its own, the block idle before each window
+  task automatic test_pilot_wait();
+    int_queue_t types;
+    int_queue_t offsets;
+    int_queue_t positions;
+    int_queue_t pair;
+    string line;
+    int worst;
+    int misses;
+    int rate;
+    int expected;
+    types = '{0, 0, 0, 1, 1, 1};
+    offsets = '{0, 30, 100, 30, 100, 272};
+    positions = '{0, 1, 5, 10, 11};
+    pair = '{1000, 1001};
+    allocation[0] = '{0, 30, 100, 272, 1000, 1001};
+    for (int i = 0; i < allocation[0].size(); i++) begin
+      random_channels(allocation[0][i], 1, 260.0);
+    end
+    noise_sigma[0] = 24.0;
+    send_rows(allocation[0]);
+    wait_serving();
+
+    // every cell of pilot type, PRB and pilot position
+    measure_latency = 1'b1;
+    latency_bound = 36;
+    pilot_style[0] = 3;
+    pilot_port = 0;
+    carrier_symbols[0] = 1;
+    worst = -1000000;
+    misses = 0;
+    foreach (offsets[row]) begin
+      if (row == 0 || types[row] != types[row - 1]) begin
+        configure(0, settings(1, 0, types[row], 41, noise_term(2.0 * 24.0 * 24.0), 0, 20, 1'b1));
+      end
+      line = "";
+      foreach (positions[column]) begin
+        pilot_position = positions[column];
+        send_symbol(0, '{offsets[row]}, 7);
+        drain();
+        if (latency_groups == 0) begin
+          fail($sformatf("no latency measured at PRB %0d, pilot at RE %0d", offsets[row], pilot_position));
+        end
+        misses += (latency_misses != 0) ? 1 : 0;
+        worst = (latency_max > worst) ? latency_max : worst;
+        line = {line, $sformatf(" %0d", latency_max)};
+        clear_latency();
+      end
+      $display("one pilot in a one-symbol window, %s at PRB %0d, pilot at RE 0, 1, 5, 10 and 11:%s + k cycles", (types[row] == 0) ? "LTE CRS" : "NR DMRS", offsets[row], line);
+    end
+    $display("one pilot in a one-symbol window: worst %0d + k cycles, bound %0d + k, %0d of %0d cases over", worst, latency_bound, misses, offsets.size() * positions.size());
+    $display("FIGURE pilot_position_latency_cycles %0d", worst);
+    if (misses != 0) begin
+      fail($sformatf("one pilot in a one-symbol window: %0d cases over %0d + k cycles, the worst at %0d + k", misses, latency_bound, worst));
+    end
+
+    // pilots only, at the full rate, rate taken from symbol 2 to symbol 11
+    measure_latency = 1'b0;
+    pilot_style[0] = 4;
+    configure(0, settings(1, 0, 1, 41, noise_term(2.0 * 24.0 * 24.0), 0, 20, 1'b1));
+    carrier_symbols[0] = 4;
+    for (int s = 0; s < 12; s++) begin
+      if (s == 2) begin
+        next_marker = 11;
+      end
+      if (s == 11) begin
+        next_marker = 12;
+      end
+      send_symbol(0, pair, 0);
+    end
+    drain();
+    if (!marker_cycle.exists(11) || !marker_cycle.exists(12)) begin
+      fail("steady symbols of pilots not reached");
+      return;
+    end
+    rate = int'((marker_count[12] - marker_count[11]) * 1000 / (marker_cycle[12] - marker_cycle[11]));
+    expected = 125 * pair.size() / ((pair.size() + LANES - 1) / LANES);
+    $display("NR DMRS pilots in every RE of PRBs 1000 and 1001 at the full rate: %0d REs in %0d cycles, %0d per 1,000 cycles, at least %0d", marker_count[12] - marker_count[11], marker_cycle[12] - marker_cycle[11], rate, expected);
+    $display("FIGURE pilot_rate_re_per_kcycle %0d", rate);
+    if (rate < expected) begin
+      fail($sformatf("%0d REs per 1,000 cycles with a pilot in every RE, under %0d", rate, expected));
+    end
+  endtask
+
+  // a group whose last PRB is absent, closed by the next group's first PRB
+  task automatic test_partial_close();
+    allocation[0] = prb_range(40, 8);
+    random_channels(40, 8, 260.0);
+    noise_sigma[0] = 24.0;
+    send_rows(allocation[0]);
+    wait_serving();
+    measure_latency = 1'b1;
+    latency_bound = 36;
+    pilot_style[0] = 1;
+    configure(0, settings(4, 40, 0, 41, noise_term(2.0 * 24.0 * 24.0), 0, 20, 1'b1));
+
+    carrier_symbols[0] = 1;
+    send_symbol(0, '{40, 41, 44}, 7);
+    drain();
+
+    carrier_symbols[0] = 2;
+    send_symbol(0, allocation[0], 7);
+    send_symbol(0, '{40, 41, 44}, 7);
+    drain();
+    report_case("G = 4, PRBs 40, 41 and 44 in the last symbol at one RE per eight cycles", "partial_close_latency_cycles");
   endtask
 
   task automatic reset_main_setup();
@@ -1903,6 +2074,8 @@ module naics_tb;
       fixed_hypothesis[c].delete();
       allocation[c].delete();
     end
+    pilot_position = 11;
+    pilot_port = 0;
     re_gap_percent = 0;
     serving_gap_percent = 0;
     serving_range = 120;
@@ -1950,6 +2123,9 @@ module naics_tb;
   `NAICS_TEST_PROCESS(ordering)
   `NAICS_TEST_PROCESS(pilot_end)
   `NAICS_TEST_PROCESS(single_prb)
+  `NAICS_TEST_PROCESS(pacing)
+  `NAICS_TEST_PROCESS(pilot_wait)
+  `NAICS_TEST_PROCESS(partial_close)
 
   `undef NAICS_TEST_PROCESS
 
@@ -1967,7 +2143,10 @@ module naics_tb;
       "detection",
       "ordering",
       "pilot_end",
-      "single_prb": begin
+      "single_prb",
+      "pacing",
+      "pilot_wait",
+      "partial_close": begin
         active_test = name;
         test_done = 1'b0;
         -> test_start;
