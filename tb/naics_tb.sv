@@ -1432,6 +1432,12 @@ module naics_tb;
     single_prb_rate("single_prb_re_per_kcycle", 0, 14, 4, 1, 125);
     single_prb_rate("single_prb_nr_re_per_kcycle", 1, 14, 4, 3, 125);
     single_prb_rate("single_symbol_re_per_kcycle", 1, 1, 40, 5, 125);
+
+    // each symbol ends on a pilot, whose write the next set-up waits for
+    pilot_style[0] = 3;
+    pilot_position = 11;
+    pilot_port = 0;
+    single_prb_rate("single_symbol_pilot_re_per_kcycle", 1, 1, 40, 7, 125);
   endtask
 
   // worst latency of the groups sent since the last report, against latency_bound
