@@ -525,10 +525,9 @@ module lane
   logic move;
   logic tracker_full;
   logic pilot_full;
-  logic pilot_held;
+  logic next_pilot_full;
+  logic [ROWS-1:0] next_output_older;
 
-  assign pilot_held = |output_older;
-  assign pilot_valid = pilot_full & ~pilot_held;
   assign move = staging_full & (~pilot_full | (pilot_valid & pilot_ready));
 
   // a pilot taken while the output is free goes straight to it, one antenna
@@ -546,21 +545,31 @@ module lane
     end
   end
 
+  always_comb begin
+    if (move | (live[0] & direct[0])) begin
+      next_pilot_full = 1'b1;
+    end else if (pilot_valid & pilot_ready) begin
+      next_pilot_full = 1'b0;
+    end else begin
+      next_pilot_full = pilot_full;
+    end
+  end
+
+  // the offer is registered apart from the pilot it holds, so that take and
+  // the clock gates behind it see a flip-flop
   always_ff @(posedge clk) begin
     if (reset) begin
       staging_full <= 1'b0;
       pilot_full <= 1'b0;
+      pilot_valid <= 1'b0;
     end else begin
       if (live[3] & pilot[3] & ~direct[3]) begin
         staging_full <= 1'b1;
       end else if (move) begin
         staging_full <= 1'b0;
       end
-      if (move | (live[0] & direct[0])) begin
-        pilot_full <= 1'b1;
-      end else if (pilot_valid & pilot_ready) begin
-        pilot_full <= 1'b0;
-      end
+      pilot_full <= next_pilot_full;
+      pilot_valid <= next_pilot_full & ~(|next_output_older);
     end
   end
 
@@ -730,13 +739,17 @@ module lane
       context_older <= ((take & (next_index == 4'd0)) ? setup_older : context_older) & ~rows_read;
       row_older <= (((row_state == ROW_FREE) & read_pending) ? context_older : row_older) & ~rows_read;
       staging_older <= ((take & next_pilot) ? take_older : staging_older) & ~rows_read;
-      if (direct_take) begin
-        output_older <= take_older;
-      end else if (move) begin
-        output_older <= staging_older & ~rows_read;
-      end else begin
-        output_older <= output_older & ~rows_read;
-      end
+      output_older <= next_output_older;
+    end
+  end
+
+  always_comb begin
+    if (direct_take) begin
+      next_output_older = take_older;
+    end else if (move) begin
+      next_output_older = staging_older & ~rows_read;
+    end else begin
+      next_output_older = output_older & ~rows_read;
     end
   end
 
