@@ -108,7 +108,26 @@ foreach {prefix side} {re_t west srv_t north dec_t east} {
 
 # global placement
 set_routing_layers -signal M2-M7 -clock M4-M7
+# The placer's own repair strings wide nets into long buffer chains (one
+# flag copy's 256 loads at an SRAM's data pins took 88 levels), so nets of
+# 128 loads or more are held through global placement and buffered by the
+# repair that follows it.
+set wide_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set fanout [expr {[llength [$net getITerms]] - 1}]
+  if {$fanout >= 128} {
+    lappend wide_nets $net
+    set_dont_touch [sta::db_net_to_sta $net]
+  }
+}
+puts "wide nets held through global placement: [llength $wide_nets]"
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+foreach net $wide_nets {
+  unset_dont_touch [sta::db_net_to_sta $net]
+}
 
 # scan chains by location
 # The serving domain's flops form the last chain alone, so that no hop joins
