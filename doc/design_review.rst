@@ -7,7 +7,8 @@ set of cases came from a later reading of the plan, a third from a review of
 the latency section after the full-rate run failed, and a fourth from a
 review of the two architecture changes made after the RTL freeze (the SRAM
 clock gates and the sweep's zero data forced in each quarter), given the
-requirements and the changed plan only. Each row gives the case
+requirements and the changed plan only. Two later changes, the pilot path
+change and the latency mends, each had a review of the same kind. Each row gives the case
 that failed, its severity, the fix and the test or run that shows it. A run
 named ``+test=NAME`` is a run of the top-level testbench.
 
@@ -387,23 +388,25 @@ figures; nothing of the project was run for the review.
        leaves every RE waiting 7 cycles (42 + k). The token count and the
        window-start wait were there before the change.
      - serious
-     - None yet. Proposed: hold the estimator's and the metric row's writes
-       of a PRB until the decision unit's read, instead of holding its RE 0,
-       and drop the token count or make a full count a stated condition of
-       the bound. Listed as open.
-     - None: ``+test=pilot_end`` runs windows of three and of two symbols
-       back to back and meets 36 + k; no run has back-to-back 14-symbol
-       windows at exactly one RE per eight cycles or the burst case
+     - A PRB's set-up no longer waits for the decision unit's read. Its
+       metric-row write and its pilots' hand-off wait instead for the reads
+       of the same PRB's older rows (section "Review of the latency
+       mends"). The token count stays. The burst case has no run.
+     - ``+test=pacing``: one-PRB windows of one to four symbols and
+       14-symbol windows ending on pilots, back to back at one RE per
+       eight cycles, 34 + k and 35 + k; the full rate, 117 + k
    * - P-2
      - The wait of RE 0 after a pilot at RE 11 is given as 18 cycles in the
        latency text and 22 to 23 in the table of waits; a queued RE 0
        cannot be taken later than one that arrives later.
      - serious
-     - The latency text gives the case that ``+test=pilot_end`` measures
-       (18 cycles, RE 0 arriving 8 cycles after the pilot). The table's
-       figure has not been traced again since the change and stands
-       unreconciled. The bound has no margin in that case.
-     - ``+test=pilot_end``: 36 + k
+     - The table and the text now give one figure: RE 0 is taken 18
+       cycles after a pilot at RE 11, queued or not, and 13 after other
+       RE 11s when queued (run probe-lane-takes). The bound has no margin
+       in the pilot case.
+     - ``+test=pilot_end``: 36 + k; ``+test=single_prb``: one-symbol
+       windows ending on a pilot at the full rate, 126 REs per 1,000
+       cycles
    * - P-3
      - Two pilots of one PRB five cycles apart (an NR DMRS symbol of pilots
        only, ports alternating): the second pilot's row read would come
@@ -420,8 +423,11 @@ figures; nothing of the project was run for the review.
        cycles with 4 to spare, while the report of a row ending on a pilot
        comes 25 cycles after the take (36 in all, none to spare).
      - minor
-     - None yet; the budget table is to be made one with the text.
-     - ``+test=pilot_end``
+     - The budget table is replaced by the built pipeline: 3 cycles in
+       the ingress (4 for a pilot), 24 in the lane to the metric-row
+       write, 1 to report the row and 7 in the decision unit, 35 in all
+       (36 for a pilot).
+     - ``+test=latency`` (35 + k), ``+test=pilot_end`` (36 + k)
    * - P-5
      - The 57-cycle symbol holds only where every RE is a pilot; with pilots
        at every other RE the shortest symbol is 67 cycles.
@@ -433,6 +439,76 @@ figures; nothing of the project was run for the review.
        (LTE CRS with NID mod 3 = 0, or DMRS group 0), which then waits for
        a full restart of the generator, a time the plan does not give.
      - minor
-     - None yet. The full-rate runs with such symbols keep 125 REs per
-       1,000 cycles.
-     - ``+test=workload`` (the sustained workload, which measures the rate)
+     - The generator is gone: each pilot's bits are computed from its own
+       symbol and index in two register stages, one cycle behind other REs,
+       whatever the pilot's position or index.
+     - ``+test=pilot_wait``: one pilot at RE 0, 1, 5, 10 or 11 of LTE CRS
+       and NR DMRS symbols up to relative PRB 272, at most 36 + k; NR DMRS
+       pilots in every RE of PRBs 1000 and 1001 at the full rate, 125 REs
+       per 1,000 cycles
+
+Review of the latency mends
+---------------------------
+
+The mends of section "RTL freeze" (a set-up that does not wait for the
+decision unit, sequence bits computed per pilot, close-order entries at RE
+0) were reviewed by one reviewer given only the requirements and the changed
+plan, working cases by hand; nothing of the project was run for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - D-1
+     - One PRB per symbol in one-symbol windows with ``dec_tready`` low: the
+       next window's set-up comes 18 cycles after RE 11, before the row is
+       reported complete at 25, so if the done queue took the row only at
+       the report, the new window would overwrite a row still to be
+       decided, and a pilot at RE 0 would update the channel first.
+     - serious
+     - No fault in the design: the done-queue entry is taken at the set-up
+       of a last-symbol PRB, long before the next window's set-up, so that
+       set-up finds it. The plan did not say when the entry is taken and
+       now does.
+     - ``+test=pacing`` and ``+test=single_prb`` compare every beat with
+       the model, with ``dec_tready`` high; no run holds ``dec_tready``
+       low with one PRB per symbol
+   * - D-2
+     - The full-rate figure of 124 + k holds only if the ingress accepts a
+       beat at least four cycles after the take that frees its credit,
+       which the plan did not state (127 + k if it were one cycle).
+     - minor
+     - The plan now gives the four cycles and derives 124 + k from them.
+     - ``+test=full_rate``: 124 + k
+   * - D-3
+     - The Decision section had the unit read the next group's row before
+       closing the open group, which disagrees with the Ingress section and
+       would put a group whose last PRB is absent far over the bound.
+     - minor
+     - The unit closes the open group when it takes the other group's
+       entry, without waiting for that row; the Decision section now says
+       so.
+     - ``+test=partial_close``: 35 + k
+   * - D-4
+     - At one RE per eight cycles RE 0 after a pilot at RE 11 waits for the
+       estimator's write, and a pilot RE 0 arrives one cycle later, so the
+       wait is 18 or 19 cycles and is made up only by RE 11.
+     - minor
+     - The table gives 18 to 19 cycles with both causes, and the text says
+       that the wait is made up by RE 11 at the latest.
+     - Run probe-lane-takes: 18 cycles in the cases it ran; the 19-cycle
+       case was not run
+   * - D-5
+     - The plan gave x1 only a 31-bit state at the chunk's start and stepped
+       only x2's mask, so x1's bits beyond the first 31 of a chunk were not
+       accounted for.
+     - minor
+     - No fault in the design: x1's 64 bits of the chunk are extended from
+       its state by its own recursion. The plan now says so.
+     - Every run compares each pilot-dependent beat with the bit-exact
+       model (``+test=pilot_wait``, ``+test=detection`` and the others)

@@ -266,8 +266,13 @@ and the REs of a PRB arrive at one per eight cycles or slower, that is, each
 RE of the PRB is accepted at least eight cycles after the one before it. When
 a PRB's REs arrive back to back they queue at the lane, and the bound becomes
 124 + k cycles. A group that ends on a neighbour pilot meets the same 36 + k
-bound at one RE per eight cycles.
-The block has one lane and takes 125 REs per 1,000 cycles.
+bound at one RE per eight cycles, with no margin. For a group whose last PRB
+position is absent from the symbol, the bound counts from the acceptance of
+its last present PRB's RE 11, or from eight cycles before the acceptance of
+the symbol's next beat where that is later.
+
+The block has one lane, which takes 125 REs per 1,000 cycles, also with one
+PRB in every symbol, in windows of any length and with pilots at any RE.
 
 Scan
 ----

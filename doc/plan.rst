@@ -350,17 +350,29 @@ set.
 Each RE is steered to lane ``prb mod LANES`` with the values that apply to it
 (noise term, window number, pilot flag and port, the pilot symbol, and
 whether the symbol is the window's last). The ingress keeps a credit count of
-9 per lane FIFO and sends an RE only with a credit. A pilot RE waits at the
-ingress for its two sequence bits. Every other RE moves the sequence
-generator to its own symbol and index without waiting, so that the first
-pilot of a symbol does not wait for the generator to restart.
+9 per lane FIFO and sends an RE only with a credit. A pilot's two sequence
+bits are computed from its own symbol and index, with no generator state, in
+two register stages beside the ingress. As the beat enters the ingress's
+second stage, two tables of 192 entries give x1's state and the mask of x2's
+first bit over c_init for the index's chunk of 64 bits. In the beat's first
+cycle there, c_init is formed, the mask is stepped to the pair within the
+chunk by two constant matrices (one for the pair's upper two bits, one for
+its lower three), and x1's 64 bits of the chunk are extended from its state
+by x1's own recursion to give its pair. In the second cycle the two bits are
+the parities of the masks over c_init, added to x1's pair, and go with the
+RE to its lane. A
+pilot therefore leaves the second stage no earlier than its second cycle
+there, one cycle later than other REs, and no pilot waits for a generator to
+reach its symbol or index.
 
-For each PRB of a window's last symbol, at its RE 11, and at the last beat of
+For each PRB of a window's last symbol, at its RE 0, and at the last beat of
 that symbol, the ingress queues a close-order entry for the decision unit:
 the PRB with its carrier and group (``((prb - base) mod 1024) / G``), or the
-end of the symbol. RE 11 updates the row and queues the PRB even when it is a
-pilot. The decision unit works through that queue in stream order, so the
-order in which lanes finish their PRBs does not matter.
+end of the symbol. RE 0 queues the PRB even when it is a pilot, and RE 11
+updates the row. The first RE of a later group's PRB thus closes the open
+group without waiting for that PRB's row. The decision unit works through
+that queue in stream order, so the order in which lanes finish their PRBs
+does not matter.
 
 Lanes
 ~~~~~
@@ -385,20 +397,31 @@ those pilots. Where one is still outstanding at the read, the lane takes the
 interferer row and its Gram terms from the estimator's write of the PRB's
 last pilot, which the estimator holds in the cycle after the write. In a
 window's last symbol it reports the PRB's row as complete only once that PRB
-has no pilot outstanding. It holds the RE 0 of a PRB whose row is complete
-but not yet read by the decision unit, so that no row of a new window
-overwrites a row that is still to be decided.
+has no pilot outstanding.
+
+A PRB's set-up does not wait for the decision unit. The lane's done queue
+has four entries. The set-up of a PRB of a window's last symbol takes one,
+waiting while none is free, and the entry stays until the decision unit has
+read the PRB's row. At every set-up the lane notes which entries belong to
+the same PRB, and the PRB carries that set through the lane, each entry
+dropping as its row is read.
+The PRB's metric-row write and the hand-off of its pilots to the estimator
+wait until the set is empty, so that no write of a new window changes a row
+or a channel that is still to be decided. A pilot that waits in this way
+does not count as outstanding for the row it waits for, which would
+otherwise never be reported complete.
 
 Decision
 ~~~~~~~~
 
-The decision unit takes close-order entries one at a time. For a PRB it waits
-until the PRB's lane reports the row complete, then reads the metric row and
-the interferer row. A row of a group other than the open one first closes the
-open group. The row's sums are added into the group sums, and the PRB number
-and interferer channel are kept for its beat. The group closes after its last
-PRB (``(prb - base) mod G = G - 1``), at a row of a later group of the same
-carrier, or at the end of the last symbol. On closing, the minimum is taken
+The decision unit takes close-order entries one at a time. An entry of a
+group other than the open one, or the end of the symbol, closes the open
+group as soon as the unit takes it, without waiting for the entry's row. For
+a PRB the unit then waits until the PRB's lane reports the row complete, and
+reads the metric row and the interferer row. The row's sums are added into
+the group sums, and the PRB number and interferer channel are kept for its
+beat. A group also closes after its last PRB (``(prb - base) mod G =
+G - 1``). On closing, the minimum is taken
 and one beat per PRB present is sent in PRB order, with ``dec_tlast`` on the
 last. The beat buffer holds 16 PRBs. The unit takes no further row while it
 is full, and so back-pressure on ``dec_tready`` stalls the lanes and then the
@@ -506,98 +529,101 @@ Latency and throughput
 
 The latency of a group is measured from the acceptance of the last RE of the
 group's last PRB, in the window's last symbol, to the group's k-th beat (k
-from 0), which leaves within 36 + k cycles of ``clk``. The bound holds without
-contention: nothing is queued ahead of that RE in its lane, and ``dec_tready``
-is high. It holds when the REs of a PRB arrive at one per eight cycles or
-slower, that is, when each RE of the PRB is accepted at least eight cycles
-after the one before it. At the full rate a PRB's twelve REs queue at their
-one lane. The last RE then has at most 11 REs ahead of it, of its own PRB or
-of an earlier one: 9 in the lane FIFO, which its credits fill, and 2 in the
-ingress. It waits up to 88 cycles more at 8 cycles each, so the latency at the
-full rate is at most 124 + k cycles. A lane's hold of a PRB's RE 0 for an
-outstanding pilot or an unread row ends before the last RE can be accepted, so
-it moves the wait to the stream and does not add to this bound.
+from 0), which leaves within 36 + k cycles of ``clk``. For a group whose last
+PRB position is absent from the symbol, the bound counts from the acceptance
+of its last present PRB's RE 11, or from eight cycles before the acceptance
+of the symbol's next beat where that is later. The bound holds without
+contention: nothing is queued ahead of that RE in its lane, and
+``dec_tready`` is high. It holds when the REs of a PRB arrive at one per
+eight cycles or slower, that is, when each RE of the PRB is accepted at
+least eight cycles after the one before it. At the full rate a PRB's twelve
+REs queue at their one lane, which then takes one RE every eight cycles.
+The ingress accepts a beat four cycles after the lane's take that frees the
+beat's credit, and the last RE then has at most 11 REs ahead of it, of its
+own PRB or of an earlier one: 9 in the lane FIFO, which its credits fill,
+and 2 in the ingress. The lane takes it 96 cycles after that take, 92 after
+its acceptance, and beat k follows the take by 32 + k cycles, so the latency
+at the full rate is at most 124 + k cycles. The wait of a PRB's RE 0 for its
+set-up (see below) is made up within those 96 cycles at one cycle for each
+evaluated RE ahead, since the lane takes queued evaluated REs seven cycles
+apart while it holds tokens.
+
+.. list-table:: Pipeline from the last RE to the first beat, one lane
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - ingress: port register, parse and steer, RE bus (one more for a
+       pilot, which waits for its sequence bits)
+     - 3
+   * - lane: FIFO, serving cancellation and matched filter, 24 metrics,
+       RE sum, metric-row add and write
+     - 24
+   * - lane: row reported complete
+     - 1
+   * - decision: row read through the quarter chain, group add, minimum,
+       output register
+     - 7
+   * - total (36 for a pilot)
+     - 35
 
 A pilot of a PRB whose previous pilot has not yet been written takes the
 interferer row from the estimator's row stage or write register instead of
 the bank, so every update builds on the one before. The estimator writes a
 pilot's update into the interferer row 14 cycles after the pilot RE is
-accepted, when nothing is queued ahead of the pilot in
-its lane: 4 cycles in the ingress and 10 from the lane's take of the pilot
-to the write. A read in the next cycle returns the updated row. When the
-last RE of a group is a pilot, the lane reports the row complete once both
-this write and the metric row's write are done, 25 cycles after the take,
-since the metric row is written later than the pilot's update. The decision
-unit reads the row 7 cycles after the report, so beat k leaves 36 + k cycles
-after the pilot, within the bound.
+accepted, when nothing is queued ahead of the pilot in its lane: 4 cycles in
+the ingress and 10 from the lane's take of the pilot to the write. A read in
+the next cycle returns the updated row. When the last RE of a group is a
+pilot, the lane reports the row complete once both this write and the
+metric row's write are done, 25 cycles after the take, since the metric row
+is written later than the pilot's update. The decision unit reads the row 7
+cycles after the report, so beat k leaves 36 + k cycles after the pilot, at
+the bound.
 
-At one RE per eight cycles a PRB's RE 0 can wait for the PRB's set-up or for
-an earlier pilot of the PRB while the REs behind it are accepted. The lane
-makes up one cycle of that wait for each evaluated RE and three for each
-pilot that skips the evaluation. The tightest case is a one-PRB group whose
-symbols each end on a pilot at RE 11 (``+test=pilot_end``). RE 0 of its last
-symbol is taken 18 cycles after the previous pilot, 10 cycles after it
-arrives, and the lane has made that up by RE 10, so the last pilot finds
-nothing queued and beat k leaves 36 + k cycles after it, at the bound. The
-bound has no margin there.
+A PRB's RE 0 waits in the lane for the PRB's set-up, which reads its rows or
+takes them from the estimator's write of its last outstanding pilot. The
+REs behind it are accepted meanwhile. The lane takes an RE only when it
+holds a token, its last evaluated RE is at least seven cycles back and its
+previous RE at least five. The lane gains a token every eight cycles and
+holds at most seven, so it takes one RE per eight cycles on average and
+makes up one cycle of the wait for each evaluated RE and three for each
+pilot that skips the evaluation. The front end holds an evaluated RE's z for
+seven cycles. A pilot's y' is complete in the fifth cycle after its take,
+when a staged pilot moves on to the estimator, and the estimator takes a
+pilot every four cycles.
 
-With N PRBs in a symbol, N of 2 or more, each lane takes
-``125 N / (LANES * ceil(N / LANES))`` REs per 1,000 cycles, which is 125 when
-N is a multiple of ``LANES``.
-
-A lane takes an RE only when it holds a token, its last evaluated RE is at
-least seven cycles back and its previous RE at least five. The front end
-holds an evaluated RE's z for seven cycles. A pilot's y' is complete in the
-fifth cycle after its take, when a staged pilot moves on to the estimator,
-and the estimator takes a pilot every four cycles. The lane gains a token
-every eight cycles and holds at most seven, so it takes one RE per eight
-cycles on average and makes up a wait of up to 56 cycles. With one PRB in
-each symbol the PRB follows itself, and its RE 0 is taken after its RE 11 as
-the table gives.
+With one PRB in each symbol the PRB follows itself, and its RE 0 is taken
+after its RE 11 as the table gives. The set-up does not wait for the
+decision unit's read of the previous window's row, so a window's first
+symbol waits no longer than any other.
 
 .. list-table:: Wait of RE 0 after the same PRB's RE 11
    :header-rows: 1
 
    * - Case
      - Cycles
-   * - within a window (the PRB's set-up)
+   * - RE 0 queued in the lane (the PRB's set-up)
      - 13
-   * - RE 11 is a pilot (the estimator's write)
-     - 22 to 23
-   * - at a window's start (the decision unit's read of the row)
-     - 38
+   * - RE 0 queued, RE 11 a pilot (the set-up takes the row from the
+       estimator's write)
+     - 18
+   * - REs at one per eight cycles (10 cycles after RE 0 reaches the lane,
+       or 8 after the estimator's write of a pilot at RE 11, whichever is
+       later)
+     - 18 to 19
 
-A window of S symbols takes the larger of 96 S cycles and the sum of 77
-cycles per symbol (57 for a symbol of NR DMRS pilots) and these waits.
-Windows of 14 symbols take 96 S cycles and keep 125 REs per 1,000 cycles;
-windows of one symbol take 115 cycles, which gives 104 (``+test=single_prb``).
+At one RE per eight cycles the lane has made up RE 0's wait by RE 11 at the
+latest, and takes the PRB's last RE as it arrives. The tightest case is a
+one-PRB group whose symbols each end on a pilot at RE 11
+(``+test=pilot_end``), which meets the bound with no margin.
 
-.. list-table:: Pipeline budget
-   :header-rows: 1
-
-   * - Stage
-     - Cycles
-   * - ingress register, parse, steer and RE bus
-     - 3
-   * - lane FIFO, bypassed when empty
-     - 1
-   * - serving cancellation and matched filter, by antenna
-     - 9
-   * - 24 metrics and their pipeline
-     - 10
-   * - RE sum, metric-row add and write
-     - 2
-   * - decision: row read through the quarter chain
-     - 3
-   * - group add, minimum, output register
-     - 4
-   * - total (4 spare)
-     - 32
-
-At one lane the built pipeline takes 35 cycles from the last RE to the first
-beat: 3 in the ingress, 24 in the lane up to the metric-row write, one to
-report the row complete and 7 in the decision unit, which reads the row
-through the quarter chain before it adds and takes the minimum.
+A symbol of one PRB takes the lane at most 77 cycles from its RE 0 to its
+RE 11, and 57 where every RE is an NR DMRS pilot. With the waits above a
+symbol takes at most 95 cycles, less than the 96 cycles of twelve tokens,
+so a lane takes 125 REs per 1,000 cycles with one PRB in every symbol, in
+windows of every length and with pilots at any RE. With N PRBs in a symbol,
+N of 2 or more, each lane takes ``125 N / (LANES * ceil(N / LANES))`` REs per
+1,000 cycles, which is 125 when N is a multiple of ``LANES``.
 
 Cell budget
 -----------
@@ -812,7 +838,15 @@ commit 1f36c88, with the outline unchanged.
 A third change followed from a failing test: groups that end on a pilot RE
 left at 49 + k cycles against 36 + k (``+test=pilot_end``, run record
 "Latency of groups that end on a pilot RE"). The pilot path change had the
-design review of the section "Review of the pilot path change". The RTL is
-frozen again at commit be70595, with the outline unchanged, and the B0
-clock is reached by timing ECO rounds on the routed A0 database of that
-netlist.
+design review of the section "Review of the pilot path change". The RTL was
+frozen again at commit be70595.
+
+A fourth change followed from three failing tests (``+test=pacing``,
+``+test=pilot_wait`` and ``+test=partial_close``, run record "Latency of
+lane pacing, pilot sequence and partial groups"): a lane's set-up no longer
+waits for the decision unit's read, the sequence bits are computed per pilot
+without generator state, and a PRB's close-order entry is queued at its
+RE 0. The change had the design review of the section "Review of the
+latency mends". The RTL is frozen again at commit 1bc0779, with the outline
+unchanged, and the B0 clock is reached by timing ECO rounds on the routed
+A0 database of that netlist.

@@ -38,9 +38,9 @@ needs SIGNOFF PASS; the runs are in [runs/README.rst](runs/README.rst).
 | ECO changes | at most 4% changed, 2% moved | - | 2,590 changed (2.19%), 1,057 moved (0.89%) of 118,161 instances (run b0-cf9bcdb; sign-off's goals passed: 3,647 changed as it counts them, a resized and moved cell twice) |
 | cells | about 88,000 | 84,215 synthesized (sign-off's size check counts 83,991), 118,129 routed | 118,129 (no cell added) |
 | lanes | 1 to 5 | 1 | 1 |
-| throughput per lane | at least 122 REs per 1,000 cycles | 125 with two or more PRBs in a symbol, and in windows of five or more symbols of one PRB. Below 122 by the specification's window formula (section Latency and throughput) with one PRB in each symbol: 104 in one-symbol windows (measured by `+test=single_prb`), 117 in two-symbol windows; where every symbol ends on a pilot at RE 11, 107 in one-symbol windows, 114 to 115 in two, 117 to 118 in three, 119 to 120 in four, and 120 to 122 in five to ten (the range from the 22 to 23 cycles of RE 0's wait after the pilot). Only the one-symbol figure without pilots is measured | as A0 |
-| latency | at most 36 + k cycles | 35 + k; 36 + k for groups that end on a pilot RE (no margin) | as A0 |
-| full-rate queueing bound | 124 + k cycles | 124 + k | as A0 |
+| throughput per lane | at least 122 REs per 1,000 cycles | 125 with any number of PRBs in a symbol, in windows of every length and with pilots at any RE; with one PRB in one-symbol windows at the full rate 126, ending on a pilot at RE 11 or not (`+test=single_prb`); NR DMRS pilots in every RE of two PRBs 125 (`+test=pilot_wait`) | as A0 |
+| latency | at most 36 + k cycles | 35 + k (`+test=latency`); 36 + k for groups that end on a pilot RE (no margin; `+test=pilot_end`, `+test=pilot_wait`); one PRB per symbol at one RE per eight cycles 34 + k, 35 + k with a pilot at RE 11 (`+test=pacing`); a group whose last PRB position is absent 35 + k (`+test=partial_close`) | as A0 |
+| full-rate queueing bound | 124 + k cycles | 124 + k (`+test=full_rate`, no margin); 117 + k for one PRB per one-symbol window (`+test=pacing`) | as A0 |
 | SRAMs | 32 | 32 | 32 |
 | SLVT share | at most 32% | 31.0% placed and routed | 31.0% |
 | outline | 1.6:1, die at most 100,124 um2 | die 399.600 x 250.560 um (1.595:1, 100,124 um2), starting utilization 62.1% | as A0 |
@@ -117,27 +117,13 @@ Open, each with its figure in `signoff/pending`:
 - no `--release` run: both levels miss setup; release 1.0 goes out from
   these databases with the misses listed.
 
-Latency misses found by probes, with no mend landed and no bench run yet:
-a lane does not keep up with one PRB per symbol at one RE per eight
-cycles, since a PRB's set-up waits for the decision unit's read of its
-previous row (one-symbol windows of one PRB: beat 0 at 35, 54, 73 ... cycles,
-19 more each window; 14-symbol windows with a pilot at RE 11: 47; at the
-full rate 142 against 124); a pilot waits for the sequence generator's
-restart (NR DMRS at relative PRB 272: up to 77 cycles; every RE a pilot
-at PRBs 1000 and 1001: 84 REs per 1,000 cycles against 125); and a group
-whose last PRB position is absent closes only at the next group's first
-PRB's RE 11 (105 + k). The specification's 36 + k and 124 + k bounds and
-the throughput figure are therefore not met in these cases; the mends
-are RTL changes after freeze, followed by a new layout and sign-off of
-both levels.
-
-Weaknesses found and not yet closed: the design review of the pilot path
-change found two cases where by the plan's figures the latency bound is
-missed by 6 and 7 cycles with nothing queued (back-to-back 14-symbol
-windows of one PRB at exactly one RE per eight cycles, and a burst that
-empties the token count), neither of which has a bench run (P-1); the
-latency text and the table of RE 0 waits disagree (P-2); the bound is met
-with no margin in the pilot-at-RE-11 case; the estimator's `land` branches
+Weaknesses found and not yet closed: the burst case of design review P-1
+(a burst that empties the token count, then a group at one RE per eight
+cycles in phase with the token ticks) has no bench run; no run holds
+`dec_tready` low with one PRB per symbol (D-1); the 19-cycle RE 0 wait of
+the specification's table (D-4) was not run; the latency bound and the
+full-rate bound are met with no margin in the pilot-at-RE-11 and
+`+test=full_rate` cases; the estimator's `land` branches
 are not reached and not shown unreachable. The flow's setup figure swings
 by tens of ps between draws of the same flow (runs x8, x9, x11, mc1), mostly
 on long macro reads. L-4 (the reading of "without contention") is not
