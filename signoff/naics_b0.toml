@@ -35,17 +35,17 @@ reason = "B0 is made from the frozen netlist and the routed A0 database by timin
 figure = "period_ns"
 max = 0.7092
 
-# 4% changed and 2% moved of the 118,161 instances of the A0 database of
-# commit fc607cd, taps and fill aside (as the rounds' own count reports
+# 4% changed and 2% moved of the 115,347 instances of the A0 database of
+# commit 7acd7a5, taps and fill aside (as the rounds' own count reports
 # them). A resized cell that also moved counts twice here.
 [[goal]]
 figure = "cells_changed"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 4726
+max = 4613
 
 [[goal]]
 figure = "cells_moved"
-max = 2363
+max = 2306
 
 [[macro]]
 name = "fakeram_256x128"
