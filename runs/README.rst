@@ -702,6 +702,76 @@ runs/signoff.csv holds the figures that the sign-off command's
      - 0
      - 118,129
      - -
+   * - bench-old-rtl
+     - e82800f (RTL frozen at be70595) with the testbench and model of 1bc0779
+     - sign-off's bench: pacing, pilot_wait, partial_close and the single_prb rate figures failed (windows of one to four symbols 129, 99, 69, 39 + k; 14-symbol windows ending on pilots 53 + k; full rate 142 + k; pilot positions 77 + k; pilot rate 85; partial close 105 + k; one-symbol windows 104)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - probe-lane-takes
+     - 2c92b02, a copy of the testbench with a monitor of the lane's takes (not committed)
+     - RE 0 taken 13 cycles after the same PRB's RE 11 when queued, 18 after a pilot at RE 11 and 18 at one RE per eight cycles; 90 to 95 cycles a symbol at the full rate; acceptance 4 cycles after a take at the full rate
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ci-2c92b02
+     - 2c92b02 (the latency mends)
+     - CI: 22 passed, 1 failed (setup); the placer's repair strung quarter 1's interferer flag net into an 88-level chain
+     - -795.0 at 5_2_route (-869.0 placed)
+     - -418.1
+     - +0.7
+     - -
+     - 0
+     - 104,604
+     - -
+   * - expa
+     - 2c92b02, global placement keeping none of its repairs (scratch copy, not kept)
+     - global route
+     - -145.8 at global route (-15.8 placed, -76.7 after the tree)
+     - -
+     - +6.9
+     - -
+     - -
+     - 110,300
+     - -
+   * - expb
+     - 2c92b02, nets of 128 loads or more held through global placement
+     - detailed route
+     - -162.0 routed (-0.9 placed, -38.6 after the tree, -67.1 at global route); the mend's take paths to the clock gates at -161.5 and -133.6
+     - -
+     - +0.3
+     - -
+     - -
+     - 113,522
+     - -
+   * - expb2
+     - 1bc0779 RTL with the flow of 7acd7a5 (place.tcl as committed but for its comment)
+     - final
+     - -39.4 routed (+4.8 placed, -43.0 after the tree, -51.8 at global route, -146.9 after detailed route)
+     - -1.707
+     - +5.1
+     - -
+     - 0 router markers
+     - 115,315
+     - -
+   * - ci-7acd7a5
+     - 7acd7a5 (clean clone; its build folder is the database of the sign-off runs below)
+     - CI: 22 passed, 1 failed: the flow's setup -39.4 ps against the -23.5 listed then (listed at -39.4 from 0c11cd0); every other step passed, the bench 237 s
+     - -39.4 routed, as expb2
+     - -1.707
+     - +5.1
+     - -
+     - 0
+     - 115,315
+     - -
 
 Records
 -------
@@ -726,3 +796,4 @@ Records
    signoff_refrozen
    signoff_straps
    signoff_release
+   latency_mends

@@ -9,13 +9,21 @@ timing ECO rounds (B0).
 
 ![Placed layout: macros in north and south bands, the lane, estimator and decision cells in the middle band](doc/placed.png)
 
-The picture is the placed layout of the A0 database of commit `fc607cd`,
-made by `make picture`; [doc/routed.png](doc/routed.png) shows it routed.
-The flow of commit `cf9bcdb` (run layout-cf9bcdb) repeated that database's
-figures at every stage; its pictures were not drawn again.
+The picture is the placed layout of the A0 database of commit `7acd7a5`
+(run ci-7acd7a5), made by `make picture`; [doc/routed.png](doc/routed.png)
+shows it routed.
 
-Neither level is signed off. The figures below come from commit `cf9bcdb`
-(the RTL frozen at `be70595`), built from an empty build folder with the
+Neither level is signed off. The RTL was frozen again at `1bc0779` with
+three latency mends (a lane keeps up with one PRB per symbol, pilots no
+longer wait for a sequence generator, a group whose last PRB position is
+absent closes at the next group's first RE), and every bench case of the
+latency requirement now meets its bound (runs/latency_mends.rst). Its A0
+database is built by the flow of `7acd7a5` (run ci-7acd7a5: setup -39.4 ps
+in the flow's own timer, listed, hold +5.1 ps, no router marker). The
+whole sign-off of both levels of that database had not finished when these
+figures were written: the sign-off, B0 and layout figures in the table
+below, but for the latency, throughput and picture rows, still come from
+commit `cf9bcdb` (the RTL frozen at `be70595`), built from an empty build folder with the
 steps of `make signoff` (runs/signoff_release.rst). A0's whole sign-off run,
 signoff-cf9bcdb, ended SIGNOFF OPEN: 28 checks passed, and functional
 setup at SS stays open at -14.1 ps on 47 ends, listed in `signoff/pending`
