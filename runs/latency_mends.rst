@@ -151,3 +151,78 @@ e82800f. Its worst ends are of the kinds that already missed there: quarter
 -32.9 and -31.8 ps) and the lane's ``x_level`` sums (-31.0 ps). No end of
 the mends' logic is among them. The flow's figure for these reads has moved
 by tens of ps between draws of the same flow before (runs x8, x9, x11, mc1).
+
+Sign-off of A0
+--------------
+
+Run signoff-7acd7a5 is the whole sign-off (``-j 8 --record``) of the A0
+database that the CI run of a clean clone of commit 7acd7a5 built; it
+ended SIGNOFF FAIL with 25 checks passed, rtl and electrical failed and
+slack open (listed), in 6,134 s::
+
+    OPEN  slack        32 of 33 items passed
+            fail setup/func/SS: -0.038412 ns (at least 0), g_quarter[0].u_bank_quarter.u_interferer.u_macro/rd_out[29] to u_ich_estimator.g_engine[0].row_channel[35]$_DFFE_PP_/D; 106 of 42198 endpoints miss, by 0.7805 ns in all
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 2 pins over; worst scan_out_buffer_12/Y 0.3305 ns (at most 0.32), scan_out_buffer_11/Y 0.3275 ns (at most 0.32)
+    FAIL  rtl          5 of 6 items passed
+            fail registers: 446 of 16396 registers' next states differ from the RTL: g_lane[0].u_lane.u_engine.u_product_x.base_q[0], ...
+            note: 2402 registers of the RTL have no partner: g_lane[0].u_lane.u_engine.link_delay[2][54], ...
+
+.. list-table:: A0 sign-off figures, before and after the latency mends
+   :header-rows: 1
+
+   * - Figure
+     - signoff-cf9bcdb (RTL of be70595)
+     - signoff-7acd7a5 (RTL of 1bc0779)
+   * - setup, functional, SS / TT / FF
+     - -14.1 (47 ends) / +76.9 / +110.4 ps
+     - -38.4 (106 ends, TNS -0.781 ns) / +55.7 / +74.6 ps
+   * - hold, functional, SS / TT / FF
+     - +8.8 / +8.3 / +4.2 ps
+     - +9.2 / +7.0 / +2.0 ps (shift FF +3.7)
+   * - cells, synthesized / placed
+     - 84,215 / 118,129
+     - 86,102 (size check 85,822) / 115,315
+   * - power at TT, SRAMs
+     - 86.4 mW, 53.3 mW
+     - 86.6 mW, 53.3 mW
+   * - static IR drop, worst rail
+     - 2.04%
+     - 2.03% (14.2 mV)
+   * - coverage, lines / branches
+     - 99.26 / 98.63%
+     - 99.05 / 98.31%
+   * - mutants, all / control
+     - 28 of 30 / 19 of 20
+     - 28 of 30 / 19 of 20
+   * - electrical
+     - 13 of 13
+     - 11 of 13 (two scan-out slews)
+   * - rtl check
+     - passed (run rtl-672b8c4)
+     - failed, twice (also run rtl-rerun-7acd7a5)
+
+Every other check passed: lock, size, structure, design, bench (16 of
+16), coverage, equiv, crossings, grid, LVS, gatesim (24 of 24), placement,
+mutants, parasitics, corners, power, DRC (no marker beyond the stock-block
+rules, 208 windows), macros, exceptions, constrained, clocks, sdc, IR,
+routing and goals.
+
+The three surviving mutants are the two of before (``setup_state[0]`` in
+the lane's ``SETUP_BUILD`` compare, and one low bit of a rank-two residual)
+and one new site of the old third: ``~last_symbol`` stuck at 0 in the
+ingress's take, which leaves the take to ``close_space``. With 9 credits at
+one lane the 8-entry close queue holds at most 7 entries, so
+``close_space`` is never low and no input can tell the mutant apart
+(reasoned, not proved).
+
+The rtl check pairs registers of the netlist with those of the RTL by name
+and by structure. It left 2,402 registers on each side without a partner,
+all parts of multi-dimensional arrays that its reading of the RTL names
+flat (``u_decision.sums[670]``) and the netlist by index
+(``u_decision.sums[6][0]``), and failed 446 registers whose next states
+depend on them. The equivalence of the same netlist with the synthesized
+one passed, and the CI run's equivalence checker proved the routed netlist
+equal to the RTL. The same check passed on the database of the RTL before
+the mends (run rtl-672b8c4, on an earlier machine), and the cause of the
+lost pairing was not found in this round.
