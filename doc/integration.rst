@@ -291,7 +291,7 @@ stitched by location after global placement.
      - Clock in shift mode
    * - 0 to 14
      - ``clk``
-     - 1,184 (chains 0, 3, 7 and 11) or 1,185 (the others), 17,771 in all
+     - 1,191 (chains 2, 4, 7, 9, 12 and 14) or 1,190 (the others), 17,856 in all
      - ``clk``
      - ``clk``
    * - 15

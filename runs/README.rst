@@ -7,8 +7,8 @@ WNS and TNS are setup slack at the slow corner against the A0 period of
 740.7 ps unless the row says otherwise. A dash means that the stage did not
 give the figure. The records below the table give cause and fix.
 runs/signoff.csv holds the figures that the sign-off command's
-``--record`` wrote: A0's (rows ``naics``) from run so-record-a0, B0's
-(rows ``naics_b0``) from run signoff-b0-cf9bcdb.
+``--record`` wrote: A0's (rows ``naics``) from run signoff-7acd7a5, B0's
+(rows ``naics_b0``) from run signoff-b0-7acd7a5.
 
 .. list-table::
    :header-rows: 1
@@ -771,6 +771,66 @@ runs/signoff.csv holds the figures that the sign-off command's
      - -
      - 0
      - 115,315
+     - -
+   * - ci-a70f9e8
+     - a70f9e8 (clean clone; the commit that landed as 4d15863)
+     - CI: 22 passed, 0 failed, about 2,500 s beside signoff-7acd7a5 and b0-7acd7a5; the flow's setup at its listed -39.4 ps
+     - -39.4 routed (the flow's figure, listed)
+     - -1.707
+     - +5.1
+     - -
+     - 0
+     - 115,315
+     - -
+   * - signoff-7acd7a5
+     - the A0 database of ci-7acd7a5 (RTL of 1bc0779), whole sign-off with --record, -j 8
+     - whole sign-off, 6,134 s: SIGNOFF FAIL, 25 passed; rtl failed (446 registers), electrical failed (two scan-out slews at 0.3305 and 0.3275 ns), slack open (listed); record wrote the naics rows
+     - -38.4 func SS (106 ends), +55.7 TT, +74.6 FF; shift +5,316
+     - -0.781 func SS
+     - +9.2 SS, +7.0 TT, +2.0 FF (shift FF +3.7)
+     - -
+     - deck passed on 208 windows; router 0
+     - 115,315
+     - 16,644
+   * - rtl-rerun-7acd7a5
+     - the same database, ``--only rtl``
+     - the rtl check failed again on the same 446 registers, and a third time in run rtl-rerun2-7acd7a5 on a less loaded machine
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 115,315
+     - -
+   * - rtl-old-e82800f
+     - e82800f (RTL of be70595), the flow rebuilt to its final database on this machine, then ``--only rtl``
+     - flow final -23.5 ps as layout-cf9bcdb; rtl passed, 7 of 7, 1,470 of 61,286 points on random cycles, every register paired
+     - -23.5 routed
+     - -
+     - +5.0
+     - -
+     - -
+     - 118,129
+     - -
+   * - b0-7acd7a5
+     - make b0 on the database of ci-7acd7a5
+     - three rounds: changed 2,242 (1.94%), moved 738 (0.64%) in the first, no gain in the second; every netlist equivalent; scan flush 16 of 16 on b0_final; markers 0; SLVT 31.00%
+     - -71.1 at 709.2 ps (flow)
+     - -23.22 at 709.2 ps
+     - +3.6 func FF (flow)
+     - -
+     - 0
+     - 115,347 instances, 2,242 changed (1.94%), 738 moved (0.64%)
+     - -
+   * - views-7acd7a5
+     - make views views-check on the databases of ci-7acd7a5 (A0) and b0-7acd7a5 (B0, b0_final)
+     - every read-back item passed for both levels; the models within 0.5/0.4/0.3 ps (A0) and 0.6/0.4/0.4 ps (B0) of the router's flat timing at SS/TT/FF; the fault runs were not repeated
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 115,315 linked
      - -
 
 Records

@@ -162,3 +162,46 @@ the flow. Its worst ends are the lane's ``y_held`` (-52.9 ps) and
 quarter 0's interferer macro (-51.0 ps) and the decision unit's
 ``complement`` registers (-49.5 ps): the same ends that already miss at
 A0's period.
+
+Rounds on the refrozen RTL
+--------------------------
+
+Run b0-7acd7a5 ran ``make b0`` on the A0 database of the CI build of commit
+7acd7a5 (RTL refrozen at 1bc0779), with the change limits of 4% and 2% of
+its 115,347 instances, taps and fill aside.
+
+.. list-table:: Rounds of run b0-7acd7a5, at 709.2 ps (flow timer, extracted)
+   :header-rows: 1
+
+   * - Round
+     - WNS / TNS / failing ends before
+     - After
+     - Hold at FF
+     - Changed: round / total
+     - Moved: round / total
+   * - b0_1
+     - -70.9 ps / -38.43 ns / 2,038
+     - -71.1 ps / -23.05 ns / 1,206
+     - +3.6 ps
+     - 2,242 / 2,242 (1.94%)
+     - 738 / 738 (0.64%)
+   * - b0_2
+     - -71.1 ps / -23.22 ns / 1,278
+     - -71.4 ps / -22.34 ns / 1,214, no gain, so its start database stands
+     - +3.6 ps
+     - 0 / 2,242
+     - 0 / 738
+   * - b0_3
+     - -71.1 ps / -23.22 ns / 1,278
+     - the rounds end, since b0_2 gained nothing
+     - +3.6 ps
+     - 0 / 2,242
+     - 0 / 738
+
+No cell was added or removed, SLVT is 31.00% in every round and in
+b0_final, and every round's reroute left no router marker. ``make
+b0-equivalence`` proved b0_1, b0_2, b0_3 and b0_final equivalent to the RTL
+("Verdict: EQUIVALENT (exit 0)"), and the scan flush passed 16 of 16 chains
+on b0_final. The first round's worst end did not move: it is quarter 0's
+interferer read into the estimator's ``row_channel`` registers, which
+already misses at 740.7 ps.

@@ -223,6 +223,15 @@ flat (``u_decision.sums[670]``) and the netlist by index
 (``u_decision.sums[6][0]``), and failed 446 registers whose next states
 depend on them. The equivalence of the same netlist with the synthesized
 one passed, and the CI run's equivalence checker proved the routed netlist
-equal to the RTL. The same check passed on the database of the RTL before
-the mends (run rtl-672b8c4, on an earlier machine), and the cause of the
-lost pairing was not found in this round.
+equal to the RTL. The same check passed, with every register paired, on
+the database of the RTL before the mends: run rtl-672b8c4 on an earlier
+machine, and run rtl-old-e82800f on this one (the flow of e82800f rebuilt
+to its final database, -23.5 ps as before, then ``--only rtl``: 7 of 7,
+1,470 of 61,286 points on random cycles). The output folders differ in one
+respect: the old RTL's run read the RTL by the check's plain path only
+(``read_slang-written``), while both runs of the refrozen RTL also took an
+optimised path (``read_slang-optimised``) whose reading merges the arrays'
+dimensions. The plain reading of the refrozen RTL, run by hand from the
+script in that folder, ended without error in 39 s (a netlist of 218 MB
+against 203 MB for the old RTL). Why the check took the other path, and
+whether that path lost the pairing, was not found in this round.
