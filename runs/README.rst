@@ -832,6 +832,16 @@ runs/signoff.csv holds the figures that the sign-off command's
      - -
      - 115,315 linked
      - -
+   * - signoff-b0-7acd7a5
+     - the database of b0-7acd7a5 (b0_final), whole sign-off with --record, -j 8
+     - whole sign-off, about 6,300 s: SIGNOFF FAIL, 26 passed; rtl failed (the same 446 registers), electrical failed (the same two scan-out slews, 0.329 and 0.3275 ns), slack open (listed); frozen and the change goals passed (2,980 changed as the goal counts them, 738 moved); record wrote the naics_b0 rows
+     - -69.6 func SS at 709.2 ps (963 ends), +24.9 TT, +43.8 FF; shift +5,326
+     - -16.18 func SS
+     - +8.3 SS, +6.2 TT, +1.6 FF (shift FF +2.0)
+     - -
+     - deck passed on 208 windows; router 0
+     - 115,315
+     - -
 
 Records
 -------

@@ -235,3 +235,18 @@ dimensions. The plain reading of the refrozen RTL, run by hand from the
 script in that folder, ended without error in 39 s (a netlist of 218 MB
 against 203 MB for the old RTL). Why the check took the other path, and
 whether that path lost the pairing, was not found in this round.
+
+Sign-off of B0
+--------------
+
+Run b0-7acd7a5 (runs/b0_rounds.rst) built B0 from that database, and run
+signoff-b0-7acd7a5, its whole sign-off with ``--record``, ended SIGNOFF
+FAIL with 26 checks passed. It fails the same rtl and electrical items as
+A0 (the scan-out buffers at 0.329 and 0.3275 ns), and setup at 709.2 ps is
+open at -69.6 ps at SS on 963 ends (TNS -16.18 ns; +24.9 ps TT, +43.8 ps
+FF), against -45.9 ps before the mends. Hold is +8.3, +6.2 and +1.6 ps at
+SS, TT and FF. Frozen and the change goals passed (2,980 changed as the
+goal counts them, a resized and moved cell twice, against 4,613; 738 moved
+against 2,306), and so did power (88.5 mW at TT), IR (2.10%), DRC and
+routing. The views of both levels were written again and read back (run
+views-7acd7a5).
