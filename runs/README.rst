@@ -842,6 +842,16 @@ runs/signoff.csv holds the figures that the sign-off command's
      - deck passed on 208 windows; router 0
      - 115,315
      - -
+   * - slew-x1
+     - be2bf6f's flow with the scan_out buffers resized to BUFx4f in the shift stage (scratch copy, not in the flow yet), then ``--only electrical``
+     - final; sign-off's electrical check passed every item (13 of 13), failing only on its now empty pending row
+     - -39.4 routed
+     - -
+     - +5.1
+     - -
+     - 0
+     - 115,315
+     - -
 
 Records
 -------

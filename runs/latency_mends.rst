@@ -250,3 +250,26 @@ goal counts them, a resized and moved cell twice, against 4,613; 738 moved
 against 2,306), and so did power (88.5 mW at TT), IR (2.10%), DRC and
 routing. The views of both levels were written again and read back (run
 views-7acd7a5).
+
+Scan-out slews
+--------------
+
+Run slew-x1 repeated the flow of commit be2bf6f in a scratch copy with one
+change in the shift stage, after its electrical repair::
+
+    foreach inst [get_cells scan_out_buffer_*] {
+      replace_cell $inst [lindex [get_lib_cells */BUFx4f_ASAP7_75t_R] 0]
+    }
+    detailed_placement
+
+The final database read -39.4 ps of setup and +5.1 ps of hold in the flow,
+as before, and sign-off's electrical check on it (``--only electrical``)
+passed every item; it failed only on the pending row, under which nothing
+failed any more::
+
+    FAIL  electrical   13 of 14 items passed, 2098 s
+            fail pending/slew/*/SS: nothing fails under the pending row naics:electrical:slew/*/SS: remove the row
+
+The change is not in the flow: this round's sign-off runs are of the
+database without it, and a flow change needs both levels laid out and
+signed off again.

@@ -107,8 +107,10 @@ Open, each with its figure in `signoff/pending`:
 - the electrical check at both levels: scan_out_buffer_12 and
   scan_out_buffer_11 drive their port nets at 0.3305 and 0.3275 ns (0.329
   at B0) against 0.32 ns at SS; the shift stage's repair leaves them within
-  the limit by the flow's extraction. A repair with a slew margin there is
-  the next step, not run;
+  the limit by the flow's extraction. Resizing the 16 scan-out buffers to
+  BUFx4f after that repair cleared the check in run slew-x1 (setup and
+  hold unchanged); it waits for the next layout and sign-off of both
+  levels;
 - sign-off's rtl check at both levels: 446 of 16,396 registers differ
   through 2,402 registers, all parts of multi-dimensional arrays, that it
   pairs with none. The same check passed on the RTL before the mends on
