@@ -515,7 +515,15 @@ module lane
   assign met_wr_prb = met_rd_prb;
 
   // pilot staging and output
-  logic staging_full;
+  // A pilot is held in staging from its take, and its antennas arrive one a
+  // cycle from the next cycle on. It moves to the output once the output is
+  // free or handed off in the same cycle, from the cycle of its first antenna
+  // on: what has arrived moves with it, and the antennas still to come go
+  // straight to the output. The estimator reads antenna a in its step a, so an
+  // antenna is always written before it is read. A pilot taken while the
+  // output is free moves in the cycle after its take, and is offered from the
+  // cycle after that.
+  logic staged;
   logic staging_clock;
   logic [4*2*YP_BITS-1:0] staging_yp;
   logic [9:0] staging_prb;
@@ -528,25 +536,26 @@ module lane
   logic next_pilot_full;
   logic [ROWS-1:0] next_output_older;
 
-  assign move = staging_full & (~pilot_full | (pilot_valid & pilot_ready));
+  assign move = staged & (~pilot_full | (pilot_valid & pilot_ready));
 
-  // a pilot taken while the output is free goes straight to it, one antenna
-  // a cycle, and is offered from t = 1
-  logic [3:0] direct;
-  logic direct_take;
+  // antennas of the moved pilot still to arrive, by pipeline stage
+  logic [3:0] follow;
+  logic [3:0] arriving;
+  logic [3:0] to_output;
 
-  assign direct_take = take & next_pilot & ~pilot_full & ~staging_full;
+  assign arriving = live[3:0] & pilot[3:0];
+  assign to_output = arriving & (follow | {4{move}});
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      direct <= '0;
+      follow <= '0;
     end else begin
-      direct <= {direct[2:0], direct_take};
+      follow <= {follow[2:0] | (arriving[2:0] & {3{move}}), 1'b0};
     end
   end
 
   always_comb begin
-    if (move | (live[0] & direct[0])) begin
+    if (move) begin
       next_pilot_full = 1'b1;
     end else if (pilot_valid & pilot_ready) begin
       next_pilot_full = 1'b0;
@@ -559,14 +568,14 @@ module lane
   // the clock gates behind it see a flip-flop
   always_ff @(posedge clk) begin
     if (reset) begin
-      staging_full <= 1'b0;
+      staged <= 1'b0;
       pilot_full <= 1'b0;
       pilot_valid <= 1'b0;
     end else begin
-      if (live[3] & pilot[3] & ~direct[3]) begin
-        staging_full <= 1'b1;
+      if (take & next_pilot) begin
+        staged <= 1'b1;
       end else if (move) begin
-        staging_full <= 1'b0;
+        staged <= 1'b0;
       end
       pilot_full <= next_pilot_full;
       pilot_valid <= next_pilot_full & ~(|next_output_older);
@@ -575,7 +584,7 @@ module lane
 
   clock_gate u_gate_staging (
     .clk(clk),
-    .enable((take & next_pilot) | (|(live[3:0] & pilot[3:0])) | reset),
+    .enable((take & next_pilot) | (|arriving) | reset),
     .test_enable(scan_en),
     .gclk(staging_clock)
   );
@@ -587,7 +596,7 @@ module lane
       staging_bits <= next_bits;
     end
     for (int antenna = 0; antenna < 4; antenna++) begin
-      if (live[antenna] & pilot[antenna] & ~direct[antenna]) begin
+      if (arriving[antenna]) begin
         staging_yp[30*antenna+:30] <= cancelled;
       end
     end
@@ -597,7 +606,7 @@ module lane
 
   clock_gate u_gate_output (
     .clk(clk),
-    .enable(move | direct_take | (|(live[3:0] & direct)) | reset),
+    .enable(move | (|to_output) | reset),
     .test_enable(scan_en),
     .gclk(output_clock)
   );
@@ -609,13 +618,8 @@ module lane
       pilot_item.bits <= staging_bits;
       pilot_item.yp <= staging_yp;
     end
-    if (direct_take) begin
-      pilot_item.prb <= (next_index == 4'd0) ? waiting_prb : context_prb;
-      pilot_item.port <= next_port;
-      pilot_item.bits <= next_bits;
-    end
     for (int antenna = 0; antenna < 4; antenna++) begin
-      if (live[antenna] & direct[antenna]) begin
+      if (to_output[antenna]) begin
         pilot_item.yp[30*antenna+:30] <= cancelled;
       end
     end
@@ -633,7 +637,7 @@ module lane
   // a pilot may follow another once the staged one moves out in this cycle
   assign take = next_valid & (tokens != 3'd0) & spaced & take_prb_ready
                 & ((next_index != 4'd11) | (row_state == ROW_HELD))
-                & (~next_pilot | ((~staging_full | move) & ~tracker_full));
+                & (~next_pilot | ((~staged | move) & ~tracker_full));
 
   lane_fifo #(
     .WIDTH(ENTRY_BITS),
@@ -744,9 +748,7 @@ module lane
   end
 
   always_comb begin
-    if (direct_take) begin
-      next_output_older = take_older;
-    end else if (move) begin
+    if (move) begin
       next_output_older = staging_older & ~rows_read;
     end else begin
       next_output_older = output_older & ~rows_read;
