@@ -72,7 +72,7 @@
       "+test=ordering",
       "+test=backpressure +seed=2",
       "+test=pacing",
-      "+test=pilot_wait",
+      "+test=pilot_wait,pilot_symbol,pilot_symbol_full_rate",
       "+test=partial_close"
     ]
   },

@@ -974,6 +974,7 @@ module naics_tb;
     case (pilot_style[carrier])
       0: return (pilot_type == 0) ? (symbol % 7 == 0 || symbol % 7 == 4) : (symbol == 2);
       2, 3, 4: return 1'b1;
+      5: return symbol == carrier_symbols[carrier] - 2;
       default: return 1'b0;
     endcase
   endfunction
@@ -990,7 +991,7 @@ module naics_tb;
     end else if (pilot_style[carrier] == 3) begin
       pilot = k == pilot_position;
       port = 1'(pilot_port);
-    end else if (pilot_style[carrier] == 4) begin
+    end else if (pilot_style[carrier] == 4 || pilot_style[carrier] == 5) begin
       pilot = 1'b1;
       port = k % 2 == 1;
     end else if (pilot_type == 0) begin
@@ -1579,6 +1580,62 @@ module naics_tb;
     end
   endtask
 
+  // one PRB in every symbol, with every RE of the symbol before the window's
+  // last a pilot (NR DMRS on both CDM groups), windows of 2, 3, 4, 6 and 14
+  // symbols back to back, at PRB b + 5 and at PRB b
+  task automatic pilot_symbol_windows(int gap, int bound, string label, string figure);
+    int_queue_t lengths;
+    int_queue_t prbs;
+    int worst;
+    int misses;
+    int cases;
+    string line;
+    lengths = '{2, 3, 4, 6, 14};
+    prbs = '{105, 100};
+    allocation[0] = prbs;
+    foreach (prbs[i]) begin
+      random_channels(prbs[i], 1, 260.0);
+    end
+    noise_sigma[0] = 24.0;
+    send_rows(allocation[0]);
+    wait_serving();
+    measure_latency = 1'b1;
+    latency_bound = bound;
+    pilot_style[0] = 5;
+    worst = -1000000;
+    misses = 0;
+    cases = 0;
+    foreach (prbs[row]) begin
+      configure(0, settings(1, 100, 1, 41 + 300 * row, noise_term(2.0 * 24.0 * 24.0), row, 20, 1'b1));
+      line = "";
+      foreach (lengths[column]) begin
+        one_prb_windows(prbs[row], lengths[column], 3, gap);
+        if (latency_groups == 0) begin
+          fail($sformatf("%s: no latency measured at PRB %0d in windows of %0d symbols", label, prbs[row], lengths[column]));
+        end
+        cases++;
+        misses += (latency_misses != 0) ? 1 : 0;
+        worst = (latency_max > worst) ? latency_max : worst;
+        line = {line, $sformatf(" %0d", latency_max)};
+        clear_latency();
+      end
+      $display("%s, PRB %0d of base 100, windows of 2, 3, 4, 6 and 14 symbols:%s + k cycles", label, prbs[row], line);
+    end
+    $display("%s: worst %0d + k cycles, bound %0d + k, %0d of %0d cases over", label, worst, bound, misses, cases);
+    $display("FIGURE %s %0d", figure, worst);
+    if (misses != 0) begin
+      fail($sformatf("%s: %0d cases over %0d + k cycles, the worst at %0d + k", label, misses, bound, worst));
+    end
+  endtask
+
+  task automatic test_pilot_symbol();
+    pilot_symbol_windows(7, 36, "a symbol of pilots before the last, one RE per eight cycles", "pilot_symbol_latency_cycles");
+  endtask
+
+  task automatic test_pilot_symbol_full_rate();
+    pilot_symbol_windows(0, 124, "a symbol of pilots before the last, the full rate", "pilot_symbol_full_rate_latency_cycles");
+  endtask
+
   // a group whose last PRB is absent, closed by the next group's first PRB
   task automatic test_partial_close();
     allocation[0] = prb_range(40, 8);
@@ -2132,6 +2189,8 @@ module naics_tb;
   `NAICS_TEST_PROCESS(pacing)
   `NAICS_TEST_PROCESS(pilot_wait)
   `NAICS_TEST_PROCESS(partial_close)
+  `NAICS_TEST_PROCESS(pilot_symbol)
+  `NAICS_TEST_PROCESS(pilot_symbol_full_rate)
 
   `undef NAICS_TEST_PROCESS
 
@@ -2152,7 +2211,9 @@ module naics_tb;
       "single_prb",
       "pacing",
       "pilot_wait",
-      "partial_close": begin
+      "partial_close",
+      "pilot_symbol",
+      "pilot_symbol_full_rate": begin
         active_test = name;
         test_done = 1'b0;
         -> test_start;
