@@ -39,6 +39,15 @@ set route_args [list \
   -verbose 1]
 eco_snapshot
 repair_design
+
+# The scan-out buffers drive the wire to the south-edge pins. Left at the
+# size that the repair above picks, two of them met its slew limit by the
+# flow's extraction and missed sign-off's by 3%; as BUFx4f all sixteen
+# passed sign-off's electrical check (run slew-x1).
+foreach inst [get_cells scan_out_buffer_*] {
+  replace_cell $inst [lindex [get_lib_cells */BUFx4f_ASAP7_75t_R] 0]
+}
+detailed_placement
 eco_reroute $route_args
 extract_for_timing 5_4_shift
 if {[pad_hold $::env(HOLD_SLACK_MARGIN)] > 0} {
