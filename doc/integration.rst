@@ -258,7 +258,8 @@ No group may span PRB 1023 and PRB 0.
 A serving row whose last beat is taken at least 100 ``clk`` cycles before
 the PRB's RE 0 is accepted applies from that symbol on. A row taken later,
 but before that RE 0 is accepted, applies from that symbol or from the PRB's
-next one, and which of the two is free.
+next one, and which of the two is free. A row taken after the RE 0 is
+accepted may still apply to that symbol.
 
 A group's k-th decision beat leaves within 36 + k ``clk`` cycles of the
 acceptance of the last RE of the group's last PRB, when ``dec_tready`` is high

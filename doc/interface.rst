@@ -305,7 +305,8 @@ of each meeting is fixed as follows.
      - A row whose last beat is taken at least 100 ``clk`` cycles before the
        PRB's RE 0 is accepted applies from that symbol on. A row taken later,
        but before that RE 0 is accepted, applies from that symbol or from the
-       PRB's next one, and which of the two is free. All twelve REs of the
+       PRB's next one, and which of the two is free. A row taken after the
+       RE 0 is accepted may still apply to that symbol. All twelve REs of the
        PRB in one symbol use the same row.
    * - A pilot update of the estimator against a lane's read of the same row
      - A lane holds a PRB's RE 0 until every pilot of that PRB that it has
