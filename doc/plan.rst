@@ -382,13 +382,15 @@ holds 9 REs. At RE 0 of a PRB it reads the PRB's serving row (192 bits) and
 interferer row (256 bits), and holds them for the PRB's twelve REs, so that a
 row written meanwhile takes effect from the next symbol. It then computes the
 per-PRB terms. Each RE passes serving cancellation and the matched filter,
-streamed by antenna. A pilot RE's y' goes to the estimator antenna by antenna
-as it is cancelled, or through a staging register while the estimator still
-holds the previous pilot. Other REs are evaluated for all 24 hypotheses and
-added into the RE sum. A pilot skips the evaluation, except at RE 0 and RE
-11, where it passes through the evaluation and adds nothing, because RE 0
-clears the RE sum and RE 11 updates the row. At RE 11 the lane reads the
-PRB's metric row, adds the RE sum and writes it back.
+streamed by antenna. A pilot RE is held in a staging register from its take
+and moves to the lane's pilot output, which the estimator reads, in the first
+cycle from its first antenna's on in which that output is free or hands its
+pilot off; the antennas already cancelled move with it, and the rest go
+straight to the output as they are cancelled. Other REs are evaluated for all
+24 hypotheses and added into the RE sum. A pilot skips the evaluation, except
+at RE 0 and RE 11, where it passes through the evaluation and adds nothing,
+because RE 0 clears the RE sum and RE 11 updates the row. At RE 11 the lane
+reads the PRB's metric row, adds the RE sum and writes it back.
 
 A lane holds the RE 0 of a PRB while a pilot of that PRB that it sent to the
 estimator has not been written back, so every symbol uses the channel that
@@ -581,16 +583,26 @@ cycles after the report, so beat k leaves 36 + k cycles after the pilot, at
 the bound.
 
 A PRB's RE 0 waits in the lane for the PRB's set-up, which reads its rows or
-takes them from the estimator's write of its last outstanding pilot. The
-REs behind it are accepted meanwhile. The lane takes an RE only when it
-holds a token, its last evaluated RE is at least seven cycles back and its
-previous RE at least five. The lane gains a token every eight cycles and
-holds at most seven, so it takes one RE per eight cycles on average and
-makes up one cycle of the wait for each evaluated RE and three for each
-pilot that skips the evaluation. The front end holds an evaluated RE's z for
-seven cycles. A pilot's y' is complete in the fifth cycle after its take,
-when a staged pilot moves on to the estimator, and the estimator takes a
-pilot every four cycles.
+takes them from the estimator's write of its last outstanding pilot. The REs
+behind it are accepted meanwhile. The lane takes an RE only when it holds a
+token, its last evaluated RE is at least seven cycles back and its previous RE
+at least five. The lane gains a token every eight cycles and holds at most
+seven, so it takes one RE per eight cycles on average and makes up one cycle
+of the wait for each evaluated RE and three for each pilot that skips the
+evaluation. The front end holds an evaluated RE's z for seven cycles. A pilot
+moves to the lane's pilot output in the cycle after its take when the output
+is free, and is offered to the estimator in the cycle after that; the
+estimator takes it in four cycles, the last of which frees the output. A pilot
+is handed off 5 cycles after its take, or 4 cycles after the pilot before it,
+whichever is later, and written 5 cycles after its hand-off, or later where
+the bank serves a request of higher priority first (see Memories and
+arbitration). The lane takes pilots at least five cycles apart, so a pilot
+handed off 5 cycles after its take leaves the output free for the next:
+without contention the pilots of a symbol, at any REs, are each handed off 5
+cycles after their take. The hand-off of a pilot also waits while a row of an
+earlier window of its PRB is still to be read by the decision unit (see
+Lanes), and the pilots behind it then follow at the estimator's four cycles
+until they have caught up with their takes.
 
 With one PRB in each symbol the PRB follows itself, and its RE 0 is taken
 after its RE 11 as the table gives. The set-up does not wait for the
