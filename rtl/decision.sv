@@ -117,7 +117,7 @@ module decision
   // is in, so that the late valid of the chain drives no enable.
   logic row_done;
   logic response_clock;
-  logic signed [SUM_BITS-1:0] response_sums [SUMS];
+  logic [SUMS-1:0][SUM_BITS-1:0] response_sums;
 
   assign waiting = in_flight & ~row_done;
 
@@ -212,9 +212,9 @@ module decision
   always_ff @(posedge sums_clock) begin
     for (int h = 0; h < SUMS; h++) begin
       if (group_open) begin
-        sums[h] <= sums[h] + GROUP_SUM_BITS'(response_sums[h]);
+        sums[h] <= sums[h] + GROUP_SUM_BITS'($signed(response_sums[h]));
       end else begin
-        sums[h] <= GROUP_SUM_BITS'(response_sums[h]);
+        sums[h] <= GROUP_SUM_BITS'($signed(response_sums[h]));
       end
     end
   end

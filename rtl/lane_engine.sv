@@ -79,7 +79,7 @@ module lane_engine (
   logic [1:0] link_modulation;
   logic link_precoder_ahead;
   logic link_precoder;
-  logic [1:0] one_precoder [2];
+  logic [1:0][1:0] one_precoder;
   logic one_late;
   logic one_second;
   logic two_precoder;

@@ -24,7 +24,7 @@ module lane_pilot_tracker #(
   localparam int POINTER_BITS = $clog2(DEPTH);
 
   logic [9:0] entry_prb [DEPTH];
-  logic [ROWS-1:0] entry_rows [DEPTH];
+  logic [DEPTH-1:0][ROWS-1:0] entry_rows;
   logic [DEPTH-1:0] entry_valid;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;

@@ -147,7 +147,7 @@ module re_close_queue
   end
 
   // queue with its head in entry 0
-  close_item_t entries [DEPTH];
+  close_item_t [DEPTH-1:0] entries;
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] reserved;
   logic pop;
