@@ -55,7 +55,7 @@ set_keep_registers
 
 # every module is kept for the cell count by unit, optimised across its borders
 set_keep_hierarchy -all -across
-read_rtl -top $top -ignore_assertions {*}$sources
+read_rtl -top $top -ignore_assertions -arrays bits {*}$sources
 
 # instantiated clock gates stay, an always-open one too
 set ::CLK_PERIOD $period
