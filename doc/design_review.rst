@@ -512,3 +512,82 @@ plan, working cases by hand; nothing of the project was run for the review.
        its state by its own recursion. The plan now says so.
      - Every run compares each pilot-dependent beat with the bit-exact
        model (``+test=pilot_wait``, ``+test=detection`` and the others)
+
+Review of the pilot staging change
+----------------------------------
+
+The staging change of section "RTL freeze" (a staged pilot moves to the
+pilot output as soon as the output is free) was reviewed by one reviewer
+given only the requirements and the changed plan, working cases by hand;
+nothing of the project was run for the review. The cases that met the plan's
+figures were symbols of pilots at both rates, pilots at RE 0, RE 11 and
+mid-symbol, a window that opens with a symbol of pilots, the three LTE CRS
+patterns in windows of 1 to 14 symbols, two and three PRBs per symbol, and
+the full-rate derivation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - S-1
+     - At the full rate a window that opens with pilots at RE 0, 1 and 2:
+       RE 0's offer waits for the read of the previous window's row, RE 1
+       is staged, and the take rule as the plan gave it lets RE 2 be taken
+       onto the full staging register, losing RE 1's update.
+     - serious
+     - No fault in the design: the lane takes a pilot only when staging is
+       empty or empties in that cycle, and stalls otherwise. The plan did
+       not say so and now does, with the symbol time of a window's first
+       symbol of pilots (up to 66 cycles at the full rate).
+     - ``+test=pilot_symbol_full_rate`` (windows of two symbols open with
+       twelve pilots) compares every beat with the model: 124 + k
+   * - S-2
+     - After a stretch at the full rate, a stream at exactly one RE per
+       eight cycles earns one token per RE and never rebuilds the lane's
+       token stock, so RE 0's set-up wait is not made up and every window
+       gives 42 + k against 36 + k.
+     - serious
+     - Not changed here: this is the burst case of P-1 in another form, a
+       weakness of the token pacing that predates the staging change. It
+       stays listed with P-1.
+     - None; no run sends a full-rate stretch before a stream at one RE
+       per eight cycles
+   * - S-3
+     - The plan did not say whether a pilot held in staging or at the
+       output counts as outstanding for its PRB's next set-up; if not, a
+       symbol with ``dec_tready`` low would use an older channel.
+     - minor
+     - No fault in the design: a pilot is outstanding from its take until
+       its write. The plan now says so.
+     - ``+test=backpressure`` drops ``dec_tready`` while LTE CRS and NR
+       DMRS pilots stream, and compares every beat with the model; no run
+       holds it low with one PRB per symbol (D-1)
+   * - S-4
+     - The plan did not say which step waits for the read of an earlier
+       row, and its sentence that every pilot is handed off 5 cycles after
+       its take is untrue at a window that opens with pilots.
+     - minor
+     - The offer waits, and is made in the cycle after the entry drops;
+       the sentence now comes after that exception.
+     - Trace of ``+test=pilot_symbol`` (run record "Pilot staging, register
+       names and the refrozen layout")
+   * - S-5
+     - The set of done entries that a set-up notes could include its own
+       entry, which would stall every window's last row write.
+     - minor
+     - No fault in the design: the set holds the entries that earlier
+       set-ups of the same PRB took. The plan now says so.
+     - Every run with windows of more than one symbol
+   * - S-6
+     - The cell table's last column was labelled as the present freeze but
+       holds the first, and section "RTL freeze" did not record the
+       staging change.
+     - minor
+     - The column names its commit, the text gives the present netlist's
+       count, and the section records the change.
+     - None needed

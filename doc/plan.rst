@@ -386,31 +386,35 @@ streamed by antenna. A pilot RE is held in a staging register from its take
 and moves to the lane's pilot output, which the estimator reads, in the first
 cycle from its first antenna's on in which that output is free or hands its
 pilot off; the antennas already cancelled move with it, and the rest go
-straight to the output as they are cancelled. Other REs are evaluated for all
-24 hypotheses and added into the RE sum. A pilot skips the evaluation, except
-at RE 0 and RE 11, where it passes through the evaluation and adds nothing,
-because RE 0 clears the RE sum and RE 11 updates the row. At RE 11 the lane
-reads the PRB's metric row, adds the RE sum and writes it back.
+straight to the output as they are cancelled. The lane takes a pilot only when
+the staging register is empty or empties in that cycle, and when fewer than
+eight of its pilots are outstanding, so a pilot held at the output can stall
+the lane. Other REs are evaluated for all 24 hypotheses and added into the RE
+sum. A pilot skips the evaluation, except at RE 0 and RE 11, where it passes
+through the evaluation and adds nothing, because RE 0 clears the RE sum and RE
+11 updates the row. At RE 11 the lane reads the PRB's metric row, adds the RE
+sum and writes it back.
 
-A lane holds the RE 0 of a PRB while a pilot of that PRB that it sent to the
-estimator has not been written back, so every symbol uses the channel that
-includes all earlier pilots. It reads the PRB's rows without waiting for
-those pilots. Where one is still outstanding at the read, the lane takes the
-interferer row and its Gram terms from the estimator's write of the PRB's
-last pilot, which the estimator holds in the cycle after the write. In a
+A pilot is outstanding from its take until the estimator's write of its
+update, also while it waits in staging or at the output. A lane holds the RE 0
+of a PRB while a pilot of that PRB is outstanding, so every symbol uses the
+channel that includes all earlier pilots. It reads the PRB's rows without
+waiting for those pilots. Where one is still outstanding at the read, the lane
+takes the interferer row and its Gram terms from the estimator's write of the
+PRB's last pilot, which the estimator holds in the cycle after the write. In a
 window's last symbol it reports the PRB's row as complete only once that PRB
 has no pilot outstanding.
 
-A PRB's set-up does not wait for the decision unit. The lane's done queue
-has four entries. The set-up of a PRB of a window's last symbol takes one,
-waiting while none is free, and the entry stays until the decision unit has
-read the PRB's row. At every set-up the lane notes which entries belong to
-the same PRB, and the PRB carries that set through the lane, each entry
-dropping as its row is read.
-The PRB's metric-row write and the hand-off of its pilots to the estimator
-wait until the set is empty, so that no write of a new window changes a row
-or a channel that is still to be decided. A pilot that waits in this way
-does not count as outstanding for the row it waits for, which would
+A PRB's set-up does not wait for the decision unit. The lane's done queue has
+four entries. The set-up of a PRB of a window's last symbol takes one, waiting
+while none is free, and the entry stays until the decision unit has read the
+PRB's row. At every set-up the lane notes the entries that earlier set-ups of
+the same PRB took, and the PRB carries that set through the lane, each entry
+dropping in the cycle that the decision unit takes the row's report for its
+read. The PRB's metric-row write and the hand-off of its pilots to the
+estimator wait until the set is empty, so that no write of a new window
+changes a row or a channel that is still to be decided. A pilot that waits in
+this way does not count as outstanding for the row it waits for, which would
 otherwise never be reported complete.
 
 Decision
@@ -592,17 +596,18 @@ of the wait for each evaluated RE and three for each pilot that skips the
 evaluation. The front end holds an evaluated RE's z for seven cycles. A pilot
 moves to the lane's pilot output in the cycle after its take when the output
 is free, and is offered to the estimator in the cycle after that; the
-estimator takes it in four cycles, the last of which frees the output. A pilot
-is handed off 5 cycles after its take, or 4 cycles after the pilot before it,
-whichever is later, and written 5 cycles after its hand-off, or later where
-the bank serves a request of higher priority first (see Memories and
-arbitration). The lane takes pilots at least five cycles apart, so a pilot
-handed off 5 cycles after its take leaves the output free for the next:
-without contention the pilots of a symbol, at any REs, are each handed off 5
-cycles after their take. The hand-off of a pilot also waits while a row of an
-earlier window of its PRB is still to be read by the decision unit (see
-Lanes), and the pilots behind it then follow at the estimator's four cycles
-until they have caught up with their takes.
+estimator takes it in four cycles, the last of which frees the output. The
+offer of a pilot waits while a row of an earlier window of its PRB is still to
+be read (see Lanes), and is made in the cycle after that entry drops.
+Otherwise a pilot is handed off 5 cycles after its take, or 4 cycles after the
+pilot before it, whichever is later, and written 5 cycles after its hand-off,
+or later where the bank serves a request of higher priority first (see
+Memories and arbitration). The lane takes pilots at least five cycles apart,
+so a pilot handed off 5 cycles after its take leaves the output free for the
+next, and the pilots of a symbol at any REs are each handed off 5 cycles after
+their take. After a wait for a read, the pilots behind the one that waited
+follow at the estimator's four cycles until they have caught up with their
+takes.
 
 With one PRB in each symbol the PRB follows itself, and its RE 0 is taken
 after its RE 11 as the table gives. The set-up does not wait for the
@@ -630,7 +635,10 @@ one-PRB group whose symbols each end on a pilot at RE 11
 (``+test=pilot_end``), which meets the bound with no margin.
 
 A symbol of one PRB takes the lane at most 77 cycles from its RE 0 to its
-RE 11, and 57 where every RE is an NR DMRS pilot. With the waits above a
+RE 11, and 57 where every RE is an NR DMRS pilot. A symbol of pilots that
+opens a window took up to 66 in the bench's cases (``+test=pilot_symbol_full_rate``),
+where its first pilot waits for the read of the previous window's row and
+the staged pilot behind it holds the lane. With the waits above a
 symbol takes at most 95 cycles, less than the 96 cycles of twelve tokens,
 so a lane takes 125 REs per 1,000 cycles with one PRB in every symbol, in
 windows of every length and with pilots at any RE. With N PRBs in a symbol,
@@ -653,9 +661,9 @@ more than the 110,000 synthesized cells that one sign-off level holds on
 this machine. ``LANES`` is therefore 1, which the specification accepts
 where two lanes exceed what one sign-off level holds, and the block takes 125
 REs per 1,000 cycles. The netlist of the first freeze, synthesized at high
-effort, had 83,145 cells; that of the second, synthesized at 715 ps, had
-83,488, and that of the present freeze, with the pilot path change, has
-84,215.
+effort, had 83,145 cells (the last column below); that of the second,
+synthesized at 715 ps, had 83,488, and that of the present freeze has
+85,093.
 
 .. list-table:: Cells by unit
    :header-rows: 1
@@ -664,7 +672,7 @@ effort, had 83,145 cells; that of the second, synthesized at 715 ps, had
      - Plan, four lanes
      - synth-lanes4
      - synth-08aeabd, one lane
-     - frozen netlist, one lane
+     - first freeze (649e3ec), one lane
    * - lanes
      - 60,000
      - 187,352
@@ -859,6 +867,16 @@ lane pacing, pilot sequence and partial groups"): a lane's set-up no longer
 waits for the decision unit's read, the sequence bits are computed per pilot
 without generator state, and a PRB's close-order entry is queued at its
 RE 0. The change had the design review of the section "Review of the
-latency mends". The RTL is frozen again at commit 1bc0779, with the outline
-unchanged, and the B0 clock is reached by timing ECO rounds on the routed
-A0 database of that netlist.
+latency mends". The RTL was frozen again at commit 1bc0779.
+
+A fifth change followed from two failing tests (``+test=pilot_symbol`` and
+``+test=pilot_symbol_full_rate``, run record "Pilot staging, register names
+and the refrozen layout"): with one PRB per symbol and a symbol of pilots
+before a window's last, the window's decision came at 39 + k and 128 + k,
+because a pilot taken one cycle before the output was freed went through
+staging and kept the pilots behind it four cycles late. A staged pilot now
+moves to the output as soon as the output is free. The change had the
+design review of the section "Review of the pilot staging change". The RTL
+is frozen again at commit 3ff3bd6, with the outline unchanged, and the B0
+clock is reached by timing ECO rounds on the routed A0 database of that
+netlist.
