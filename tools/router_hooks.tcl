@@ -20,3 +20,7 @@ proc routed_repair {route_args} {
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -route_args $route_args
 }
+
+proc constraints_read {} {
+  set_opt_config -area_per_period 20
+}
