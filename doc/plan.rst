@@ -876,7 +876,9 @@ before a window's last, the window's decision came at 39 + k and 128 + k,
 because a pilot taken one cycle before the output was freed went through
 staging and kept the pilots behind it four cycles late. A staged pilot now
 moves to the output as soon as the output is free. The change had the
-design review of the section "Review of the pilot staging change". The RTL
-is frozen again at commit 3ff3bd6, with the outline unchanged, and the B0
-clock is reached by timing ECO rounds on the routed A0 database of that
-netlist.
+design review of the section "Review of the pilot staging change". With it,
+commit 7df6f30 declares four register arrays that only constant indexes
+reach as packed vectors, at unchanged function, so that sign-off's rtl
+check pairs their registers with the netlist's. The RTL is frozen again at
+commit 7df6f30, with the outline unchanged, and the B0 clock is reached by
+timing ECO rounds on the routed A0 database of that netlist.
