@@ -67,3 +67,139 @@ between REs (bound 36 + k) and with 3 or none (bound 124 + k), four seeds
 and both clocks (740.7 and 709.2 ps): 3,584 cases, none over its bound, the
 worst at 36 + k and 124 + k. On the RTL of 1bc0779 the same probe (two
 seeds, 740.7 ps) found 2 of 896 cases over, at 127 + k.
+
+Register names in sign-off's rtl check
+--------------------------------------
+
+Sign-off's rtl check of the layout of commit 7acd7a5 (run signoff-7acd7a5)
+left 2,402 registers of each side without a partner, and 446 registers'
+next states differed through them. The unpaired registers are bits of
+multi-dimensional arrays: the check's reading of the RTL names a bit by the
+array's first index and the bit counted over the other indexes
+(``link_delay[2][54]``), and synthesis named it by every index
+(``link_delay[2][1][26]``). The same arrays stood in the RTL before the
+latency mends, whose layout passed the check: there the check paired them
+by proof within its time, and on the refrozen RTL that proof ran out of
+time and the check fell back to a reading in which they stay unpaired. A
+run of the check alone with ``patience = 8`` in a scratch copy of the
+configuration (run rtl-p8) ended the same way, so the time limit was not
+the fault to mend.
+
+Synthesis now names array bits as the check's reading does (``read_rtl
+-arrays bits``, commit 586d95d). On the placed database of that netlist the
+check (run rtl-n1, ``--only rtl`` with the layout variable set to the
+database after scan insertion) still left 146 registers of the RTL and 120
+of the netlist unpaired, all in arrays that only constant indexes reach,
+whose rows the two readings join differently: the decision unit's
+``response_sums``, the close queue's ``entries``, the pilot tracker's
+``entry_rows`` and the lane engine's ``one_precoder``. Commit 7df6f30
+declares these four as packed vectors, at unchanged function (the bench
+passed 12 of 12 runs). On the placed database of that netlist (run rtl-n3)
+every register was paired: 17,195 of 18,805 next states proved, the rest
+(the lane's staging and product registers and the estimator's entry)
+without a difference in 64 random runs of 20,000 cycles, 7 of 8 items
+passed, and the one failure was the pending row under which nothing failed
+any more.
+
+Layout of the refrozen RTL
+--------------------------
+
+Each run below is the whole flow (``make flow``, four threads) in a scratch
+copy. Runs e0-layout and e1-layout use the netlist of commit 94c5e3f, runs
+n1-layout, x1-layout and x2-layout that of the same RTL synthesized with
+``-arrays bits``, and runs n3-layout, a1-layout and a2-layout the netlist of
+commit 7df6f30. The figures are the flow's worst setup
+slack at SS, 740.7 ps, at each stage (ps); a dash marks a run stopped there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change to the flow
+     - Placed
+     - Tree
+     - Global route
+     - Routed
+     - Routed repair
+     - Final
+   * - e0-layout
+     - none
+     - -16.0
+     - -55.4
+     - -64.1
+     - -153.7
+     - -43.1
+     - -43.1
+   * - e1-layout
+     - the four interferer SRAMs' clock gates one tree level earlier, no
+       skew buffer in front of them
+     - -16.0
+     - -60.0
+     - -70.0
+     - -76.6
+     - -50.1
+     - -50.1
+   * - n1-layout
+     - the tree evened out after it is built (``repair_clock_tree``)
+     - -44.5
+     - -106.6
+     - -
+     - -
+     - -
+     - -
+   * - x1-layout
+     - a skew bound of 25 ps on the tree
+     - -44.5
+     - -78.5
+     - -157.0
+     - -
+     - -
+     - -
+   * - x2-layout
+     - x1 and the interferer SRAMs' gates as in e1
+     - -44.5
+     - -88.4
+     - -81.5
+     - -
+     - -
+     - -
+   * - n3-layout
+     - none
+     - -39.1
+     - -59.3
+     - -107.4
+     - -98.2
+     - -48.5
+     - -
+   * - a1-layout
+     - the product units' clock gates one tree level earlier
+     - -39.1
+     - -90.2
+     - -81.2
+     - -92.2
+     - -77.6 (cell swaps)
+     - -
+   * - a2-layout
+     - repair's area price for time at 20 (``set_opt_config
+       -area_per_period``, the router's own setting)
+     - -4.1
+     - -38.2
+     - -43.4
+     - -49.0
+     - -31.3
+     - -31.8
+
+The worst ends of e0-layout, n3-layout and a2-layout are the lane's ``x_level`` sums behind
+``u_product_x``'s partial products. On a2-layout's worst path the product unit's
+gated clock branch clocks the launching flip-flop at 325.7 ps and the
+capturing one at 268.5 ps, 57 ps of skew against the path. The interferer
+SRAMs' reads, the worst ends of signoff-7acd7a5, are not among the five
+worst of e0-layout or a2-layout. Moving the interferer gates (e1-layout) or
+the product gates (a1-layout) one level up the tree read worse, and the
+reason was not traced; bounding the skew (x1-layout, x2-layout) or evening
+out the tree (n1-layout) read worse at the tree and global route, and those
+runs were stopped. The area price (a2-layout) is the one change kept, in the
+router's hooks (commit 3580801). Placement has as many cells as without it
+(109,418 against 109,099 in n3-layout), and after the routed repair 121,031
+against 117,518 (3.0% more), SLVT at 29.2%. Its flow figure, -31.8 ps, is
+the flow's setup row in ``signoff/pending``.
