@@ -852,6 +852,146 @@ runs/signoff.csv holds the figures that the sign-off command's
      - 0
      - 115,315
      - -
+   * - bench-staging-old
+     - 1bc0779's RTL with the bench of 5ce683f
+     - bench runs pilot_symbol and pilot_symbol_full_rate: both failed, 39 + k (bound 36 + k) and 128 + k (bound 124 + k), 10 of 10 cases over each
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - bench-staging
+     - 5ce683f
+     - the same two runs: 35 + k and 124 + k, 0 of 10 over; the bench's 12 runs passed (also on 7df6f30)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - probe-random-pilots
+     - 5ce683f, scratch bench with random pilot flags and ports
+     - 3,584 cases (windows of 1 to 14 symbols, four densities, four offer gaps, four seeds, both clocks), none over its bound, worst 36 + k and 124 + k; 2 of 896 over (127 + k) on 1bc0779's RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - rtl-p8
+     - b4c9ba7's database (signoff-7acd7a5) with patience = 8 in a scratch configuration
+     - sign-off's rtl check alone: failed as before, 446 registers through 2,402 unpaired
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - rtl-n1
+     - 94c5e3f with read_rtl -arrays bits, the database after scan insertion
+     - rtl check alone: 286 registers differ through 146 and 120 unpaired registers of four constant-index arrays
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - rtl-n3
+     - 7df6f30 with read_rtl -arrays bits, the database after scan insertion
+     - rtl check alone: every register paired, 17,195 of 18,805 proved, the rest without a difference in 64 random runs; failed only on its now empty pending row
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - e0-layout
+     - 94c5e3f
+     - final
+     - -43.1 routed
+     - -
+     - +5.1
+     - -
+     - 0
+     - 117,432
+     - -
+   * - e1-layout
+     - 94c5e3f, interferer SRAM gates a tree level earlier
+     - final
+     - -50.1 routed
+     - -
+     - +5.0
+     - -
+     - -
+     - 119,595
+     - -
+   * - n1-layout
+     - 94c5e3f with -arrays bits, repair_clock_tree after the tree
+     - tree (stopped)
+     - -106.6 tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - x1-layout
+     - as n1-layout with a tree skew bound of 25 ps instead
+     - global route (stopped)
+     - -157.0 global route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - x2-layout
+     - x1-layout and the interferer gates of e1-layout
+     - global route (stopped)
+     - -81.5 global route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - n3-layout
+     - 7df6f30
+     - routed repair (stopped)
+     - -48.5 routed
+     - -
+     - +4.2
+     - -
+     - -
+     - 117,518
+     - -
+   * - a1-layout
+     - 7df6f30, product units' clock gates a tree level earlier
+     - routed repair (stopped)
+     - -77.6 routed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - a2-layout
+     - 7df6f30 with the area price of 3580801 (the flow of f79fa1b)
+     - final
+     - -31.8 routed
+     - -0.917
+     - +5.2
+     - -
+     - 0
+     - 121,033
+     - -
 
 Records
 -------
@@ -877,3 +1017,4 @@ Records
    signoff_straps
    signoff_release
    latency_mends
+   pilot_staging
