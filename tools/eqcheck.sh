@@ -36,7 +36,7 @@ remove=()
 if [[ $scan == scan ]]; then
   remove=(--remove-port scan_out)
 fi
-gatesyn ref --top "$top" "${lib_words[@]}" --threads 4 "${remove[@]}" \
+gatesyn ref --top "$top" "${lib_words[@]}" --names slang --threads 4 "${remove[@]}" \
   --findings "$work/in/ref.findings" -o "$work/in/ref.v" "${sources[@]}"
 
 # netlist without fill, taps and, for a scan netlist, the scan outputs
