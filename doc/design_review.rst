@@ -552,11 +552,15 @@ the full-rate derivation.
        token stock, so RE 0's set-up wait is not made up and every window
        gives 42 + k against 36 + k.
      - serious
-     - Not changed here: this is the burst case of P-1 in another form, a
-       weakness of the token pacing that predates the staging change. It
-       stays listed with P-1.
-     - None; no run sends a full-rate stretch before a stream at one RE
-       per eight cycles
+     - Not changed here: this is the burst case of P-1 in another form, and
+       predates the staging change. In a probe the stretch left a queue of
+       REs in the lane that a stream at exactly one RE per eight cycles
+       kept, so the windows stayed late but within the full-rate bound,
+       which then applies (up to 119 + k); the 42 + k case with nothing
+       queued was not seen. The integration notes say so.
+     - Run probe-tokens (a scratch copy of the testbench, not in CI): one
+       to eight full-rate one-symbol windows, then twelve at one RE per
+       eight cycles (71 to 119 + k, steady) and per nine (back to 35 + k)
    * - S-3
      - The plan did not say whether a pilot held in staging or at the
        output counts as outstanding for its PRB's next set-up; if not, a

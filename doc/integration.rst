@@ -270,11 +270,12 @@ a PRB's REs arrive back to back they queue at the lane, and the bound becomes
 bound at one RE per eight cycles, with no margin. For a group whose last PRB
 position is absent from the symbol, the bound counts from the acceptance of
 its last present PRB's RE 11, or from eight cycles before the acceptance of
-the symbol's next beat where that is later. The bound assumes that the lane
-holds tokens when the PRB's RE 0 reaches it: after a stretch at the full
-rate, a stream at exactly one RE per eight cycles earns only the tokens that
-it spends, and the lane may then stay a few cycles behind (design review
-P-1 and S-2; no run sends that pattern).
+the symbol's next beat where that is later. After a stretch at the full
+rate, a stream at exactly one RE per eight cycles arrives as fast as the
+lane takes it, so the queue that the stretch left stays, and the bound is
+the full-rate one: one-symbol windows of one PRB then left at up to 119 + k
+after one to eight full-rate windows, and at 35 + k again within seven
+windows at one RE per nine cycles.
 
 The block has one lane, which takes 125 REs per 1,000 cycles, also with one
 PRB in every symbol, in windows of any length and with pilots at any RE.

@@ -7,8 +7,8 @@ WNS and TNS are setup slack at the slow corner against the A0 period of
 740.7 ps unless the row says otherwise. A dash means that the stage did not
 give the figure. The records below the table give cause and fix.
 runs/signoff.csv holds the figures that the sign-off command's
-``--record`` wrote: A0's (rows ``naics``) from run signoff-7acd7a5, B0's
-(rows ``naics_b0``) from run signoff-b0-7acd7a5.
+``--record`` wrote: A0's (rows ``naics``) from run signoff-f79fa1b, B0's
+(rows ``naics_b0``) from run signoff-b0-f79fa1b.
 
 .. list-table::
    :header-rows: 1
@@ -991,6 +991,76 @@ runs/signoff.csv holds the figures that the sign-off command's
      - -
      - 0
      - 121,033
+     - -
+   * - probe-tokens
+     - 7df6f30, scratch bench
+     - one to eight full-rate one-symbol windows, then twelve at one RE per eight cycles: 71 to 119 + k, steady; at one per nine back to 35 + k within seven windows
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ci-f79fa1b
+     - f79fa1b
+     - CI: 21 passed, 1 failed (the equivalence checker INCONCLUSIVE, its reference with the old array names); the flow as a2-layout, -31.8 ps
+     - -31.8 routed (listed)
+     - -
+     - +5.2
+     - -
+     - 0
+     - 121,033
+     - -
+   * - eq-f79fa1b
+     - a2-layout's database with the equivalence reference of 2c03b31
+     - make equivalence: EQUIVALENT
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ci-2c03b31
+     - 2c03b31
+     - CI: 22 passed, 0 failed, about 1,800 s beside signoff-f79fa1b; the flow's setup figure at its listed -31.8 ps
+     - -31.8 routed (listed)
+     - -
+     - +5.2
+     - -
+     - 0
+     - 121,033
+     - -
+   * - signoff-f79fa1b
+     - f79fa1b (a2-layout's database)
+     - whole sign-off, -j 8 --record: SIGNOFF OPEN, 27 passed, setup at SS open (listed), 6,535 s
+     - -24.1 SS (55 ends), +65.5 TT, +101.3 FF
+     - -0.343
+     - +12.2 SS, +9.4 TT, +4.0 FF
+     - -
+     - deck passed on 208 windows; router 0
+     - 121,033
+     - 17,211
+   * - b0-f79fa1b
+     - f79fa1b, equivalence with the reference of 2c03b31
+     - three rounds: changed 2,572 / 2,860 / 2,989 (2.47%), moved 403 / 541 / 604 (0.50%) in total; every netlist EQUIVALENT; scan flush 16 of 16
+     - -56.3 at 709.2 ps (flow)
+     - -10.71
+     - +5.0
+     - -
+     - 0 in every round
+     - 121,033
+     - -
+   * - views-f79fa1b
+     - a2-layout's database and b0-f79fa1b's b0_final
+     - make views views-check for both levels: every item passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
      - -
 
 Records

@@ -68,6 +68,15 @@ and both clocks (740.7 and 709.2 ps): 3,584 cases, none over its bound, the
 worst at 36 + k and 124 + k. On the RTL of 1bc0779 the same probe (two
 seeds, 740.7 ps) found 2 of 896 cases over, at 127 + k.
 
+A second probe (run probe-tokens, the same scratch copy of the testbench)
+sent one to eight one-symbol windows of PRB 105 at the full rate and then,
+without a pause, twelve at one RE per eight cycles, and again at one RE per
+nine. At one per eight the windows settled at 71 + k after one full-rate
+window and at 119 + k after eight, and stayed there: the stream arrives as
+fast as the lane takes it, so the queue that the stretch left stays, and the
+full-rate bound of 124 + k is the one that applies. At one per nine every
+case was back at 35 + k within seven windows.
+
 Register names in sign-off's rtl check
 --------------------------------------
 
@@ -203,3 +212,104 @@ router's hooks (commit 3580801). Placement has as many cells as without it
 (109,418 against 109,099 in n3-layout), and after the routed repair 121,031
 against 117,518 (3.0% more), SLVT at 29.2%. Its flow figure, -31.8 ps, is
 the flow's setup row in ``signoff/pending``.
+
+CI and equivalence
+------------------
+
+CI on a clean clone of commit f79fa1b (run ci-f79fa1b) built the same A0
+database as a2-layout (the flow's setup figure -31.8 ps, its listed miss) and
+ended 21 passed, 1 failed: the equivalence checker's proof of the routed
+netlist against the RTL ended INCONCLUSIVE, with 5,437 registers without a
+partner, since its RTL reference still named array bits by every index.
+Commit 2c03b31 writes that reference with the synthesis names (``gatesyn
+ref --names slang``). On the database of a2-layout the proof then ended
+EQUIVALENT (run eq-f79fa1b, ``make equivalence``), and CI on a clean clone of
+2c03b31 (run ci-2c03b31) ended 22 passed, 0 failed.
+
+Sign-off of A0
+--------------
+
+Run signoff-f79fa1b is the whole sign-off (``-j 8 --record``) of the A0
+database of a2-layout, from a clone of commit f79fa1b. It ended SIGNOFF OPEN
+in 6,535 s, 27 checks passed, with setup at SS open and listed::
+
+    OPEN  slack        32 of 33 items passed, 3332 s
+            fail setup/func/SS: -0.024124 ns (at least 0), g_lane[0].u_lane.u_engine.u_product_x.partial[1][9]$_DFF_P_/QN to g_lane[0].u_lane.u_engine.x_level[6]$_DFF_P_/D; 55 of 42197 endpoints miss, by 0.3432 ns in all
+    PASS  electrical   13 of 13 items passed, 3315 s
+    PASS  rtl          7 of 7 items passed, 2470 s
+    SIGNOFF OPEN naics (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: A0 sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - signoff-cf9bcdb (RTL of be70595)
+     - signoff-7acd7a5 (RTL of 1bc0779)
+     - signoff-f79fa1b (RTL of 7df6f30)
+   * - setup at SS, TT, FF (ps)
+     - -14.1, +76.9, +110.4
+     - -38.4, +55.7, +74.6
+     - -24.1, +65.5, +101.3
+   * - ends missing setup at SS, TNS
+     - 47, -0.251 ns
+     - 106, -0.781 ns
+     - 55, -0.343 ns
+   * - hold at SS, TT, FF (ps)
+     - +8.8, +8.3, +4.2
+     - +9.2, +7.0, +2.0
+     - +12.2, +9.4, +4.0
+   * - electrical
+     - 13 of 13
+     - 11 of 13
+     - 13 of 13
+   * - rtl
+     - passed
+     - failed, 446 registers
+     - passed, 7 of 7
+   * - power at TT, worst IR drop
+     - 86.4 mW, 2.04%
+     - 86.6 mW, 2.03%
+     - 87.1 mW, 2.08%
+   * - cells (synthesized, routed)
+     - 84,215, 118,129
+     - 86,102, 115,315
+     - 84,785 (sign-off's count 84,553), 121,033
+
+The worst ends are the lane's ``x_level`` sums of the flow's report. Setup is
+10.0 ps short of the figure before the latency mends and 14.3 ps better than
+that of the last refreeze. The register stage that the lane's arithmetic
+would need is not made: the bench's groups that end on a pilot at RE 11 meet
+the latency bound of 36 + k with no margin, so a cycle more in the lane
+would break it.
+
+B0 rounds
+---------
+
+Run b0-f79fa1b is ``make b0``, ``make b0-equivalence`` and the scan flush
+on B0, on a copy of the A0 database of a2-layout (clone of f79fa1b, the
+equivalence step with the reference of 2c03b31).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Flow setup at 709.2 ps, before and after (ps)
+     - Changed, moved (total)
+     - SLVT
+   * - b0_1
+     - -63.3, -63.3 (TNS -29.04 to -11.15 ns)
+     - 2,572, 403
+     - 30.71%
+   * - b0_2
+     - -63.3, -56.9
+     - 2,860, 541
+     - 30.80%
+   * - b0_3
+     - -56.9, -56.3
+     - 2,989 (2.47%), 604 (0.50%)
+     - 30.83%
+
+Every round's netlist and b0_final were EQUIVALENT to the RTL, the scan
+flush passed 16 of 16 chains on b0_final, and no round left a router marker.
+The hand-off views of both levels were written again and read back (run
+views-f79fa1b, ``make views views-check`` for A0 and for b0_final).
