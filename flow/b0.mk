@@ -62,7 +62,7 @@ endef
 $(foreach index,$(shell seq 1 $(B0_ROUNDS)),$(eval $(call b0_round,b0_$(index),$(word $(index),start $(B0_NAMES)))))
 
 # fill and hand-off views of the last round
-$(B0_DIR)/b0_final.hash: flow/setup.tcl flow/b0_final.tcl $(FLOW_SDC) $(B0_LAST).odb FORCE
+$(B0_DIR)/b0_final.hash: flow/setup.tcl flow/b0_final.tcl $(FLOW_SDC) $(ROUTER_HOOKS) $(B0_LAST).odb FORCE
 	$(b0_hash)
 $(B0_DIR)/b0_final.odb $(B0_DIR)/b0_final.def $(B0_DIR)/b0_final.v $(B0_DIR)/b0_final.lef \
   $(B0_DIR)/b0_final.spef &: $(B0_DIR)/b0_final.hash

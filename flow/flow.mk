@@ -90,32 +90,32 @@ define router_stage
 	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_LOGS)/$(1).log
 endef
 
-$(FLOW_DIR)/1_floorplan.hash: flow/setup.tcl flow/floorplan.tcl $(FLOW_NETLIST) $(FLOW_SDC) FORCE
+$(FLOW_DIR)/1_floorplan.hash: flow/setup.tcl flow/floorplan.tcl $(FLOW_NETLIST) $(FLOW_SDC) $(ROUTER_HOOKS) FORCE
 	$(input_hash)
 $(FLOW_DIR)/1_floorplan.odb $(FLOW_DIR)/1_floorplan.def &: $(FLOW_DIR)/1_floorplan.hash
 	$(call router_stage,1_floorplan,floorplan.tcl)
 
-$(FLOW_DIR)/2_scan.hash: flow/setup.tcl flow/scan.tcl $(FLOW_DIR)/1_floorplan.odb FORCE
+$(FLOW_DIR)/2_scan.hash: flow/setup.tcl flow/scan.tcl $(ROUTER_HOOKS) $(FLOW_DIR)/1_floorplan.odb FORCE
 	$(input_hash)
 $(FLOW_DIR)/2_scan.odb $(FLOW_DIR)/2_scan.def &: $(FLOW_DIR)/2_scan.hash
 	$(call router_stage,2_scan,scan.tcl)
 
-$(FLOW_DIR)/3_place.hash: flow/setup.tcl flow/place.tcl $(FLOW_SDC) $(FLOW_DIR)/2_scan.odb FORCE
+$(FLOW_DIR)/3_place.hash: flow/setup.tcl flow/place.tcl $(FLOW_SDC) $(ROUTER_HOOKS) $(FLOW_DIR)/2_scan.odb FORCE
 	$(input_hash)
 $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def &: $(FLOW_DIR)/3_place.hash
 	$(call router_stage,3_place,place.tcl)
 
-$(FLOW_DIR)/4_cts.hash: flow/setup.tcl flow/clock.tcl $(FLOW_SDC) $(FLOW_DIR)/3_place.odb FORCE
+$(FLOW_DIR)/4_cts.hash: flow/setup.tcl flow/clock.tcl $(FLOW_SDC) $(ROUTER_HOOKS) $(FLOW_DIR)/3_place.odb FORCE
 	$(input_hash)
 $(FLOW_DIR)/4_cts.odb $(FLOW_DIR)/4_cts.def &: $(FLOW_DIR)/4_cts.hash
 	$(call router_stage,4_cts,clock.tcl)
 
-$(FLOW_DIR)/5_1_grt.hash: flow/setup.tcl flow/global_route.tcl $(FLOW_SDC) $(FLOW_DIR)/4_cts.odb FORCE
+$(FLOW_DIR)/5_1_grt.hash: flow/setup.tcl flow/global_route.tcl $(FLOW_SDC) $(ROUTER_HOOKS) $(FLOW_DIR)/4_cts.odb FORCE
 	$(input_hash)
 $(FLOW_DIR)/5_1_grt.odb $(FLOW_DIR)/5_1_grt.def &: $(FLOW_DIR)/5_1_grt.hash
 	$(call router_stage,5_1_grt,global_route.tcl)
 
-$(FLOW_DIR)/5_2_route.hash: flow/setup.tcl flow/detail_route.tcl $(FLOW_DIR)/5_1_grt.odb FORCE
+$(FLOW_DIR)/5_2_route.hash: flow/setup.tcl flow/eco.tcl flow/detail_route.tcl $(FLOW_SDC) $(ROUTER_HOOKS) $(FLOW_DIR)/5_1_grt.odb FORCE
 	$(input_hash)
 $(FLOW_DIR)/5_2_route.odb $(FLOW_DIR)/5_2_route.def &: $(FLOW_DIR)/5_2_route.hash
 	$(call router_stage,5_2_route,detail_route.tcl)
@@ -130,7 +130,7 @@ $(FLOW_DIR)/5_4_shift.hash: flow/setup.tcl flow/eco.tcl flow/shift.tcl $(FLOW_SH
 $(FLOW_DIR)/5_4_shift.odb $(FLOW_DIR)/5_4_shift.def &: $(FLOW_DIR)/5_4_shift.hash
 	$(call router_stage,5_4_shift,shift.tcl)
 
-$(FLOW_DIR)/6_final.hash: flow/setup.tcl flow/final.tcl $(FLOW_SDC) $(FLOW_DIR)/5_4_shift.odb FORCE
+$(FLOW_DIR)/6_final.hash: flow/setup.tcl flow/final.tcl $(FLOW_SDC) $(ROUTER_HOOKS) $(FLOW_DIR)/5_4_shift.odb FORCE
 	$(input_hash)
 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v \
   $(FLOW_DIR)/6_final.lef $(FLOW_DIR)/6_final.spef &: $(FLOW_DIR)/6_final.hash
