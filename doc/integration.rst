@@ -87,7 +87,7 @@ The block's clock trees are built and routed. The mean clock arrival at the
 block's registers, taken from the clock pin with an ideal edge, is as
 follows.
 
-.. list-table:: Mean clock arrival at the registers, A0
+.. list-table:: Mean clock arrival at the registers, A0 (run views-f79fa1b)
    :header-rows: 1
 
    * - Clock
@@ -95,13 +95,13 @@ follows.
      - TT
      - FF
    * - ``clk``
-     - 305.2 ps
-     - 225.8 ps
-     - 180.6 ps
+     - 297.1 ps
+     - 220.7 ps
+     - 177.7 ps
    * - ``srv_clk``
-     - 234.5 ps
-     - 177.3 ps
-     - 144.5 ps
+     - 194.6 ps
+     - 143.6 ps
+     - 114.1 ps
 
 Resets
 ------
@@ -186,7 +186,7 @@ the output pin, earliest to latest. All include the clock insertion above,
 and each range covers every pin of the group. The figures come from the
 Liberty models, which agree with flat timing as the read-back checks show.
 
-.. list-table:: Timing at the ports, A0, views of the database of commit fc607cd (ps)
+.. list-table:: Timing at the ports, A0, views of the database of commit f79fa1b (run views-f79fa1b, ps)
    :header-rows: 1
 
    * - Ports
@@ -196,49 +196,49 @@ Liberty models, which agree with flat timing as the read-back checks show.
      - FF
    * - ``re_*`` inputs
      - setup
-     - -65.2 to 41.8
-     - -66.2 to 12.7
-     - -64.1 to 4.1
+     - -49.0 to 60.4
+     - -58.7 to 24.5
+     - -60.3 to 9.2
    * -
      - hold
-     - 121.9 to 188.2
-     - 109.3 to 149.4
-     - 105.5 to 132.6
+     - 136.7 to 194.3
+     - 121.6 to 150.4
+     - 115.0 to 131.2
    * - ``re_tready``
      - clock to output
-     - 404.0 to 487.9
-     - 298.7 to 353.6
-     - 237.7 to 277.7
+     - 468.9 to 564.8
+     - 339.6 to 399.8
+     - 265.8 to 309.2
    * - ``srv_*`` inputs
      - setup
-     - -130.2 to 29.2
-     - -107.1 to 6.0
-     - -91.0 to 2.8
+     - -75.9 to 83.6
+     - -57.7 to 48.9
+     - -43.8 to 33.1
    * -
      - hold
-     - 188.9 to 222.0
-     - 150.7 to 172.0
-     - 127.5 to 145.4
+     - 128.6 to 158.1
+     - 94.6 to 116.3
+     - 75.2 to 94.4
    * - ``srv_tready``
      - clock to output
-     - 476.8 to 565.4
-     - 344.8 to 402.8
-     - 269.3 to 310.8
+     - 326.3 to 385.3
+     - 232.8 to 272.3
+     - 179.7 to 208.2
    * - ``dec_tready``
      - setup
-     - -75.9
-     - -64.8
-     - -55.6
+     - -87.0
+     - -71.1
+     - -58.5
    * -
      - hold
-     - 195.5
-     - 152.1
-     - 126.7
+     - 223.1
+     - 170.1
+     - 140.6
    * - ``dec_*`` outputs
      - clock to output
-     - 342.9 to 493.4
-     - 257.5 to 368.6
-     - 208.8 to 301.0
+     - 356.1 to 500.7
+     - 265.2 to 368.5
+     - 213.5 to 296.1
 
 The registers behind the stream pins are placed in a band along the pins'
 edge, so most of each figure is clock insertion. ``dec_tready`` reaches the
@@ -499,7 +499,7 @@ of the die.
    * - one top cell ``naics``, bounding box equal to the die
      - KLayout
      - top cell ``naics``, (0, 0) to (399.600, 250.560) um, 43 layers,
-       386 cells (B0: 387)
+       399 cells (B0: 402)
    * - LEF and the three models read, every pin of the netlist present in
        each with its direction, every signal pin on the die edge, a test top
        around ``naics`` linked
@@ -507,7 +507,7 @@ of the die.
      - 503 pins in the LEF and in each model, all 503 linked at the test top
    * - netlist linked against the kit's cells and SRAM views
      - OpenROAD
-     - 118,129 cells, 32 macros, 503 ports
+     - 121,033 cells, 32 macros, 503 ports
    * - every net with a load annotated from the SPEF
      - OpenSTA
      - none missing at any corner
@@ -522,7 +522,7 @@ the model under the test top in OpenSTA. The model must stay within 2 ps of
 the router's flat timing, and must never be more than 2 ps optimistic
 against OpenSTA's. A positive difference below is pessimism of the model.
 
-.. list-table:: Models against flat timing at 415 pins, A0 views of the database of commit fc607cd (ps)
+.. list-table:: Models against flat timing at 415 pins, A0 views of the database of commit f79fa1b (run views-f79fa1b, ps)
    :header-rows: 1
 
    * - Corner
@@ -530,24 +530,24 @@ against OpenSTA's. A positive difference below is pessimism of the model.
      - Model against OpenSTA, pessimistic by up to
      - Model against OpenSTA, optimistic by up to
    * - SS
-     - 0.5 at most
-     - 21.9
+     - 0.6 at most
+     - 15.2
      - 0.3
    * - TT
      - 0.4 at most
-     - 12.0
+     - 10.6
      - 0.2
    * - FF
-     - 0.4 at most
-     - 8.9
+     - 0.3 at most
+     - 8.1
      - 0.2
 
 The models reproduce the router's flat timing. OpenSTA, on the same netlist
-and parasitics, finds port timing up to 21.9 ps easier than the router
+and parasitics, finds port timing up to 15.2 ps easier than the router
 does, so the models are that much pessimistic for a chip timed in OpenSTA
-(32.8 ps on the database of commit 975e7fb, 11.5 ps on the database of the
-first refrozen netlist). B0's views of the same build read 0.6, 0.4 and
-0.4 ps from the router and up to 22.1, 12.0 and 8.9 ps pessimistic against
+(21.9 ps on the database of commit fc607cd, 32.8 ps on that of commit
+975e7fb). B0's views of the B0 database of run b0-f79fa1b read 0.6, 0.4 and
+0.2 ps from the router and up to 15.2, 10.6 and 8.1 ps pessimistic against
 OpenSTA at SS, TT and FF. Since the models
 agree with the router that wrote them, the difference lies between the two
 timers' delay calculation, and it was not traced further. Without the global derates
@@ -570,10 +570,6 @@ Not checked
   at the chip needs the flat netlist with the shift constraints.
 * The SRAM timing and power rest on the kit's typical-only views at every
   corner.
-* B0's views come from the B0 database of the same build (run b0-fc607cd,
-  stage b0_final); every read-back item passed for them as for A0.
-* Run views-cf9bcdb wrote and read back both levels' views again from the
-  databases rebuilt on commit cf9bcdb: every item passed with the figures
-  above (models within 0.5, 0.4 and 0.4 ps of the router's flat timing for
-  A0 and 0.6, 0.4 and 0.4 ps for B0), and both fault runs failed as they
-  must. The port timing table above was not taken again from those views.
+* B0's views come from the B0 database of run b0-f79fa1b (stage
+  b0_final); every read-back item passed for them as for A0. The fault runs
+  of the views check were not repeated on these views.
