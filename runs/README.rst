@@ -1062,6 +1062,26 @@ runs/signoff.csv holds the figures that the sign-off command's
      - -
      - -
      - -
+   * - ci-38b7494
+     - 38b7494 (every stage's hash with the hooks file)
+     - CI: 22 passed, 0 failed, about 2,300 s beside signoff-b0-f79fa1b; the flow's setup figure at its listed -31.8 ps
+     - -31.8 routed (listed)
+     - -
+     - +5.2
+     - -
+     - 0
+     - -
+     - -
+   * - signoff-b0-f79fa1b
+     - f79fa1b (b0_final of b0-f79fa1b)
+     - whole sign-off, -j 8 --record: SIGNOFF OPEN, 28 passed, setup at SS open (listed), 6,530 s; frozen 5 of 5, goals 8 of 8
+     - -51.0 SS (423 ends), +63.9 TT, +84.6 FF at 709.2 ps
+     - -7.465
+     - +6.5 SS, +7.4 TT, +1.3 FF
+     - -
+     - deck passed on 208 windows; router 0
+     - 121,033
+     - 17,251
 
 Records
 -------

@@ -224,7 +224,9 @@ partner, since its RTL reference still named array bits by every index.
 Commit 2c03b31 writes that reference with the synthesis names (``gatesyn
 ref --names slang``). On the database of a2-layout the proof then ended
 EQUIVALENT (run eq-f79fa1b, ``make equivalence``), and CI on a clean clone of
-2c03b31 (run ci-2c03b31) ended 22 passed, 0 failed.
+2c03b31 (run ci-2c03b31) ended 22 passed, 0 failed. Commit 2c40b0f adds the
+hooks file to every stage's input hash; CI on a clean clone of 38b7494 (run
+ci-38b7494) gave the same flow figures and 22 passed, 0 failed.
 
 Sign-off of A0
 --------------
@@ -313,3 +315,53 @@ Every round's netlist and b0_final were EQUIVALENT to the RTL, the scan
 flush passed 16 of 16 chains on b0_final, and no round left a router marker.
 The hand-off views of both levels were written again and read back (run
 views-f79fa1b, ``make views views-check`` for A0 and for b0_final).
+
+Sign-off of B0
+--------------
+
+Run signoff-b0-f79fa1b is the whole sign-off (``-j 8 --record``) of
+b0_final of run b0-f79fa1b, from a clone of commit f79fa1b. It ended
+SIGNOFF OPEN in 6,530 s, 28 checks passed, with setup at SS open and
+listed::
+
+    OPEN  slack        32 of 33 items passed, 3960 s
+            fail setup/func/SS: -0.05096 ns (at least 0), g_lane[0].u_lane.u_engine.u_product_x.partial[0][60]$_DFF_P_/QN to g_lane[0].u_lane.u_engine.x_level[16]$_DFF_P_/D; 423 of 42197 endpoints miss, by 7.465 ns in all
+    PASS  frozen       5 of 5 items passed, 1265 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF OPEN naics_b0 (not signed off): 28 passed; open: slack; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table:: B0 sign-off figures at 709.2 ps
+   :header-rows: 1
+
+   * - Figure
+     - signoff-b0-cf9bcdb
+     - signoff-b0-7acd7a5
+     - signoff-b0-f79fa1b
+   * - setup at SS (ps), ends missing
+     - -45.9, 637
+     - -69.6, 963
+     - -51.0, 423 (TNS -7.47 ns)
+   * - setup at TT, FF (ps)
+     - +48.7, +94.9
+     - +24.9, +43.8
+     - +63.9, +84.6
+   * - hold at SS, TT, FF (ps)
+     - +8.9, +7.5, +3.4
+     - +8.3, +6.2, +1.6
+     - +6.5, +7.4, +1.3
+   * - electrical, rtl
+     - 13 of 13, passed
+     - 11 of 13, failed
+     - 13 of 13, 7 of 7
+   * - changed, moved (sign-off's count)
+     - 3,647, 1,057
+     - 2,980, 738
+     - 3,593, 604
+   * - power at TT, worst IR drop
+     - 88.4 mW, 2.17%
+     - 88.5 mW, 2.10%
+     - 89.2 mW, 2.21%
+
+The worst ends are the lane's ``x_level`` sums, as at A0. B0 is 5.1 ps short
+of its figure before the latency mends and 18.6 ps better than at the last
+refreeze. Fast-corner hold is the smallest margin at +1.3 ps, in both modes.

@@ -48,23 +48,25 @@ naics_b0,bench_partial_close_latency_cycles,35
 naics_b0,bench_pilot_end_latency_cycles,36
 naics_b0,bench_pilot_position_latency_cycles,36
 naics_b0,bench_pilot_rate_re_per_kcycle,125
+naics_b0,bench_pilot_symbol_full_rate_latency_cycles,124
+naics_b0,bench_pilot_symbol_latency_cycles,35
 naics_b0,bench_re_per_kcycle,125
 naics_b0,bench_single_prb_nr_re_per_kcycle,125
 naics_b0,bench_single_prb_re_per_kcycle,125
 naics_b0,bench_single_symbol_pilot_re_per_kcycle,126
 naics_b0,bench_single_symbol_re_per_kcycle,126
-naics_b0,cell_area_um2,16696.7
-naics_b0,cells_changed,2980
+naics_b0,cell_area_um2,17250.9
+naics_b0,cells_changed,3593
 naics_b0,core_area_um2,97333.7
 naics_b0,die_area_um2,100124
 naics_b0,excepted_endpoints,422
 naics_b0,exceptions,16
-naics_b0,hold_slack_ns,0.001617
+naics_b0,hold_slack_ns,0.001347
 naics_b0,lane_re_per_kcycle,125
 naics_b0,max_delays_ns,2.1276
 naics_b0,period_ns,0.7092
-naics_b0,power_mw,88.4847
-naics_b0,setup_slack_ns,-0.069609
-naics_b0,synth_cells,86102
-naics_b0,timed_endpoints,80246
-naics_b0,wire_length_um,2.1057e+06
+naics_b0,power_mw,89.1664
+naics_b0,setup_slack_ns,-0.05096
+naics_b0,synth_cells,84753
+naics_b0,timed_endpoints,80244
+naics_b0,wire_length_um,2.10064e+06
