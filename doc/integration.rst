@@ -340,21 +340,21 @@ strap of its net beneath it (the nearest one, about 2 um away in x) along
 16 um, given as eleven source points 1.5 um apart.
 A bump map that feeds the block from other points changes the drop.
 
-.. list-table:: Power and static drop, runs signoff-cf9bcdb (A0) and signoff-b0-cf9bcdb (B0), databases rebuilt on commit cf9bcdb
+.. list-table:: Power and static drop, runs signoff-f79fa1b (A0) and signoff-b0-f79fa1b (B0)
    :header-rows: 1
 
    * - Figure
      - A0, at 740.7 ps
      - B0, at 709.2 ps
    * - power at TT on the workload
-     - 86.4 mW, of which 53.3 mW in the SRAMs (estimate), 6.8 mW in the clock network and 4.5 mW leakage
-     - 88.4 mW, of which 53.4 mW in the SRAMs (estimate), 7.1 mW in the clock network and 4.6 mW leakage
+     - 87.1 mW, of which 53.3 mW in the SRAMs (estimate), 6.9 mW in the clock network and 4.6 mW leakage
+     - 89.2 mW, of which 53.4 mW in the SRAMs (estimate), 7.2 mW in the clock network and 4.6 mW leakage
    * - worst static drop on ``VDD`` (limit 3%)
-     - 2.04% (14.3 mV)
-     - 2.17% (15.2 mV)
+     - 2.08% (14.6 mV)
+     - 2.21% (15.4 mV)
    * - worst static drop on ``VSS`` (limit 3%)
-     - 1.84% (12.9 mV)
-     - 1.94% (13.6 mV)
+     - 1.77% (12.4 mV)
+     - 1.87% (13.1 mV)
 
 The SRAMs' share of the power is an estimate, since their models are
 typical-only; the split comes from the power check's figures of the run,
