@@ -9,142 +9,127 @@ timing ECO rounds (B0).
 
 ![Placed layout: macros in north and south bands, the lane, estimator and decision cells in the middle band](doc/placed.png)
 
-The picture is the placed layout of the A0 database of commit `7acd7a5`
-(run ci-7acd7a5), made by `make picture`; [doc/routed.png](doc/routed.png)
-shows it routed.
+The picture is the placed layout of the A0 database of commit `f79fa1b`
+(run a2-layout; CI's builds of commits `f79fa1b`, `2c03b31` and `38b7494`
+gave the same flow figures), made by `make picture`;
+[doc/routed.png](doc/routed.png) shows it routed.
 
-Neither level is signed off. The RTL was frozen again at `1bc0779` with
-three latency mends (a lane keeps up with one PRB per symbol, pilots no
-longer wait for a sequence generator, a group whose last PRB position is
-absent closes at the next group's first RE), and every bench case of the
-latency requirement meets its bound (runs/latency_mends.rst). A0 is the
-database that CI's build of commit `7acd7a5` made from a clean clone (run
-ci-7acd7a5). Its whole sign-off run, signoff-7acd7a5, ended SIGNOFF FAIL:
-25 checks passed, among them DRC, LVS, IR drop, hold in both modes, the
-gate-level runs, the mutants and coverage; functional setup at SS is open
-at -38.4 ps (listed); the electrical check fails on two scan-out port
-buffers' slews (0.3305 and 0.3275 ns against 0.32 ns); and the rtl check
-fails on 446 registers whose next states depend on 2,402 registers that it
-pairs with none, while equivalence with the synthesized netlist and the
-equivalence checker's proof against the RTL pass. B0 was built by new ECO
-rounds on that database (run b0-7acd7a5), and its whole sign-off run,
-signoff-b0-7acd7a5, ended SIGNOFF FAIL with 26 checks passed, among them
-frozen, the change goals, power and IR at 709.2 ps, the same two failures,
-and setup at 709.2 ps open at -69.6 ps. Each miss stands in `signoff/pending` with its figure. Release
-1.0 (`v1.0`) was tagged on the RTL before the mends; no release is made
-from these databases. The runs are in [runs/README.rst](runs/README.rst).
+Neither level is signed off. The RTL was frozen again at `7df6f30`: a
+staged pilot now moves to the lane's pilot output as soon as the output is
+free, so a symbol of pilots no longer delays the next symbol's set-up, and
+four register arrays that only constant indexes reach are packed vectors,
+so that sign-off's rtl check pairs their registers (runs/pilot_staging.rst).
+A0 is the database of the flow of commit `f79fa1b`, whose router hooks let
+repair spend more area for time. Its whole sign-off run, signoff-f79fa1b,
+ended SIGNOFF OPEN: 27 checks passed, among them rtl, electrical, DRC,
+LVS, IR drop, hold in both modes, the gate-level runs, the mutants and
+coverage, and functional setup at SS is open at -24.1 ps (listed). B0 was
+built by new ECO rounds on that database (run b0-f79fa1b), and its whole
+sign-off run, signoff-b0-f79fa1b, ended SIGNOFF OPEN with 28 checks passed, among them frozen, the change goals, rtl, electrical, power and IR at 709.2 ps, and setup at 709.2 ps open at -51.0 ps (listed). Each miss stands in
+`signoff/pending` with its figure. Release 1.0 (`v1.0`) was tagged on the
+RTL before the latency mends; no release is made from these databases. The
+runs are in [runs/README.rst](runs/README.rst).
 
 ## Targets and results
 
-| Target | Specification | A0 (1.35 GHz), run signoff-7acd7a5 | B0 (1.41 GHz), run signoff-b0-7acd7a5 |
+| Target | Specification | A0 (1.35 GHz), run signoff-f79fa1b | B0 (1.41 GHz), run signoff-b0-f79fa1b |
 |---|---|---|---|
-| main clock | 740.7 ps (A0), 709.2 ps (B0) | setup -38.4 ps at SS (106 ends, TNS -0.781 ns, listed), +55.7 ps TT, +74.6 ps FF (functional); shift +5.32 ns at SS. The flow's own figure: -39.4 ps | setup -69.6 ps at SS after the ECO rounds (963 ends, TNS -16.18 ns, listed), +24.9 ps TT, +43.8 ps FF (functional); shift +5.33 ns at SS. The flow's figure: -71.1 ps |
-| hold | at least 0 at SS and FF | +9.2 ps SS, +7.0 ps TT, +2.0 ps FF (functional; shift FF +3.7 ps) | +8.3 ps SS, +6.2 ps TT, +1.6 ps FF (functional; shift FF +2.0 ps) |
-| ECO changes | at most 4% changed, 2% moved | - | 2,242 changed (1.94%), 738 moved (0.64%) of 115,347 instances (run b0-7acd7a5); sign-off's goals passed: 2,980 changed as it counts them, a resized and moved cell twice |
-| cells | about 88,000 | 86,102 synthesized (sign-off's size check counts 85,822), 115,315 placed and routed | 115,315 (no cell added) |
+| main clock | 740.7 ps (A0), 709.2 ps (B0) | setup -24.1 ps at SS (55 ends, TNS -0.343 ns, listed; -14.1 ps before the latency mends), +65.5 ps TT, +101.3 ps FF (functional); shift +5.31 ns at SS. The flow's own figure: -31.8 ps | setup -51.0 ps at SS after the ECO rounds (423 ends, TNS -7.47 ns, listed; -45.9 ps before the latency mends), +63.9 ps TT, +84.6 ps FF (functional); shift +5.34 ns at SS. The flow's figure: -56.3 ps |
+| hold | at least 0 at SS and FF | +12.2 ps SS, +9.4 ps TT, +4.0 ps FF (functional and shift) | +6.5 ps SS, +7.4 ps TT, +1.3 ps FF (functional and shift) |
+| ECO changes | at most 4% changed, 2% moved | - | 2,989 changed (2.47%), 604 moved (0.50%) of 121,065 instances after three rounds (run b0-f79fa1b); sign-off's goals passed: 3,593 changed as it counts them, a resized and moved cell twice |
+| cells | about 88,000 | 84,785 synthesized (sign-off's size check counts 84,553), 121,033 placed and routed | 121,033 (no cell added) |
 | lanes | 1 to 5 | 1 | 1 |
-| throughput per lane | at least 122 REs per 1,000 cycles | 125 with any number of PRBs in a symbol, in windows of every length and with pilots at any RE; with one PRB in one-symbol windows at the full rate 126, ending on a pilot at RE 11 or not (`+test=single_prb`); NR DMRS pilots in every RE of two PRBs 125 (`+test=pilot_wait`) | as A0 |
-| latency | at most 36 + k cycles | 35 + k (`+test=latency`); 36 + k for groups that end on a pilot RE (no margin; `+test=pilot_end`, `+test=pilot_wait`); one PRB per symbol at one RE per eight cycles 34 + k, 35 + k with a pilot at RE 11 (`+test=pacing`); a group whose last PRB position is absent 35 + k (`+test=partial_close`) | as A0 |
-| full-rate queueing bound | 124 + k cycles | 124 + k (`+test=full_rate`, no margin); 117 + k for one PRB per one-symbol window (`+test=pacing`) | as A0 |
+| throughput per lane | at least 122 REs per 1,000 cycles | 125 with any number of PRBs in a symbol, in windows of every length and with pilots at any RE in the bench's cases and a random-pattern probe (run probe-random-pilots); with one PRB in one-symbol windows at the full rate 126, ending on a pilot at RE 11 or not (`+test=single_prb`); NR DMRS pilots in every RE of two PRBs 125 (`+test=pilot_wait`) | as A0 |
+| latency | at most 36 + k cycles | 35 + k (`+test=latency`); 36 + k for groups that end on a pilot RE (no margin; `+test=pilot_end`, `+test=pilot_wait`); one PRB per symbol at one RE per eight cycles 34 + k, 35 + k with a pilot at RE 11 (`+test=pacing`) and 35 + k with a symbol of pilots before the window's last (`+test=pilot_symbol`); a group whose last PRB position is absent 35 + k (`+test=partial_close`) | as A0 |
+| full-rate queueing bound | 124 + k cycles | 124 + k (`+test=full_rate` and `+test=pilot_symbol_full_rate`, no margin); 117 + k for one PRB per one-symbol window (`+test=pacing`) | as A0 |
 | SRAMs | 32 | 32 | 32 |
-| SLVT share | at most 32% | 31.0% placed and routed | 31.0% |
-| outline | 1.6:1, die at most 100,124 um2 | die 399.600 x 250.560 um (1.595:1, 100,124 um2), starting utilization 62.1% | as A0 |
+| SLVT share | at most 32% | 29.2% placed and routed | 30.8% |
+| outline | 1.6:1, die at most 100,124 um2 | die 399.600 x 250.560 um (1.595:1, 100,124 um2), starting utilization 62.3% | as A0 |
 | signal layers | M1 to M7 | M1 to M7 | M1 to M7 |
 | router DRC | none | 0 markers | 0 markers in every round |
 | DRC deck | no rule beyond a stock block's | passed on 208 of 1,040 windows | passed on 208 of 1,040 windows |
-| power | no target (the workload's activity) | 86.6 mW at TT, 53.3 mW of it in the SRAMs (typical-only models) | 88.5 mW at TT at 709.2 ps, 53.4 mW of it in the SRAMs |
-| static IR drop | 3% per rail | 2.03% (14.2 mV) on the worse rail | 2.10% (14.7 mV) on the worse rail |
-| electrical | slew, capacitance, port buffers | failed, 11 of 13: scan_out_buffer_12 and _11 at 0.3305 and 0.3275 ns against 0.32 ns at SS (listed); every port buffered | failed, 11 of 13: the same two buffers at 0.329 and 0.3275 ns (listed) |
+| power | no target (the workload's activity) | 87.1 mW at TT, 53.3 mW of it in the SRAMs (typical-only models) | 89.2 mW at TT at 709.2 ps, 53.4 mW of it in the SRAMs |
+| static IR drop | 3% per rail | 2.08% (14.6 mV) on the worse rail | 2.21% (15.4 mV) on the worse rail |
+| electrical | slew, capacitance, port buffers | passed, 13 of 13; every port buffered | passed, 13 of 13 |
 | scan | 16 chains | 15 of 1,190 to 1,191 on clk, chain 15 of 884 on the serving domain; all 16 flushed | all 16 flushed on the B0 database |
-| coverage | 90% of lines and branches | 99.05% and 98.31% | 99.05% and 98.31% |
+| coverage | 90% of lines and branches | 99.04% and 98.30% | 99.04% and 98.30% |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 in control | 28 of 30, 19 of 20 in control |
 
 ## Closed and open
 
-Closed on commit `4d15863` (RTL of `1bc0779`, flow of `7acd7a5`):
+Closed on commit `38b7494` (RTL of `7df6f30`, flow of `f79fa1b`):
 
-- the latency misses: a lane keeps up with one PRB per symbol at one RE per
-  eight cycles in windows of every length (34 + k, 35 + k with pilots; the
-  full rate 117 + k), pilots meet 36 + k at every position, type and index
-  (`+test=pilot_wait`), symbols of pilots only keep 125 REs per 1,000
-  cycles, and a group whose last PRB position is absent closes at 35 + k
-  (`+test=partial_close`). Each of these runs fails on the RTL of
-  `be70595` (run bench-old-rtl) and passes here (runs/latency_mends.rst);
-- the specification's latency text, table of RE 0 waits and pipeline table
-  are one set of figures (design review P-2, P-4), and the architecture
-  change had the review of section "Review of the latency mends";
-- the placer no longer strings a wide net into a long buffer chain: nets of
-  128 loads or more are held through global placement (the refrozen RTL
-  placed at -869 ps without it, at +4.8 ps with it);
-- CI on a clean clone: 22 passed, 0 failed (run ci-a70f9e8).
-
-Closed on commit `8d26331`:
-
-- CI fails on a flow figure worse than its row in `signoff/pending`, on a
-  router marker of any reroute that reaches the final database, and on an
-  SLVT share over 32% of the final database; `make b0` holds each B0 round's
-  markers and the SLVT share of every B0 database. Each check failed on its
-  damaged inputs (ci-8d26331).
+- a symbol of pilots before a window's last, with one PRB per symbol: the
+  window's decision came at 39 + k and 128 + k (bounds 36 + k and
+  124 + k), because a pilot taken one cycle before the pilot output was
+  freed went through staging and kept the symbol's later pilots four cycles
+  late. `+test=pilot_symbol` and `+test=pilot_symbol_full_rate` fail so on
+  the RTL of `1bc0779` (run bench-staging-old) and read 35 + k and 124 + k
+  here; a random-pattern probe of 3,584 cases found none over its bound
+  (run probe-random-pilots). The change had the review of section "Review
+  of the pilot staging change" (S-1 to S-6);
+- sign-off's rtl check at both levels: synthesis names array bits as the
+  check's reading of the RTL does, and four constant-index arrays are packed
+  vectors, so every register is paired (signoff-f79fa1b: 7 of 7);
+- the electrical check: the shift stage sizes the 16 scan-out buffers to
+  BUFx4f (signoff-f79fa1b: 13 of 13);
+- the equivalence checker's reference names array bits as synthesis does,
+  and proves the routed netlists of both levels EQUIVALENT (ci-2c03b31,
+  b0-f79fa1b);
+- the interface and integration notes say that a serving row taken after a
+  PRB's RE 0 is accepted may still apply to that symbol;
+- every stage of the flow is redone when the hooks file changes, since
+  each stage reads the constraints and the wire values through it;
+- CI on a clean clone: 22 passed, 0 failed (runs ci-2c03b31 and
+  ci-38b7494).
 
 Open, each with its figure in `signoff/pending`:
 
-- A0 functional setup at SS: -38.4 ps on 106 ends (signoff-7acd7a5), on
-  quarter 0's interferer macro's reads into the estimator's `row_channel`
-  registers (the tree stage aims each SRAM's clock gate at a placement
-  estimate of the flops' clock arrival, so the macro is clocked after the
-  capturing flip-flops, run macro-clock) and the lane's `x_level` sums.
-  The flow's own figure is -39.4 ps (-23.5 ps on the RTL before the
-  mends). Routed repair, cell swaps after it, useful skew (run x10),
-  synthesis at 709.2 and 715 ps, and aiming the macro gates at the
-  extracted arrival (run mc1) have not closed it; the stage slacks around
-  the lane's product unit (run stage-slack) show that one more register
-  stage in the lane's arithmetic is needed, an RTL change not made;
-- B0 at 709.2 ps: -69.6 ps at SS on 963 ends (signoff-b0-7acd7a5), -71.1 ps
-  in the flow, after one round that changed 1.94% of the instances and
-  moved 0.64% and two that gained nothing; SLVT is at its cap, and sizing
-  under the frozen tree does not recover ends that already miss at
-  740.7 ps;
-- the electrical check at both levels: scan_out_buffer_12 and
-  scan_out_buffer_11 drive their port nets at 0.3305 and 0.3275 ns (0.329
-  at B0) against 0.32 ns at SS; the shift stage's repair leaves them within
-  the limit by the flow's extraction. Resizing the 16 scan-out buffers to
-  BUFx4f after that repair cleared the check in run slew-x1 (setup and
-  hold unchanged); it waits for the next layout and sign-off of both
-  levels;
-- sign-off's rtl check at both levels: 446 of 16,396 registers differ
-  through 2,402 registers, all parts of multi-dimensional arrays, that it
-  pairs with none. The same check passed on the RTL before the mends on
-  this machine (run rtl-old-e82800f), and the equivalence checker proves
-  every netlist of both levels equal to the RTL; the cause is not found;
+- A0 functional setup at SS: -24.1 ps on 55 ends (signoff-f79fa1b), the
+  flow's figure -31.8 ps, against -14.1 ps before the latency mends. The
+  worst ends are the lane's `x_level` sums behind `u_product_x`'s partial
+  products, whose launching flip-flops the product unit's gated clock branch
+  clocks about 57 ps after the capturing ones. Four changes to the tree
+  stage read worse (runs e1-layout, n1-layout, x1-layout, a1-layout); a
+  larger area price for repair (run a2-layout) is the flow signed off. The
+  lane's arithmetic would need another register stage, and the bench's
+  groups that end on a pilot at RE 11 meet the latency bound with no margin
+  for it;
+- B0 at 709.2 ps: -51.0 ps at SS on 423 ends (signoff-b0-f79fa1b), -56.3 ps in the flow, after three rounds that changed 2.47% of the instances and moved 0.50% (run b0-f79fa1b), against -45.9 ps before the latency mends; the worst ends are the same lane ends that miss at 740.7 ps, whose late gated clock branch the frozen tree keeps;
 - no `--release` run: neither level passes. Release 1.0 (`v1.0`) stands on
-  the RTL before the mends.
+  the RTL before the latency mends.
 
-Weaknesses found and not yet closed: the burst case of design review P-1
-(a burst that empties the token count, then a group at one RE per eight
-cycles in phase with the token ticks) has no bench run; no run holds
-`dec_tready` low with one PRB per symbol (D-1); the 19-cycle RE 0 wait of
-the specification's table (D-4) was not run; the latency bound and the
-full-rate bound are met with no margin in the pilot-at-RE-11 and
-`+test=full_rate` cases; the estimator's `land` branches
-are not reached and not shown unreachable. The flow's setup figure swings
-by tens of ps between draws of the same flow (runs x8, x9, x11, mc1), mostly
-on long macro reads. L-4 (the reading of "without contention") is not
-confirmed by the requirements' owner. The placement region for the serving
-port registers is wider than the centre gap it is meant to hold. No
-simulation watches the SRAM clocks while `scan_en` is high (design review
-F-4). Three mutants survive (signoff-7acd7a5): `setup_state[0]` stuck at 0 in
-the lane's `setup_state == SETUP_BUILD`, which matches only the unused
-state 5 besides BUILD, since the set-up states run from 0 to 4 (thought
+Weaknesses found and not yet closed: after a stretch at the full rate, a
+stream at exactly one RE per eight cycles keeps the queue that the stretch
+left, and one-PRB windows then stay at up to 119 + k, within the full-rate
+bound but over 36 + k, until the stream slows (design review P-1 and S-2;
+run probe-tokens, a scratch probe that CI does not run); no run
+holds `dec_tready` low with one PRB per symbol (D-1); the 19-cycle RE 0
+wait of the specification's table (D-4) was not run; the latency bound and
+the full-rate bound are met with no margin in the pilot-at-RE-11,
+`+test=full_rate` and `+test=pilot_symbol_full_rate` cases; the
+estimator's `land` branches are not reached and not shown unreachable. The
+flow's setup figure moves by tens of ps with the netlist's synthesis: the
+same flow read -43.1 ps on the netlist of `94c5e3f` and -48.5 ps after its
+routed repair on that of `7df6f30` (runs e0-layout, n3-layout). L-4 (the
+reading of "without contention") is not confirmed by the requirements'
+owner. The placement region for the serving port registers is wider than
+the centre gap it is meant to hold. No simulation watches the SRAM clocks
+while `scan_en` is high (design review F-4). Three mutants survive
+(signoff-f79fa1b): `setup_state[0]` stuck at 0 in the lane's
+`setup_state == SETUP_BUILD`, which matches only the unused state 5
+besides BUILD, since the set-up states run from 0 to 4 (thought
 equivalent, not proved); one low bit of a rank-two residual inverted, which
 moves a metric by under a hundredth of its last bit; and `~last_symbol`
 stuck at 0 in the ingress's take, which leaves the take to the close
 queue's space term, since with 9 credits at one lane the 8-entry queue
 holds at most 7 entries (reasoned, not proved). The hand-off views were
-written again from both databases and read back (run views-7acd7a5), but
+written again from both databases and read back (run views-f79fa1b), but
 the integration notes' port-timing, power and IR figures still come from
-the database of `cf9bcdb`. `make signoff` itself runs its steps one
-after another, about five hours by the sum of these runs' steps on this machine; the release figures came
-from the same steps run beside each other.
+the database of `cf9bcdb`. No ECO script or patch of an earlier layout is
+left in the tree. `make signoff` itself runs its steps one after another,
+about five hours by the sum of these runs' steps on this machine; the
+figures here came from the same steps run beside each other.
 
 ## The project's own checks
 
@@ -172,10 +157,9 @@ setup, hold and router figures, each failing when worse than its row in `signoff
 and sign-off's placement checks on the placed design (beside the rest of the
 flow), then, beside each other, the equivalence of the routed netlist with
 the RTL, the floorplan, scan and bump-source checks and their fault runs. It
-ends with a count line; the CI run of commit `a70f9e8` (ci-a70f9e8) took
-about 2,500 s beside the A0 sign-off and the B0 rounds and ended "22
-passed, 0 failed", with the flow's setup figure as the one listed miss, at
-its listed -39.4 ps. CI takes B0 nowhere: the B0 rounds, their sign-off and the views are
+ends with a count line; the CI run of commit `38b7494` (ci-38b7494) took
+about 2,300 s beside the B0 sign-off and ended "22 passed, 0 failed", with
+the flow's setup figure as the one listed miss, at its listed -31.8 ps. CI takes B0 nowhere: the B0 rounds, their sign-off and the views are
 left to `make signoff` and `make views`.
 
 `make signoff` rebuilds A0 from the committed files, runs the project's
@@ -203,5 +187,5 @@ and equivalence tools and their versions are named in
 | `tools/` | the tools' command lines, the synthesis script, the router's hooks and the equivalence job |
 | `signoff/` | the sign-off configurations of A0 and B0, the locked limits, the bump sources and the open items |
 | `scripts/` | CI and the project's own checks |
-| `doc/` | specification, interface, integration notes, design review and sign-off excerpts |
-| `runs/` | the table of runs, their records and the sign-off figures |
+| `doc/` | specification, interface, integration notes, design review and the layout pictures |
+| `runs/` | the table of runs, their records with sign-off excerpts, and the sign-off figures |
