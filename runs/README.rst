@@ -893,7 +893,7 @@ runs/signoff.csv holds the figures that the sign-off command's
      - -
      - -
    * - rtl-n1
-     - 94c5e3f with read_rtl -arrays bits, the database after scan insertion
+     - 94c5e3f with array bits named as the check names them (586d95d), the database after scan insertion
      - rtl check alone: 286 registers differ through 146 and 120 unpaired registers of four constant-index arrays
      - -
      - -
@@ -903,7 +903,7 @@ runs/signoff.csv holds the figures that the sign-off command's
      - -
      - -
    * - rtl-n3
-     - 7df6f30 with read_rtl -arrays bits, the database after scan insertion
+     - 7df6f30 with those names, the database after scan insertion
      - rtl check alone: every register paired, 17,195 of 18,805 proved, the rest without a difference in 64 random runs; failed only on its now empty pending row
      - -
      - -
@@ -933,7 +933,7 @@ runs/signoff.csv holds the figures that the sign-off command's
      - 119,595
      - -
    * - n1-layout
-     - 94c5e3f with -arrays bits, repair_clock_tree after the tree
+     - 94c5e3f with those names, the router's own tree repair after the tree
      - tree (stopped)
      - -106.6 tree
      - -

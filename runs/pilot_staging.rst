@@ -94,8 +94,8 @@ run of the check alone with ``patience = 8`` in a scratch copy of the
 configuration (run rtl-p8) ended the same way, so the time limit was not
 the fault to mend.
 
-Synthesis now names array bits as the check's reading does (``read_rtl
--arrays bits``, commit 586d95d). On the placed database of that netlist the
+Synthesis now names array bits as the check's reading does (commit 586d95d;
+tools/README.rst gives the setting). On the placed database of that netlist the
 check (run rtl-n1, ``--only rtl`` with the layout variable set to the
 database after scan insertion) still left 146 registers of the RTL and 120
 of the netlist unpaired, all in arrays that only constant indexes reach,
@@ -116,7 +116,7 @@ Layout of the refrozen RTL
 Each run below is the whole flow (``make flow``, four threads) in a scratch
 copy. Runs e0-layout and e1-layout use the netlist of commit 94c5e3f, runs
 n1-layout, x1-layout and x2-layout that of the same RTL synthesized with
-``-arrays bits``, and runs n3-layout, a1-layout and a2-layout the netlist of
+those array names, and runs n3-layout, a1-layout and a2-layout the netlist of
 commit 7df6f30. The figures are the flow's worst setup
 slack at SS, 740.7 ps, at each stage (ps); a dash marks a run stopped there.
 
@@ -149,7 +149,7 @@ slack at SS, 740.7 ps, at each stage (ps); a dash marks a run stopped there.
      - -50.1
      - -50.1
    * - n1-layout
-     - the tree evened out after it is built (``repair_clock_tree``)
+     - the tree evened out after it is built, with the router's own command
      - -44.5
      - -106.6
      - -
@@ -189,8 +189,8 @@ slack at SS, 740.7 ps, at each stage (ps); a dash marks a run stopped there.
      - -77.6 (cell swaps)
      - -
    * - a2-layout
-     - repair's area price for time at 20 (``set_opt_config
-       -area_per_period``, the router's own setting)
+     - repair's price of area for time at 20, the router's own setting
+       (tools/README.rst)
      - -4.1
      - -38.2
      - -43.4
@@ -221,8 +221,7 @@ database as a2-layout (the flow's setup figure -31.8 ps, its listed miss) and
 ended 21 passed, 1 failed: the equivalence checker's proof of the routed
 netlist against the RTL ended INCONCLUSIVE, with 5,437 registers without a
 partner, since its RTL reference still named array bits by every index.
-Commit 2c03b31 writes that reference with the synthesis names (``gatesyn
-ref --names slang``). On the database of a2-layout the proof then ended
+Commit 2c03b31 writes that reference with the synthesis names. On the database of a2-layout the proof then ended
 EQUIVALENT (run eq-f79fa1b, ``make equivalence``), and CI on a clean clone of
 2c03b31 (run ci-2c03b31) ended 22 passed, 0 failed. Commit 2c40b0f adds the
 hooks file to every stage's input hash; CI on a clean clone of 38b7494 (run
