@@ -7,8 +7,8 @@ WNS and TNS are setup slack at the slow corner against the A0 period of
 740.7 ps unless the row says otherwise. A dash means that the stage did not
 give the figure. The records below the table give cause and fix.
 runs/signoff.csv holds the figures that the sign-off command's
-``--record`` wrote: A0's (rows ``naics``) from run signoff-7acd7a5, B0's
-(rows ``naics_b0``) from run signoff-b0-7acd7a5.
+``--record`` wrote: A0's (rows ``naics``) from run signoff-f79fa1b, B0's
+(rows ``naics_b0``) from run signoff-b0-f79fa1b.
 
 .. list-table::
    :header-rows: 1
@@ -852,6 +852,236 @@ runs/signoff.csv holds the figures that the sign-off command's
      - 0
      - 115,315
      - -
+   * - bench-staging-old
+     - 1bc0779's RTL with the bench of 5ce683f
+     - bench runs pilot_symbol and pilot_symbol_full_rate: both failed, 39 + k (bound 36 + k) and 128 + k (bound 124 + k), 10 of 10 cases over each
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - bench-staging
+     - 5ce683f
+     - the same two runs: 35 + k and 124 + k, 0 of 10 over; the bench's 12 runs passed (also on 7df6f30)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - probe-random-pilots
+     - 5ce683f, scratch bench with random pilot flags and ports
+     - 3,584 cases (windows of 1 to 14 symbols, four densities, four offer gaps, four seeds, both clocks), none over its bound, worst 36 + k and 124 + k; 2 of 896 over (127 + k) on 1bc0779's RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - rtl-p8
+     - b4c9ba7's database (signoff-7acd7a5) with patience = 8 in a scratch configuration
+     - sign-off's rtl check alone: failed as before, 446 registers through 2,402 unpaired
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - rtl-n1
+     - 94c5e3f with array bits named as the check names them (586d95d), the database after scan insertion
+     - rtl check alone: 286 registers differ through 146 and 120 unpaired registers of four constant-index arrays
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - rtl-n3
+     - 7df6f30 with those names, the database after scan insertion
+     - rtl check alone: every register paired, 17,195 of 18,805 proved, the rest without a difference in 64 random runs; failed only on its now empty pending row
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - e0-layout
+     - 94c5e3f
+     - final
+     - -43.1 routed
+     - -
+     - +5.1
+     - -
+     - 0
+     - 117,432
+     - -
+   * - e1-layout
+     - 94c5e3f, interferer SRAM gates a tree level earlier
+     - final
+     - -50.1 routed
+     - -
+     - +5.0
+     - -
+     - -
+     - 119,595
+     - -
+   * - n1-layout
+     - 94c5e3f with those names, the router's own tree repair after the tree
+     - tree (stopped)
+     - -106.6 tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - x1-layout
+     - as n1-layout with a tree skew bound of 25 ps instead
+     - global route (stopped)
+     - -157.0 global route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - x2-layout
+     - x1-layout and the interferer gates of e1-layout
+     - global route (stopped)
+     - -81.5 global route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - n3-layout
+     - 7df6f30
+     - routed repair (stopped)
+     - -48.5 routed
+     - -
+     - +4.2
+     - -
+     - -
+     - 117,518
+     - -
+   * - a1-layout
+     - 7df6f30, product units' clock gates a tree level earlier
+     - routed repair (stopped)
+     - -77.6 routed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - a2-layout
+     - 7df6f30 with the area price of 3580801 (the flow of f79fa1b)
+     - final
+     - -31.8 routed
+     - -0.917
+     - +5.2
+     - -
+     - 0
+     - 121,033
+     - -
+   * - probe-tokens
+     - 7df6f30, scratch bench
+     - one to eight full-rate one-symbol windows, then twelve at one RE per eight cycles: 71 to 119 + k, steady; at one per nine back to 35 + k within seven windows
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ci-f79fa1b
+     - f79fa1b
+     - CI: 21 passed, 1 failed (the equivalence checker INCONCLUSIVE, its reference with the old array names); the flow as a2-layout, -31.8 ps
+     - -31.8 routed (listed)
+     - -
+     - +5.2
+     - -
+     - 0
+     - 121,033
+     - -
+   * - eq-f79fa1b
+     - a2-layout's database with the equivalence reference of 2c03b31
+     - make equivalence: EQUIVALENT
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ci-2c03b31
+     - 2c03b31
+     - CI: 22 passed, 0 failed, about 1,800 s beside signoff-f79fa1b; the flow's setup figure at its listed -31.8 ps
+     - -31.8 routed (listed)
+     - -
+     - +5.2
+     - -
+     - 0
+     - 121,033
+     - -
+   * - signoff-f79fa1b
+     - f79fa1b (a2-layout's database)
+     - whole sign-off, -j 8 --record: SIGNOFF OPEN, 27 passed, setup at SS open (listed), 6,535 s
+     - -24.1 SS (55 ends), +65.5 TT, +101.3 FF
+     - -0.343
+     - +12.2 SS, +9.4 TT, +4.0 FF
+     - -
+     - deck passed on 208 windows; router 0
+     - 121,033
+     - 17,211
+   * - b0-f79fa1b
+     - f79fa1b, equivalence with the reference of 2c03b31
+     - three rounds: changed 2,572 / 2,860 / 2,989 (2.47%), moved 403 / 541 / 604 (0.50%) in total; every netlist EQUIVALENT; scan flush 16 of 16
+     - -56.3 at 709.2 ps (flow)
+     - -10.71
+     - +5.0
+     - -
+     - 0 in every round
+     - 121,033
+     - -
+   * - views-f79fa1b
+     - a2-layout's database and b0-f79fa1b's b0_final
+     - make views views-check for both levels: every item passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - ci-38b7494
+     - 38b7494 (every stage's hash with the hooks file)
+     - CI: 22 passed, 0 failed, about 2,300 s beside signoff-b0-f79fa1b; the flow's setup figure at its listed -31.8 ps
+     - -31.8 routed (listed)
+     - -
+     - +5.2
+     - -
+     - 0
+     - -
+     - -
+   * - signoff-b0-f79fa1b
+     - f79fa1b (b0_final of b0-f79fa1b)
+     - whole sign-off, -j 8 --record: SIGNOFF OPEN, 28 passed, setup at SS open (listed), 6,530 s; frozen 5 of 5, goals 8 of 8
+     - -51.0 SS (423 ends), +63.9 TT, +84.6 FF at 709.2 ps
+     - -7.465
+     - +6.5 SS, +7.4 TT, +1.3 FF
+     - -
+     - deck passed on 208 windows; router 0
+     - 121,033
+     - 17,251
 
 Records
 -------
@@ -877,3 +1107,4 @@ Records
    signoff_straps
    signoff_release
    latency_mends
+   pilot_staging
