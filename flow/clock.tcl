@@ -13,7 +13,7 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # hung on the register tree once it is built. The gates drive up to 84 um of
 # wire to a north macro's pin, so they take the strongest gate of the kit.
 set macro_clocks {}
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 foreach inst [$block getInsts] {
   if {![$inst isBlock]} {
     continue
@@ -33,14 +33,30 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 
+# register clock gates in SLVT, as the tree's buffers
+set register_gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+set swapped_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx2_ASAP7_75t_R"} {
+    $inst swapMaster $register_gate_master
+    incr swapped_gates
+  }
+}
+puts "clock gates: $swapped_gates in SLVT"
+
 # tree
-# LVT buffers for a short insertion delay. The lanes' clock gates get trees
-# of their own below them, balanced against the free-running branches, and
-# the serving flops behind the test clock mux are balanced on clk's tree, as
-# they shift on it; srv_clk reaches the mux by a short tree of its own.
+# SLVT buffers for a short insertion delay. The 5% derate on the branches
+# that two registers do not share, and the spread between branches, grow
+# with it: with LVT buffers and RVT gates the latency ran from 288 to 324 ps
+# and the lane's worst paths lost up to 47 ps to skew, in SLVT from 262 to
+# 281 ps. The tree's cells count against the SLVT cap. The lanes' clock
+# gates get trees of their own below them, balanced against the
+# free-running branches, and the serving flops behind the test clock mux are
+# balanced on clk's tree, as they shift on it; srv_clk reaches the mux by a
+# short tree of its own.
 clock_tree_synthesis \
-  -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -sink_clustering_enable \
   -balance_levels \
   -repair_clock_nets
@@ -215,6 +231,79 @@ foreach entry $macro_gates {
   puts [format "skew: %s write %.1f ps, read %.1f ps, one buffer" $macro $write $read]
 }
 puts "skew: $skewed macros clocked later"
+detailed_placement
+estimate_parasitics -placement
+
+# useful skew at the register clock gates
+# Where the paths into a gate's registers, or its enable, miss and those out
+# of its registers have over 30 ps more slack, one buffer in front of the
+# gate clocks them about 20 ps later. The worst such gates hold the lane's
+# x_level sums and the decision output's entries, whose launching registers
+# sit behind gates that the tree clocks later. The gap is smaller than the
+# macros' since both sides are register paths, which the estimates here
+# foretell better than the macros' long read wires.
+proc gate_registers {gate} {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $master]} {
+        lappend registers $inst
+      } elseif {[regexp {^BUF} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $registers
+}
+set gate_skews {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [$gate isDoNotTouch]} {
+    continue
+  }
+  set registers [gate_registers $gate]
+  if {[llength $registers] == 0} {
+    continue
+  }
+  set data_pins [list [sta::db_to_sta_pin [$gate findITerm ENA]]]
+  set clock_pins {}
+  foreach register $registers {
+    lappend data_pins [sta::db_to_sta_pin [$register findITerm D]]
+    lappend clock_pins [sta::db_to_sta_pin [$register findITerm CLK]]
+  }
+  set into [worst_slack [find_timing_paths -to $data_pins -path_delay max -group_path_count 1]]
+  set out [worst_slack [find_timing_paths -from $clock_pins -path_delay max -group_path_count 1]]
+  if {$into < 0.0 && $out - $into > 30.0} {
+    lappend gate_skews [list $gate $into $out [llength $registers]]
+  }
+}
+set gate_skewed 0
+foreach entry $gate_skews {
+  lassign $entry gate into out count
+  set clock_pin [$gate findITerm CLK]
+  set buffer [odb::dbInst_create $block $delay_master "gate_clock_delay_$gate_skewed"]
+  set net [odb::dbNet_create $block "gate_clock_delayed_$gate_skewed"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$clock_pin getNet]
+  $clock_pin disconnect
+  $clock_pin connect $net
+  [$buffer findITerm Y] connect $net
+  lassign [$gate getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  $gate setDoNotTouch 1
+  incr gate_skewed
+  puts [format "skew: %s into %.1f ps, out %.1f ps, %d registers, one buffer" [$gate getName] $into $out $count]
+}
+puts "skew: $gate_skewed register clock gates clocked later"
 detailed_placement
 estimate_parasitics -placement
 set macro_arrivals [lmap entry $macro_gates {arrival [lindex $entry 1]}]

@@ -198,6 +198,11 @@ proc slvt_cells {} {
     if {$vt ne "SL"} {
       continue
     }
+    # the tree's cells stay, since a swap would unbalance it
+    if {[regexp {^(clkbuf|clkload|macro_clock|gate_clock)} [get_name $inst]] || [string match ICG* $cell]} {
+      lappend slvt [list $inst $stem -1e30]
+      continue
+    }
     set worst 1e30
     foreach pin [get_pins -of_objects $inst] {
       set slack [get_property $pin slack_max]
