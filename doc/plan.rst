@@ -797,6 +797,20 @@ free-running clock. ``srv_clk`` has its own tree. In shift mode the test clock
 multiplexer clocks the serving domain from ``clk``, so all chains shift on one
 clock.
 
+The tree of ``clk`` is built of SLVT buffers, and every clock gate is an
+SLVT cell. The 5% derate falls on the part of the tree that a launching
+and a capturing register do not share, so it grows with the insertion
+delay, as does the spread between branches. With LVT buffers and RVT gates
+the tree ran from 288 to 324 ps and the lane's worst paths lost up to
+47 ps to skew; in SLVT it runs from 262 to 281 ps. The tree's cells count
+against the SLVT limit and are never swapped back. After the tree, a
+register clock gate whose registers' inputs (or its own enable) miss
+setup, while their outputs have over 30 ps more slack, gets one buffer in
+front of its clock pin, which clocks its registers about 20 ps later. The
+lane's ``x_level`` sums and the decision output's entries are such cases,
+since their launching registers sit behind gates that the tree clocks
+later.
+
 Each SRAM is clocked through a clock gate of its own, enabled by the macro's
 chip enable and not ``scan_en``, so the macro sees a clock edge only in
 cycles that access it. The gate latches its enable while ``clk`` is low. The

@@ -20,20 +20,20 @@ naics,bench_single_prb_nr_re_per_kcycle,125
 naics,bench_single_prb_re_per_kcycle,125
 naics,bench_single_symbol_pilot_re_per_kcycle,126
 naics,bench_single_symbol_re_per_kcycle,126
-naics,cell_area_um2,17210.6
+naics,cell_area_um2,16990.9
 naics,core_area_um2,97333.7
 naics,die_area_um2,100124
 naics,excepted_endpoints,422
 naics,exceptions,16
-naics,hold_slack_ns,0.004029
+naics,hold_slack_ns,0.003747
 naics,lane_re_per_kcycle,125
 naics,max_delays_ns,2.2221
 naics,period_ns,0.7407
-naics,power_mw,87.1424
-naics,setup_slack_ns,-0.024124
+naics,power_mw,86.9349
+naics,setup_slack_ns,-0.011608
 naics,synth_cells,84753
 naics,timed_endpoints,80244
-naics,wire_length_um,2.09864e+06
+naics,wire_length_um,2.08673e+06
 naics_b0,bench_dmrs_end_latency_cycles,36
 naics_b0,bench_full_rate_latency_cycles,124
 naics_b0,bench_lanes,1
