@@ -7,8 +7,8 @@ WNS and TNS are setup slack at the slow corner against the A0 period of
 740.7 ps unless the row says otherwise. A dash means that the stage did not
 give the figure. The records below the table give cause and fix.
 runs/signoff.csv holds the figures that the sign-off command's
-``--record`` wrote: A0's (rows ``naics``) from run signoff-f79fa1b, B0's
-(rows ``naics_b0``) from run signoff-b0-f79fa1b.
+``--record`` wrote: A0's (rows ``naics``) from run signoff-78bc2c6, B0's
+(rows ``naics_b0``) from run signoff-b0-e95891b.
 
 .. list-table::
    :header-rows: 1
@@ -1082,6 +1082,136 @@ runs/signoff.csv holds the figures that the sign-off command's
      - deck passed on 208 windows; router 0
      - 121,033
      - 17,251
+   * - t1-layout
+     - a3e2b7d, clock tree buffers and clock gates in SLVT
+     - final
+     - -32.6 routed
+     - -0.666
+     - +5.1
+     - -
+     - 0
+     - 117,926
+     - -
+   * - t2-layout
+     - a3e2b7d, 35 ps of useful skew asked of the tree builder
+     - tree (stopped): the builder declined the skew and built a2-layout's tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - t3-layout
+     - t1-layout with the useful skew of t2-layout
+     - tree (stopped): declined again, the same tree as t1-layout
+     - -38.4 tree
+     - -3.975
+     - +6.1
+     - -
+     - -
+     - 114,761
+     - -
+   * - t4-layout
+     - a3e2b7d, one buffer ahead of each register clock gate whose inputs trail its outputs by over 45 ps (25 gates)
+     - final
+     - -28.9 routed
+     - -0.429
+     - +5.0
+     - -
+     - 0
+     - 123,217
+     - -
+   * - so-t4
+     - t4-layout's database, ``--only timing``
+     - timing: setup at SS open, the other 32 items passed
+     - -20.1 SS (16 ends)
+     - -0.122
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - t5-layout
+     - t1-layout and t4-layout together (13 gates)
+     - final
+     - -24.7 routed
+     - -0.497
+     - +5.3
+     - -
+     - 0
+     - 117,844
+     - -
+   * - t6-layout
+     - t5-layout with a gap of 30 ps (17 gates), the flow of 78bc2c6
+     - final
+     - -15.7 routed
+     - -0.065
+     - +5.2
+     - -
+     - 0
+     - 119,606
+     - -
+   * - signoff-78bc2c6
+     - 78bc2c6 (t6-layout's database)
+     - whole sign-off, -j 7 --record: SIGNOFF FAIL, 25 passed; drc and lvs could not run (no GDS, the trial's merge having been stopped), setup at SS open (listed)
+     - -11.6 SS (6 ends), +77.5 TT, +116.1 FF
+     - -0.041
+     - +17.2 SS, +9.7 TT, +3.7 FF
+     - -
+     - router 0
+     - 119,606
+     - 16,991
+   * - so-a0-drc2
+     - t6-layout's database, its GDS merged again from the same DEF
+     - ``--only drc,lvs``, -j 10: SIGNOFF PARTIAL, drc 3 of 3 and lvs 7 of 7 passed, 1,350 s
+     - -
+     - -
+     - -
+     - -
+     - deck passed on 208 windows
+     - -
+     - -
+   * - b0-t6
+     - b0 rounds of a3e2b7d (SLVT cap 31%) on t6-layout's database
+     - two rounds kept, the third gained nothing
+     - -47.2 at 709.2 ps
+     - -3.89
+     - +4.4 FF
+     - -
+     - 0
+     - 119,606
+     - -
+   * - b0-t6b
+     - b0 rounds of e95891b (SLVT up to 32%) on t6-layout's database; b0-equivalence and the scan flush
+     - one round kept, the second gained nothing; every netlist EQUIVALENT, 16 of 16 chains flushed
+     - -46.5 at 709.2 ps
+     - -3.70
+     - +4.7 FF
+     - -
+     - 0
+     - 119,606
+     - -
+   * - ci-4e8d01c
+     - 4e8d01c (the flow of 78bc2c6, the pending rows of t6-layout)
+     - CI: 22 passed, 0 failed, about 2,300 s beside signoff-b0-e95891b; the routed DEF byte for byte that of t6-layout
+     - -15.7 routed (listed)
+     - -0.065
+     - +5.2
+     - -
+     - 0
+     - 119,606
+     - -
+   * - signoff-b0-e95891b
+     - e95891b (b0_final of b0-t6b)
+     - whole sign-off, -j 7 --record: SIGNOFF OPEN, 28 passed, setup at SS open (listed), 5,290 s; frozen 5 of 5, goals 8 of 8 (2,356 changed, 281 moved)
+     - -42.3 SS (173 ends), +63.2 TT, +100.1 FF at 709.2 ps
+     - -1.642
+     - +10.1 SS, +7.8 TT, +0.0 FF
+     - -
+     - deck passed on 208 windows; router 0
+     - 119,606
+     - -
 
 Records
 -------
@@ -1108,3 +1238,4 @@ Records
    signoff_release
    latency_mends
    pilot_staging
+   clock_skew

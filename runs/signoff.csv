@@ -55,18 +55,18 @@ naics_b0,bench_single_prb_nr_re_per_kcycle,125
 naics_b0,bench_single_prb_re_per_kcycle,125
 naics_b0,bench_single_symbol_pilot_re_per_kcycle,126
 naics_b0,bench_single_symbol_re_per_kcycle,126
-naics_b0,cell_area_um2,17250.9
-naics_b0,cells_changed,3593
+naics_b0,cell_area_um2,17009.9
+naics_b0,cells_changed,2356
 naics_b0,core_area_um2,97333.7
 naics_b0,die_area_um2,100124
 naics_b0,excepted_endpoints,422
 naics_b0,exceptions,16
-naics_b0,hold_slack_ns,0.001347
+naics_b0,hold_slack_ns,1.9e-05
 naics_b0,lane_re_per_kcycle,125
 naics_b0,max_delays_ns,2.1276
 naics_b0,period_ns,0.7092
-naics_b0,power_mw,89.1664
-naics_b0,setup_slack_ns,-0.05096
+naics_b0,power_mw,88.8169
+naics_b0,setup_slack_ns,-0.042337
 naics_b0,synth_cells,84753
 naics_b0,timed_endpoints,80244
-naics_b0,wire_length_um,2.10064e+06
+naics_b0,wire_length_um,2.08777e+06
