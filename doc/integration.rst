@@ -340,21 +340,21 @@ strap of its net beneath it (the nearest one, about 2 um away in x) along
 16 um, given as eleven source points 1.5 um apart.
 A bump map that feeds the block from other points changes the drop.
 
-.. list-table:: Power and static drop, runs signoff-f79fa1b (A0) and signoff-b0-f79fa1b (B0)
+.. list-table:: Power and static drop, runs signoff-78bc2c6 (A0) and signoff-b0-e95891b (B0)
    :header-rows: 1
 
    * - Figure
      - A0, at 740.7 ps
      - B0, at 709.2 ps
    * - power at TT on the workload
-     - 87.1 mW, of which 53.3 mW in the SRAMs (estimate), 6.9 mW in the clock network and 4.6 mW leakage
-     - 89.2 mW, of which 53.4 mW in the SRAMs (estimate), 7.2 mW in the clock network and 4.6 mW leakage
+     - 86.9 mW, of which 53.3 mW in the SRAMs (estimate), 7.0 mW in the clock network and 4.6 mW leakage
+     - 88.8 mW, of which 53.4 mW in the SRAMs (estimate), 7.3 mW in the clock network and 4.6 mW leakage
    * - worst static drop on ``VDD`` (limit 3%)
-     - 2.08% (14.6 mV)
-     - 2.21% (15.4 mV)
+     - 2.20% (15.4 mV)
+     - 2.33% (16.3 mV)
    * - worst static drop on ``VSS`` (limit 3%)
-     - 1.77% (12.4 mV)
-     - 1.87% (13.1 mV)
+     - 1.75% (12.2 mV)
+     - 1.83% (12.8 mV)
 
 The SRAMs' share of the power is an estimate, since their models are
 typical-only; the split comes from the power check's figures of the run,
