@@ -4,11 +4,11 @@ Clock tree in SLVT and skew at the register clock gates
 The A0 layout of the refrozen RTL (a2-layout, signoff-f79fa1b) missed setup
 at SS by 24.1 ps in sign-off, and B0 (signoff-b0-f79fa1b) by 51.0 ps. The
 router's breakdown of the worst late path of each failing register of
-a2-layout's final database (``report_failing_paths``, see tools/README.rst)
-gave for the worst one, ``u_product_x.partial`` to ``x_level``::
-
-    allowed 740.7  launch 63.5  logic 574.1  wire 52.5  setup 13.4
-    uncertainty 22.2  skew -46.8  slack -31.8
+a2-layout's final database (tools/README.rst names the command) split the
+740.7 ps of the worst one, ``u_product_x.partial`` to ``x_level``, into
+63.5 ps of clock-to-output, 574.1 ps of logic, 52.5 ps of wire, 13.4 ps of
+setup time, 22.2 ps of uncertainty and 46.8 ps lost to skew, for a slack of
+-31.8 ps.
 
 Every one of the ten worst registers lost 15 to 51 ps to skew. The tree
 (LVT buffers, RVT clock gates) ran from 288 to 324 ps at the registers, and
@@ -88,11 +88,10 @@ flow's worst setup slack at SS, 740.7 ps (ps).
      - -15.7
      - -0.065
 
-The tree builder declined the useful skew in both trials. On the LVT tree it
-found that the trees with skew "did not pay in a trial repair" (CTS-0911),
-on the SLVT tree that skew "would ... move registers that have to keep
-their time (... moves of 46 ps, where 18 may be)". Its tree was then the
-same as without the option, and both runs were stopped.
+The tree builder declined the useful skew in both trials. On the LVT tree
+its trial repair with the skewed trees gained nothing, and on the SLVT tree
+the skew would have moved registers by 46 ps where it allowed 18. Its tree
+was then the same as without the option, and both runs were stopped.
 
 The SLVT tree (t1) runs from 262 to 281 ps, against 288 to 324 ps, and
 halved the TNS at the tree and at global route, but its worst end moved to
