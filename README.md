@@ -127,10 +127,10 @@ moves a metric by under a hundredth of its last bit; and `~last_symbol`
 stuck at 0 in the ingress's take, which leaves the take to the close
 queue's space term, since with 9 credits at one lane the 8-entry queue
 holds at most 7 entries (reasoned, not proved). The hand-off views and the
-integration notes' clock arrivals, port timing, model agreement, power and
-drop figures come from the layout of commit `f79fa1b` (runs views-f79fa1b,
-signoff-f79fa1b, signoff-b0-f79fa1b); the views of the new databases were
-not written. No ECO script or patch of an earlier layout is
+integration notes' clock arrivals, port timing and model agreement come
+from the layout of commit `f79fa1b` (run views-f79fa1b); the views of the
+new databases were not written. The notes' power and drop figures come
+from signoff-78bc2c6 and signoff-b0-e95891b. No ECO script or patch of an earlier layout is
 left in the tree. `make signoff` itself runs its steps one after another,
 about five hours by the sum of these runs' steps on this machine; the
 figures here came from the same steps run beside each other.
