@@ -1212,6 +1212,16 @@ runs/signoff.csv holds the figures that the sign-off command's
      - deck passed on 208 windows; router 0
      - 119,606
      - -
+   * - ci-eb18426
+     - eb18426 (the merge of the clock tree work)
+     - CI: 22 passed, 0 failed, about 2,250 s; the flow's setup figure at its listed -15.7 ps
+     - -15.7 routed (listed)
+     - -0.065
+     - +5.2
+     - -
+     - 0
+     - 119,606
+     - -
 
 Records
 -------
