@@ -51,9 +51,24 @@ tool-check:
 	  command -v $$command > /dev/null || { echo "missing: $$command"; exit 1; }; \
 	done
 
-# build/ is a link to a folder under /var/cache, made by hand
+# build/ is a link to a folder under /var/cache, one for each checkout, so
+# that results stay out of the checkout. Where build/ is missing, make links
+# it to BUILD_CACHE, which it creates; where its folder is gone, make creates
+# the folder again. Where BUILD_CACHE can't be created, build/ is a plain
+# folder of the checkout.
+BUILD_CACHE ?= /var/cache/naics/build-$(shell printf '%s' '$(CURDIR)' | sha256sum | cut -c 1-12)
+
 build-link:
-	@test -d build/ || { echo "build/ is missing: link it to a folder under /var/cache"; exit 1; }
+	@if [[ -L build && ! -e build ]]; then \
+	  mkdir -p "$$(readlink build)" && echo "build/: created its folder $$(readlink build)"; \
+	elif [[ ! -e build && ! -L build ]]; then \
+	  if mkdir -p $(BUILD_CACHE) 2> /dev/null && [[ -w $(BUILD_CACHE) ]]; then \
+	    ln -s $(BUILD_CACHE) build && echo "build/: linked to $(BUILD_CACHE)"; \
+	  else \
+	    mkdir build && echo "build/: $(BUILD_CACHE) can't be created, so build/ is a folder of the checkout"; \
+	  fi; \
+	fi
+	@test -d build/ || { echo "build/ is not a folder, nor a link to one"; exit 1; }
 
 # lint
 # the kit's models stand in for its SRAMs and the cells that the RTL places

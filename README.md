@@ -171,8 +171,12 @@ checks and the whole sign-off, then runs the B0 rounds, their equivalence
 and the scan flush on B0, and the whole sign-off of B0. The record check
 holds each run's figures to runs/signoff.csv, which only a run with
 `--record` writes (`make signoff SIGNOFF_ARGS="-j 8 --record"` after a change
-that moves them). `make views` writes the hand-off views. `build/` must be
-a link to a folder under `/var/cache`, made by hand.
+that moves them). `make views` writes the hand-off views. `build/` is a
+link to a folder under `/var/cache/naics`, one for each checkout: where
+`build/` is missing, the first make target that builds creates the folder and
+the link (`BUILD_CACHE=DIR` names another folder), where the link's folder is
+gone it creates the folder again, and where the folder can't be created it
+makes `build/` a plain folder of the checkout.
 
 The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD and OpenSTA, KLayout, Verilator 5, Python 3 and the ASAP7 platform
