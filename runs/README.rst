@@ -1222,6 +1222,26 @@ runs/signoff.csv holds the figures that the sign-off command's
      - 0
      - 119,606
      - -
+   * - ci-62d10bd
+     - 62d10bd (build/ made by make)
+     - CI: 22 passed, 0 failed, about 1,165 s beside signoff-62d10bd's flow; the routed DEF the same as signoff-62d10bd's
+     - -15.7 routed (listed)
+     - -0.065
+     - +5.2
+     - -
+     - 0
+     - 119,606
+     - -
+   * - signoff-62d10bd
+     - 62d10bd, ``make signoff SIGNOFF_ARGS="-j 7"`` in a fresh clone with no build/
+     - A0 and B0 rebuilt and signed off in one command, exit 0, 8,858 s: A0 SIGNOFF OPEN, 28 passed, DRC and LVS among them; B0 SIGNOFF OPEN, 29 passed; setup at SS open at both (listed); record check passed at both
+     - A0 -11.6 SS (6 ends); B0 -42.3 SS (173 ends) at 709.2 ps
+     - -0.041; -1.642
+     - A0 +17.2 SS, +9.7 TT, +3.7 FF; B0 +10.1, +7.8, +0.0
+     - -
+     - deck passed on 208 windows at both; router 0
+     - 119,606
+     - -
 
 Records
 -------
@@ -1249,3 +1269,4 @@ Records
    latency_mends
    pilot_staging
    clock_skew
+   make_signoff

@@ -17,24 +17,27 @@ Neither level is signed off. The RTL is frozen at `7df6f30`
 (runs/pilot_staging.rst). A0 is the database of the flow of commit
 `78bc2c6`, whose clock tree is built of SLVT buffers and gates, and whose
 register clock gates get one delay buffer where their registers' inputs are
-late and their outputs have slack (runs/clock_skew.rst). Its whole sign-off
-run, signoff-78bc2c6, passed every check but DRC, LVS and functional setup:
-DRC and LVS could not run because that database's GDS had not been written,
-and passed on it in run so-a0-drc2; functional setup at SS is open at
--11.6 ps on 6 ends (listed), against -24.1 ps on the layout before and
--14.1 ps before the latency mends. B0 was built by new ECO rounds on that
-database (run b0-t6b, commit `e95891b`) and signed off in run
-signoff-b0-e95891b: SIGNOFF OPEN, 28 checks passed, among them frozen,
-the change goals, rtl, electrical, DRC and LVS, and functional setup at SS
-open at -42.3 ps on 173 ends (listed), against -51.0 ps on the layout
-before and -45.9 ps before the latency mends.
+late and their outputs have slack (runs/clock_skew.rst). B0 is built from
+it by the ECO rounds of commit `e95891b`. `make signoff`, run in a fresh
+clone of commit `62d10bd` with no build folder (run signoff-62d10bd,
+runs/make_signoff.rst), rebuilt both levels from the committed files,
+signed off both and exited 0: A0 is SIGNOFF OPEN with 28 checks passed,
+DRC and LVS among them, and functional setup at SS open at -11.6 ps on 6
+ends (listed), against -24.1 ps on the layout before and -14.1 ps before
+the latency mends; B0 is SIGNOFF OPEN with 29 checks passed, among them
+frozen, the change goals, rtl, electrical, DRC and LVS, and functional
+setup at SS open at -42.3 ps on 173 ends (listed), against -51.0 ps on the
+layout before and -45.9 ps before the latency mends. Every figure of both
+repeats the earlier whole sign-offs of the same databases,
+signoff-78bc2c6 and signoff-b0-e95891b, whose `--record` wrote
+runs/signoff.csv.
 Each miss stands in `signoff/pending` with its figure. Release 1.0 (`v1.0`)
 was tagged on the RTL before the latency mends; no release is made from
 these databases. The runs are in [runs/README.rst](runs/README.rst).
 
 ## Targets and results
 
-| Target | Specification | A0 (1.35 GHz), run signoff-78bc2c6 | B0 (1.41 GHz), run signoff-b0-e95891b |
+| Target | Specification | A0 (1.35 GHz), run signoff-62d10bd (as signoff-78bc2c6) | B0 (1.41 GHz), run signoff-62d10bd (as signoff-b0-e95891b) |
 |---|---|---|---|
 | main clock | 740.7 ps (A0), 709.2 ps (B0) | setup -11.6 ps at SS (6 ends, TNS -0.041 ns, listed; -24.1 ps on the layout before, -14.1 ps before the latency mends), +77.5 ps TT, +116.1 ps FF (functional); shift +5.33 ns at SS. The flow's own figure: -15.7 ps | setup -42.3 ps at SS after the ECO round (173 ends, TNS -1.642 ns, listed; -51.0 ps on the layout before, -45.9 ps before the latency mends), +63.2 ps TT, +100.1 ps FF (functional); shift +5.34 ns at SS. The flow's figure: -46.5 ps |
 | hold | at least 0 at SS and FF | +17.2 ps SS, +9.7 ps TT, +3.7 ps FF (functional and shift) | +10.1 ps SS, +7.8 ps TT, +0.0 ps FF (functional; a write of a metric SRAM, met with no margin), +3.3 ps FF in shift |
@@ -49,7 +52,7 @@ these databases. The runs are in [runs/README.rst](runs/README.rst).
 | outline | 1.6:1, die at most 100,124 um2 | die 399.600 x 250.560 um (1.595:1, 100,124 um2), starting utilization 62.3% | as A0 |
 | signal layers | M1 to M7 | M1 to M7 | M1 to M7 |
 | router DRC | none | 0 markers | 0 markers in every round |
-| DRC deck | no rule beyond a stock block's | passed on 208 of 1,040 windows (so-a0-drc2) | passed on 208 of 1,040 windows |
+| DRC deck | no rule beyond a stock block's | passed on 208 of 1,040 windows | passed on 208 of 1,040 windows |
 | power | no target (the workload's activity) | 86.9 mW at TT (typical-only SRAM models) | 88.8 mW at TT at 709.2 ps (typical-only SRAM models) |
 | static IR drop | 3% per rail | 2.20% (15.4 mV) on the worse rail | 2.33% (16.3 mV) on the worse rail |
 | electrical | slew, capacitance, port buffers | passed, 13 of 13; every port buffered | passed, 13 of 13 |
@@ -59,8 +62,13 @@ these databases. The runs are in [runs/README.rst](runs/README.rst).
 
 ## Closed and open
 
-Closed on commit `4e8d01c` (RTL of `7df6f30`, flow of `78bc2c6`, B0 rounds
+Closed on commit `62d10bd` (RTL of `7df6f30`, flow of `78bc2c6`, B0 rounds
 of `e95891b`):
+
+- `make signoff` from a clean checkout: the first target links `build/` to
+  a new folder under `/var/cache/naics`, and the command rebuilds and signs
+  off both levels, exit 0, in 8,858 s with `SIGNOFF_ARGS="-j 7"` (run
+  signoff-62d10bd); A0's whole sign-off includes DRC and LVS on its GDS;
 
 - the lane's `x_level` sums, the worst A0 ends before (-24.1 ps in
   signoff-f79fa1b), meet setup: the clock tree is built of SLVT buffers and
@@ -79,26 +87,25 @@ of `e95891b`):
 - sign-off's rtl and electrical checks at both levels (7 of 7, 13 of 13);
 - the equivalence checker proves the routed netlists of both levels
   EQUIVALENT;
-- CI on a clean clone of `4e8d01c`: 22 passed, 0 failed (run ci-4e8d01c,
-  whose routed DEF is byte for byte t6-layout's).
+- CI on a clean clone of `62d10bd`: 22 passed, 0 failed (run ci-62d10bd,
+  whose routed DEF is the same as signoff-62d10bd's; run ci-4e8d01c's was
+  byte for byte t6-layout's).
 
 Open, each with its figure in `signoff/pending`:
 
-- A0 functional setup at SS: -11.6 ps on 6 ends (signoff-78bc2c6), the
+- A0 functional setup at SS: -11.6 ps on 6 ends (signoff-62d10bd), the
   flow's figure -15.7 ps (t6-layout). The ends are one interferer SRAM's
   reads into the channel estimator's `row_channel`, 288 um of wire away, a
   path through a typical-only SRAM model that sign-off derates by 10%;
-- B0 at 709.2 ps: -42.3 ps at SS on 173 ends (signoff-b0-e95891b), -46.5 ps in
+- B0 at 709.2 ps: -42.3 ps at SS on 173 ends (signoff-62d10bd), -46.5 ps in
   the flow, after one kept round that changed 1.73% of the instances and
   moved 0.23% (run b0-t6b); the worst ends are the same SRAM reads as at
   A0, which sizing and Vt swaps barely move;
-- DRC and LVS of A0 ran in their own run (so-a0-drc2), not in the whole
-  sign-off, whose database lacked its GDS;
 - no `--release` run: neither level passes. Release 1.0 (`v1.0`) stands on
   the RTL before the latency mends.
 
 Weaknesses found and not yet closed: B0's hold at FF is met with no
-margin (0.0 ps, a write of a metric SRAM, signoff-b0-e95891b), while the
+margin (0.0 ps, a write of a metric SRAM, signoff-62d10bd), while the
 rounds read it at +4.7 ps, since they time both corners on one SPEF; after a stretch at the full rate, a
 stream at exactly one RE per eight cycles keeps the queue that the stretch
 left, and one-PRB windows then stay at up to 119 + k, within the full-rate
@@ -119,7 +126,7 @@ reading of "without contention") is not confirmed by the requirements'
 owner. The placement region for the serving port registers is wider than
 the centre gap it is meant to hold. No simulation watches the SRAM clocks
 while `scan_en` is high (design review F-4). Three mutants survive
-(signoff-78bc2c6): `setup_state[0]` stuck at 0 in the lane's
+(signoff-62d10bd): `setup_state[0]` stuck at 0 in the lane's
 `setup_state == SETUP_BUILD`, which matches only the unused state 5
 besides BUILD, since the set-up states run from 0 to 4 (thought
 equivalent, not proved); one low bit of a rank-two residual inverted, which
@@ -130,10 +137,11 @@ holds at most 7 entries (reasoned, not proved). The hand-off views and the
 integration notes' clock arrivals, port timing and model agreement come
 from the layout of commit `f79fa1b` (run views-f79fa1b); the views of the
 new databases were not written. The notes' power and drop figures come
-from signoff-78bc2c6 and signoff-b0-e95891b. No ECO script or patch of an earlier layout is
-left in the tree. `make signoff` itself runs its steps one after another,
-about five hours by the sum of these runs' steps on this machine; the
-figures here came from the same steps run beside each other.
+from signoff-78bc2c6 and signoff-b0-e95891b, which signoff-62d10bd
+repeats. No ECO script or patch of an earlier layout is left in the tree.
+`make signoff` runs its steps one after another: 8,858 s with
+`SIGNOFF_ARGS="-j 7"` (signoff-62d10bd); with its default of four jobs for
+each sign-off it was not timed.
 
 ## The project's own checks
 
@@ -161,8 +169,8 @@ setup, hold and router figures, each failing when worse than its row in `signoff
 and sign-off's placement checks on the placed design (beside the rest of the
 flow), then, beside each other, the equivalence of the routed netlist with
 the RTL, the floorplan, scan and bump-source checks and their fault runs. It
-ends with a count line; the CI run of commit `4e8d01c` (ci-4e8d01c) took
-about 2,300 s beside the B0 sign-off and ended "22 passed, 0 failed", with
+ends with a count line; the CI run of commit `62d10bd` (ci-62d10bd) took
+about 1,165 s beside the flow of `make signoff` and ended "22 passed, 0 failed", with
 the flow's setup figure as the one listed miss, at its listed -15.7 ps. CI takes B0 nowhere: the B0 rounds, their sign-off and the views are
 left to `make signoff` and `make views`.
 
