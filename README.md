@@ -69,7 +69,6 @@ of `e95891b`):
   a new folder under `/var/cache/naics`, and the command rebuilds and signs
   off both levels, exit 0, in 8,858 s with `SIGNOFF_ARGS="-j 7"` (run
   signoff-62d10bd); A0's whole sign-off includes DRC and LVS on its GDS;
-
 - the lane's `x_level` sums, the worst A0 ends before (-24.1 ps in
   signoff-f79fa1b), meet setup: the clock tree is built of SLVT buffers and
   gates, so less of the 5% derate falls on the branches that two registers
